@@ -1,0 +1,123 @@
+Projector specification
+=======================
+
+The projector is one of four field projectors of the storage offload chip. It takes records from the decompressor of its storage pipeline, walks each record's tagged fields against a configured path automaton, tests the extracted values against predicates, and sends the selected fields of the records that pass to the on-die network as column chunks. It is built flat in ASAP7 at 850 MHz with 16 SRAM macros. What is seen at the ports is in the interface document. This document gives the design that produces it.
+
+Throughput and latency
+----------------------
+
+The core handles one 32-byte window per core cycle (27.2 GB/s at 850 MHz) as long as no window holds more than LANES field starts. Fields of 8 bytes or more always satisfy this, since a 32-byte window then holds at most four starts. A window with more starts takes one more tokenizer pass for each further LANES starts, and each descent into a selected nested message takes one more cycle.
+
+The latency from a beat's acceptance to the staging write of a value from it is
+
+    latency = 7 + S + P + D core cycles,
+
+where S is the number of register stages added in closure (0 or 1), P the extra passes and D the descents ahead of the field in that window. The limit is 10. A window waits in the decode stage until the next beat of its record has arrived, because its last fields may run into that beat, so in continuous traffic a one-window record reaches its staging write 7 cycles after acceptance. The last window of a record does not wait.
+
+The output runs at 1.0 GHz with 32 bytes per flit (32 GB/s). Every extracted field gives one 8-byte value, so with fields of 8 bytes or more the values never exceed the input bytes. A batch of 32 rows adds a head and a tail flit. For 32 one-window records with four extracted fields, the batch is 32 body flits and 2 more, 34 ns of output against 37.6 ns of input.
+
+Pipeline
+--------
+
+=============== ===================== ==============================================================
+Stage           Unit                  Work
+=============== ===================== ==============================================================
+C0 input        input_stage           Two-entry skid buffer, packing check, configuration steering
+C1 decode       window_decoder        32 offset decoders over the window and the next beat
+C2 tokenize     window_tokenizer      Boundary chain, nesting stack, hash indexes, table reads issued
+C3 lookup       lane                  Table read, tag compare in both ways, action, value bytes selected
+C4 extract      lane                  Varint decode, fixed alignment, zigzag and sign extension
+C5 stage        predicate_unit,       Predicate compares, lane-to-bank crossbar, staging writes,
+                column_writer         descriptor, commit decision and next row pointer
+=============== ===================== ==============================================================
+
+C0 input
+~~~~~~~~
+
+The skid buffer holds two beats, so s_axis_tready is a flop output that is high when an entry is free and no hold applies. Holds are the table clear walk, staging room (112 or more rows in use), and the framer not having reported its pointer clear after a core reset. s_axis_tready is also gated by both reset synchronizer outputs, so no beat is accepted in the cycle a reset arrives.
+
+A configuration packet's beats stay at the head of the skid buffer until every earlier record has had its commit decision (the pipeline is empty), and then go to the configuration unit one by one. Record beats behind the packet wait until its last command has finished. An 8-bit free-running cycle stamp is attached to each record beat for the LATENCY_MAX register.
+
+C1 decode
+~~~~~~~~~
+
+The decoder holds window k and decodes it when beat k+1 of the same record is at the head of the input stage, or at once when k is the record's last beat. The 64 bytes of the two beats feed 32 offset decoders, one for each byte offset o of window k. Bytes beyond the record's end are absent. Each decoder finds:
+
+- the tag varint (1 to 5 bytes), its field number and wire type;
+- for wire type 2, the length prefix (1 to 5 bytes) and the length;
+- for wire type 0, the value length (1 to 10 bytes);
+- the value offset, o plus the tag and any length prefix;
+- the next start, the value offset plus the value length (8, 4 or the length for the other wire types), as a 25-bit offset from the window start;
+- the field parts of both hashes, fold(f) and fold1(f);
+- ok, which is false when a varint is unterminated within its limit or the available bytes, the wire type is illegal, the field number is 0 or the length is 2^24 or more.
+
+A header and value take at most 20 bytes, so every field that starts in window k has its header and value within the 64 bytes. The decoder outputs are registered with the two beats' bytes and the window's first, last, byte count, packing error and stamp.
+
+C2 tokenize
+~~~~~~~~~~~
+
+The tokenizer carries, from pass to pass: the start offset of the next field relative to the next window (a 25-bit count that covers a skip across many windows), the record's window base, the current state, the nesting stack (16 entries of end position, parent state and a flag that the entry ends on the same byte as the one below), the depth, and a stopped flag for a malformed record.
+
+In one pass it forms up to LANES field starts. Lane 0 starts at the carried offset. Each further lane starts at the previous lane's next start while that lies inside the window. Before each start, every stack level whose end equals the start position is popped, the state returning to the level's parent state. The same-end flag pops every level ending there at once. Each lane's state is thus its own, after the pops ahead of it. Each lane issues its read of both ways at s ^ fold(f) and {s[3:0], s[7:4]} ^ fold1(f). A fifth start in the window means another pass on the same window, and the tokenizer does not take the next window.
+
+The tokenizer loop is LANES chained 32-to-1 selects of the next start, the pops against the stack top, and the hash XOR. It closes in one cycle.
+
+A descent is found in C3, one cycle after its lane was issued. The pass then running in C2 (the next window or a further pass) is dropped, and in that same cycle the tokenizer replays the descending lane's window from the lane's value offset, which is the nested message's first byte. For this it keeps the decode results and bytes of the window last issued beside those of the next. It restores the depth and state that the descending lane saw, pushes (end, parent state, same-end flag), and takes the entry's next state, from the table output, into the hashes of the new lanes. Lanes after the descending one in the same window are killed in C3. Because the pops of a pass only move the depth pointer down and a push happens only in a replay, restoring the lane's depth restores the stack exactly.
+
+The automaton loop runs from the table output, through the tag compare of both ways and the first descending lane, to the next state in the hash and the table address. It closes in one cycle because the field parts of the hash come from C1 and the chains from each lane's value offset are formed in C2 beside the table read.
+
+The record ends at its last window once every start has been taken. Its position must then equal the record length and the stack must be empty, or the record is malformed. A start with a failed decode, a descent at depth 16, a packing error, or a start beyond the record's last byte stops the record as malformed. The stopped record issues no more lanes but still ends at its last window.
+
+A window sideband carries, with each pass, valid, record end, malformed and the stamp through C3, C4 and C5. A pass that is dropped by a descent loses its record end, which its replay carries instead.
+
+C3 and C4 lanes
+~~~~~~~~~~~~~~~
+
+Each lane holds two table_sram ways. In C3 it compares both ways' entries with its state and field, takes the action, and selects the 10 bytes at its value offset from the window pair. In C4 it decodes the value. A lane presents one value, its column and valid to C5.
+
+C5 stage
+~~~~~~~~
+
+The predicate unit keeps, for the record in progress, the last value's pass result and a seen bit for every slot, and presence for every column. The record's pass is formed in the cycle of its last values, so it includes them. The column writer sends each lane's value to bank (c + r) mod 8 at address r, where r is the record's row, after lanes with a later field win a shared column. On the record's end it writes the descriptor into bank (7 + r) mod 8 and decides commit or discard. A commit advances the row pointer at the end of the same cycle.
+
+Staging and crossing
+--------------------
+
+Rows are 128 deep, with a 7-bit index and a wrap bit. The write pointer counts committed rows and crosses to fabric_clk in Gray code through a two-flop synchronizer. The read pointer counts rows that the framer has finished and crosses back the same way. Each pointer changes by at most one per cycle of its own clock, so the synchronized value is always a real pointer value, at most a few cycles old. A row's banks are written at least one core cycle before the commit that exposes it, so the framer never reads a row in flight.
+
+The descriptor is:
+
+====== ============ ================================================
+Bits   Field        Meaning
+====== ============ ================================================
+6:0    presence     Columns extracted and enabled
+13:7   mask         COLUMN_ENABLE for the record
+14     malformed    Record ended as malformed
+15     response     Row holds a configuration response
+21:16  destination  ROUTE destination
+27:22  source       ROUTE source
+43:28  address      Response address
+51:44  opcode       Response opcode
+63:52  reserved     0
+====== ============ ================================================
+
+A response row holds its read data in column 0.
+
+Framer
+~~~~~~
+
+The framer reads each committed row's descriptor as soon as the row is committed, and gathers rows into a batch. When the batch closes it sends the head flit and then the body flits. It lists the present values in flit order and reads ahead up to 16 values, issuing each cycle the oldest waiting read of each bank, so that values of one column that share a bank are read in parallel with values of the next columns. Read data goes into a reorder buffer of 16 values, and a body flit leaves when its four values have arrived and a credit is free. Descriptor reads take a bank when no value read needs it. Once the tail has been sent, the read pointer moves past the batch.
+
+Clocks and resets
+-----------------
+
+core_clk drives every core flop, the 8 table SRAMs and the staging banks' write clocks. fabric_clk drives the framer and the staging banks' read clocks. The two clocks are asynchronous. They meet only at the staging banks and at the synchronizers of the two pointers, the framer's clear flag and the resets.
+
+Each reset goes through a synchronizer in each domain that asserts at once and releases on the second edge. The logic behind it resets synchronously. In the core domain the pipeline resets on either reset, and the configuration unit on core_rst_n only.
+
+After a core reset the framer, seeing core_rst_n in its own domain, ends a packet in progress with an error tail, waits for the credit it needs, clears its read pointer and then raises its clear flag. The core side holds s_axis_tready low until the synchronized flag is high. Without this wait, a framer stalled by the router would keep an old read pointer, and rows committed after the reset would be overwritten and sent twice.
+
+Test
+----
+
+Every flop except the reset and pointer synchronizers is a scan flop. Chains 0 to 6 hold the core_clk flops and chain 7 the fabric_clk flops. Clock gates take scan_en as their test enable.
