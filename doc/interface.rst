@@ -6,12 +6,12 @@ The projector receives records and configuration packets on a 256-bit AXI4-Strea
 Parameters
 ----------
 
-========== ======= ==================================================================
-Parameter  Value   Meaning
-========== ======= ==================================================================
-LANES      4       Token lanes, so field starts handled per tokenizer pass
-NOC_CREDITS 8      Flit buffers of the downstream router's input port
-========== ======= ==================================================================
+=========== ======= ==================================================================
+Parameter   Value   Meaning
+=========== ======= ==================================================================
+LANES       4       Token lanes, so field starts handled per tokenizer pass
+NOC_CREDITS 8       Flit buffers of the downstream router's input port
+=========== ======= ==================================================================
 
 Ports
 -----
@@ -89,14 +89,14 @@ A record has 7 value columns. A column is present in the record when an extract 
 
 Each of the 16 predicate slots has a 64-bit constant, a column, an operation and a signedness, and is enabled by its bit in PRED_CONTROL.
 
-========= ====================================================
-Operation Passes when
-========= ====================================================
-0 equal    the column is present and equals the constant
-1 at least the column is present and is at least the constant
-2 at most  the column is present and is at most the constant
-3 null     the column is absent
-========= ====================================================
+=========== ====================================================
+Operation   Passes when
+=========== ====================================================
+0 equal     the column is present and equals the constant
+1 at least  the column is present and is at least the constant
+2 at most   the column is present and is at most the constant
+3 null      the column is absent
+=========== ====================================================
 
 A range uses two slots. The record commits when every enabled slot passes, or when it is malformed. Otherwise it is discarded and nothing of it leaves the block.
 
@@ -133,7 +133,7 @@ Address   Name             Access Bits
 0x0041    DISCARDED        RO     31:0 records discarded by predicates
 0x0042    MALFORMED        RO     31:0 records committed as malformed
 0x0043    WINDOWS          RO     31:0 record beats taken by the tokenizer
-0x0044    PASSES           RO     31:0 tokenizer cycles, descents and extra passes included
+0x0044    PASSES           RO     31:0 tokenizer passes, as counted in the specification
 0x0045    LATENCY_MAX      RC     7:0 most core cycles from a beat's acceptance to a staging write of a value from it; cleared by the read
 ========= ================ ====== ==============================================================
 
@@ -179,7 +179,7 @@ Resets
 Each reset port asserts at once inside the block and releases on the second rising edge of its clock after the port rises. A pulse must last at least 8 cycles of each clock. No port transfers while the logic behind it is in reset.
 
 core_rst_n alone
-  Core logic resets and s_axis_tready falls at once. Registers return to their reset values and every table entry is cleared to invalid by a walk of 256 core cycles. Records in flight and staged rows not yet sent are lost. The framer ends a packet in progress with a tail flit whose error bit is set, then clears its read pointer. s_axis_tready rises only after the walk and after the framer has reported its pointer clear. The decompressor's output stage must be reset by the same signal and restart at a record boundary.
+  Core logic resets and s_axis_tready falls at once. Registers return to their reset values and every table entry is cleared to invalid by a walk of 512 core cycles, one way after the other. Records in flight and staged rows not yet sent are lost. The framer ends a packet in progress with a tail flit whose error bit is set, then clears its read pointer. s_axis_tready rises only after the walk and after the framer has reported its pointer clear. The decompressor's output stage must be reset by the same signal and restart at a record boundary.
 
 fabric_rst_n alone
   Fabric logic resets and noc_flit_valid falls at once. The credit counter returns to NOC_CREDITS and no packet stays open. The router's input port must be reset by the same signal. The core side drops the record in progress and every record in the pipeline, clears its row pointer, holds s_axis_tready low until the fabric side is out of reset, and then drops the rest of a cut packet up to its TLAST. Configuration and tables are kept.

@@ -1,0 +1,47 @@
+{
+  "top": "projector",
+  "files": [
+    "rtl/projector_pkg.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_cell.sv",
+    "rtl/clock_gate.sv",
+    "rtl/table_sram.sv",
+    "rtl/staging_bank.sv",
+    "rtl/input_stage.sv",
+    "rtl/offset_decoder.sv",
+    "rtl/window_decoder.sv",
+    "rtl/window_tokenizer.sv",
+    "rtl/value_extractor.sv",
+    "rtl/lane.sv",
+    "rtl/predicate_unit.sv",
+    "rtl/column_writer.sv",
+    "rtl/output_framer.sv",
+    "rtl/config_unit.sv",
+    "rtl/projector.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "fabric_clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "projector_tb",
+    "files": ["tb/projector_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+case=sustained +workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/projector_model.py",
+  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_windows_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

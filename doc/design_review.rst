@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading and arithmetic, and a second review worked further cases through it. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their case and are listed in the testbench notes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Back-to-back one-window records: a descriptor written one stage late meets the next record's column 6 on the same single-port bank, and the next row depends on a commit not yet made.
+     - The descriptor is written with the record's last values into bank (7 + r) mod 8, which no value of row r uses. The commit and the next row pointer are decided in C5.
+     - case=commit_discard, the bank-write assertion in the column writer, case=sustained
+   * - R2
+     - serious
+     - A descent at a window's first byte finds the window's decode results gone, so the replay costs two cycles and three nested descents reach 12 cycles.
+     - The decode results and bytes of the last issued window are kept, and the replay chain is taken in the cycle of the descent.
+     - case=nested, with PASSES read back and compared exactly
+   * - R3
+     - serious
+     - A register read with no column enabled closes a batch of no columns, so no response leaves.
+     - A response leaves as a packet of its own, behind the packets of earlier rows.
+     - case=config
+   * - R4
+     - serious
+     - The framer reads new column enables unsynchronized while old rows wait for credits, and a table write can meet a descent replay on the single-port SRAM.
+     - The mask and route travel in each descriptor. A configuration packet waits for an empty pipeline, and later records wait for its commands.
+     - case=config with credits withheld
+   * - R5
+     - serious
+     - fabric_rst_n mid-packet resets the credit counter while the router keeps its flits, and the cut packet never ends.
+     - The router's input port resets with fabric_rst_n, as the integration notes require.
+     - case=reset_fabric, with a router model that resets with the block
+   * - R6
+     - serious
+     - A two-flop reset synchronizer lets up to three beats in after core_rst_n falls.
+     - Synchronizers assert at once and release on the clock, and s_axis_tready and noc_flit_valid are gated by them.
+     - case=reset_core, case=reset_fabric
+   * - R7
+     - serious
+     - One packet per column per batch needs more flit time than the input takes.
+     - One packet per batch with every enabled column and only the present values.
+     - case=sustained, windows per kilocycle
+   * - R8
+     - serious
+     - The latency base is 7 cycles, not 6, and four closure stages would reach 11.
+     - Base 7, at most one added stage, and latency stated as 7 + S + P + D.
+     - case=latency, with LATENCY_MAX read back
+   * - R9
+     - serious
+     - The kept decode copy adds 2,656 flops that the size table missed.
+     - Size table re-totalled.
+     - Trial synthesis record in runs/
+   * - R10
+     - serious
+     - Utilization was sized before scan and repair, so a core sized at 46% reads over 50% routed.
+     - 46% is judged on the routed design, and the first floorplan starts near 40%.
+     - Floorplan check on the placed design
+   * - R11
+     - moderate
+     - The middle band between the SRAM rows is over-full with the predicates in it.
+     - The predicate unit moves to the east third.
+     - Placement density and global-route overflow
+   * - R12
+     - moderate
+     - Nested messages that end on one byte pop one per cycle.
+     - A same-end flag pops every level that ends there in one cycle.
+     - case=nested
+   * - R13
+     - moderate
+     - Clustered fields take extra passes.
+     - No change. Throughput is stated per window, and the clustered figure is reported.
+     - case=clustered
+   * - R14
+     - moderate
+     - Three lanes cannot carry four 8-byte fields per window.
+     - LANES between 4 and 5, chosen at trial synthesis.
+     - Trial synthesis record in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - A descent replay comes after the skip-speculating pass has popped the parent level, so that level is lost and later fields are looked up in the wrong state.
+     - Depth and state are registered for each issued lane and restored before the push, so every replayed lane hashes with its own level's state.
+     - case=nested, case=random
+   * - S2
+     - serious
+     - After a core reset, a framer stalled by the router keeps its old read pointer, and new rows are overwritten and sent twice.
+     - s_axis_tready waits for the framer's clear flag after a core reset.
+     - case=reset_core
+   * - S3
+     - serious
+     - A malformed record cannot be identified, and one discarded by a predicate loses its error.
+     - A malformed record always commits and closes its batch, so the tail's error bit names the packet's last row.
+     - case=malformed
+   * - S4
+     - serious
+     - Head flits carry no destination or source for the router.
+     - A ROUTE register, with destination and source in head bits 11:0 and the sequence cut to 7 bits.
+     - case=config
+   * - S5
+     - serious
+     - Sparse columns meet on one bank and slow the framer below the input rate.
+     - The framer reads ahead 16 values across columns and banks.
+     - case=random, and the framer's unit throughput figure
+   * - S6
+     - moderate
+     - A core reset mid-record leaves the decompressor out of step with the block.
+     - The decompressor's output stage resets with core_rst_n and restarts at a record boundary.
+     - Integration notes, case=reset_core

@@ -1,0 +1,37 @@
+Integration notes
+=================
+
+The projector is a flat hard block with its record input on the west edge, its flit output on the east edge and its test ports on the south edge. It sits between the decompressor of its storage pipeline and a router of the on-die network. These notes state what the chip must provide around it.
+
+Neighbours and resets
+---------------------
+
+- fabric_rst_n is the network's reset for this port. It must reset the router's input port that faces the projector at the same time, so that the projector's credit counter (NOC_CREDITS after reset) and the router's free buffers restart together. A router that kept its flits across the reset would return credits for them, and the counter would then exceed the buffer.
+- NOC_CREDITS must equal the depth of that router input buffer, in flits. It is 8 in the delivered netlist.
+- core_rst_n must also reset the decompressor's output stage, and the decompressor must restart at a record boundary. s_axis_tready falls in the cycle the reset arrives, because it is gated by a synchronizer that asserts asynchronously, so a decompressor left running could disagree with the block on whether its last beat was taken.
+- Each reset pulse must last at least 8 cycles of each clock.
+
+Ports and budgets
+-----------------
+
+=================================== ======= =============== ============================================
+Ports                               Edge    Budget          Driver and load assumed
+=================================== ======= =============== ============================================
+s_axis_* in, s_axis_tready out      west    470 ps each     BUFx4_ASAP7_75t_L, 4 fF
+noc_credit in, noc_flit_* out       east    450 ps each     BUFx4_ASAP7_75t_L, 8 fF
+core_rst_n, fabric_rst_n            west,   asynchronous    BUFx4_ASAP7_75t_L
+                                    east
+scan_en, scan_in, scan_out          south   40% of period   BUFx4_ASAP7_75t_L, 4 fF
+=================================== ======= =============== ============================================
+
+Port budgets count from the mean clock arrival at the block's registers, so the first and last register of each port path are placed at the pins. In scan mode both clocks run at 100 MHz and the test ports get 4 ns.
+
+Clocks
+------
+
+core_clk enters on the west edge and fabric_clk on the east edge. They are asynchronous. Each is buffered inside the block by its own tree, and the chip's tree should deliver them with the insertion delay reported in the sign-off record, so that the port budgets above hold at the chip level.
+
+Power
+-----
+
+The block's grid runs to M9, with M8 and M9 straps carrying power only. For the static IR check we take the chip's bumps over the block as one VDD and one VSS array, each on a 50 um pitch, and feed the grid at those points on the M9 straps. The drop limit of 3% of 0.7 V per rail is the block's whole share. The chip's own grid above the bumps is outside this budget.
