@@ -55,7 +55,7 @@ A record is one message in the tagged binary format. A message is a sequence of 
 - Wire types: 0 varint, 1 fixed64 (8 bytes, little-endian), 2 length-delimited (a length varint, then that many bytes), 5 fixed32 (4 bytes, little-endian).
 - A length-delimited field holds a nested message when the automaton descends into it. Nesting goes at most 16 levels below the record.
 
-A record is malformed at the first of these: a varint that runs past the record or past its byte limit, wire type 3, 4, 6 or 7, field number 0, a length prefix of 16,777,216 or more, a descent below 16 levels, a packing error, or a field that ends beyond the record. Parsing stops at that point. The record end is also checked: the last field must end exactly at the record's last byte, and every nested message entered must have ended there or before.
+A record is malformed at the first of these: a varint that runs past the record or past its byte limit, wire type 3, 4, 6 or 7, field number 0, a length prefix of 16,777,216 or more, a descent below 16 levels, a packing error, or a field that ends beyond the record. Parsing stops at that point. A field whose value ends beyond the record is the exception: it is still looked up and acted on, because the record's length is known only at its last beat, and the record then ends as malformed. The record end is also checked: the last field must end exactly at the record's last byte, and every nested message entered must have ended there or before.
 
 A nested message's end is taken from its length prefix and is not compared with the end of the message around it. A length prefix that runs past its enclosing message keeps its level on the nesting stack, and later fields are looked up in the wrong state. Such a record is found malformed at its end.
 

@@ -66,7 +66,7 @@ A descent is found in C3, one cycle after its lane was issued. The pass then run
 
 The automaton loop runs from the table output, through the tag compare of both ways and the first descending lane, to the next state in the hash and the table address. It closes in one cycle because the field parts of the hash come from C1 and the chains from each lane's value offset are formed in C2 beside the table read.
 
-Passes are counted as follows, and PASSES adds them up. A pass takes up to LANES starts of one window. When lane i of a pass descends, the next pass is the replay, from the nested message's first byte. Otherwise, when the window holds more starts, the next pass begins at the first start not taken. A window with no start, or of a stopped record, takes one pass. A descent at depth 16 takes its replay pass, which stops the record.
+Passes are counted as follows, and PASSES adds them up. A pass takes up to LANES starts of one window. When lane i of a pass descends, the next pass is the replay, from the nested message's first byte. Otherwise, when the window holds more starts, the next pass begins at the first start not taken. A replay pass is counted even when the nested message starts in a later window and the pass issues no lane. A window with no start, or of a stopped record, takes one pass. A descent at depth 16 takes its replay pass, which stops the record.
 
 The record ends at its last window once every start has been taken. Its position must then equal the record length and the stack must be empty, or the record is malformed. A start with a failed decode, a descent at depth 16, a packing error, or a start beyond the record's last byte stops the record as malformed. The stopped record issues no more lanes but still ends at its last window.
 

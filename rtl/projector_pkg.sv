@@ -58,7 +58,7 @@ package projector_pkg;
   typedef struct packed {
     logic ok;                     // tag and header complete and legal
     logic [28:0] field;
-    logic [1:0] wire;
+    logic [1:0] wire_type;
     logic [5:0] value_offset;     // first value byte, from the window start
     logic [24:0] next;            // next field start, from the window start
     logic [7:0] hash0;            // field parts of both hashes

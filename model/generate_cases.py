@@ -1,0 +1,814 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from projector_model import *  # noqa: E402,F403
+
+ALL_ONES = MASK64
+KEEP_ALL = 0xFFFFFFFF
+ROW = 0b01
+END_OF_LIST = 0b10
+RESET_POINT = 0b11
+
+
+# RECORD ENCODING
+def varint(value, size=None):
+    out = bytearray()
+    while True:
+        byte = value & 0x7F
+        value >>= 7
+        if value or (size and len(out) + 1 < size):
+            out.append(byte | 0x80)
+        else:
+            out.append(byte)
+            return bytes(out)
+
+
+def tag(number, wire, size=None):
+    return varint(number << 3 | wire, size)
+
+
+def varint_field(number, value, size=None):
+    return tag(number, VARINT) + varint(value, size)
+
+
+def fixed64_field(number, value):
+    return tag(number, FIXED64) + (value & MASK64).to_bytes(8, "little")
+
+
+def fixed32_field(number, value):
+    return tag(number, FIXED32) + (value & 0xFFFFFFFF).to_bytes(4, "little")
+
+
+def bytes_field(number, payload, length_size=None):
+    return tag(number, LENGTH) + varint(len(payload), length_size) + payload
+
+
+def zigzag_encode(value):
+    return (value << 1 ^ value >> 63) & MASK64
+
+
+def route(destination, source):
+    return destination | source << 6
+
+
+# CONFIGURATION COMMANDS
+def command(opcode, address=0, data=0):
+    beat = bytearray(32)
+    beat[0] = opcode
+    beat[2:4] = address.to_bytes(2, "little")
+    beat[8:16] = (data & MASK64).to_bytes(8, "little")
+    return bytes(beat)
+
+
+def reg_write(address, data):
+    return command(REG_WRITE, address, data)
+
+
+def reg_read(address):
+    return command(REG_READ, address)
+
+
+def slot_setup(slot, operation, column, constant, signed=False):
+    control = operation | signed << 2 | column << 4
+    return [reg_write(SLOT_CONTROL + slot, control), reg_write(SLOT_CONSTANT + slot, constant)]
+
+
+def counter_reads():
+    return [reg_read(address) for address in COUNTERS]
+
+
+class Table:
+    def __init__(self):
+        self.places = {}             # (way, index) -> (state, number, entry)
+        self.keys = {}               # (state, number) -> (way, index)
+
+    def put(self, way, item):
+        index = hash0(*item[:2]) if way == 0 else hash1(*item[:2])
+        self.places[way, index] = item
+        self.keys[item[:2]] = (way, index)
+        return command(TABLE_WRITE, way << 8 | index, item[2])
+
+    def place(self, state, number, action, target=0, decode=PLAIN, ways=(0, 1)):
+        item = (state, number, table_entry(state, number, action, target, decode))
+        commands = []
+        way = ways[0]
+
+        # Both places taken: the entry in the preferred way moves to its other place, as host software does.
+        for _ in range(32):
+            for candidate in (way, 1 - way):
+                index = hash0(state, number) if candidate == 0 else hash1(state, number)
+                if (candidate, index) not in self.places:
+                    return commands + [self.put(candidate, item)]
+            index = hash0(state, number) if way == 0 else hash1(state, number)
+            moved = self.places[way, index]
+            commands.append(self.put(way, item))
+            item = moved
+            state, number = item[:2]
+            way = 1 - way
+        raise ValueError(f"no free place for state {state} field {number}")
+
+    def replace(self, state, number, action, target=0, decode=PLAIN):
+        way = self.keys[state, number][0]
+        return [self.put(way, (state, number, table_entry(state, number, action, target, decode)))]
+
+    def remove(self, state, number):
+        way, index = self.keys.pop((state, number))
+        del self.places[way, index]
+        return [command(TABLE_WRITE, way << 8 | index, 0)]
+
+    def read(self, state, number):
+        way, index = self.keys[state, number]
+        return command(TABLE_READ, way << 8 | index)
+
+
+# CASE FILES
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.model = Projector()
+        self.lines = []
+        self.rows = []
+        self.segment = []
+        self.records = 0
+        self.reset_pending = False
+
+    def beat(self, data, keep, last, user, gap):
+        flags = last | user << 1 | self.reset_pending << 2
+        self.reset_pending = False
+        self.lines.append(f"{gap:04x}{flags:02x}00{keep:08x}{int.from_bytes(data, 'little'):064x}")
+
+    def emit(self, beats, gaps):
+        for beat, gap in zip(beats, gaps):
+            self.beat(*beat, gap)
+        rows = self.model.packet(beats)
+        self.rows += rows
+        self.segment += rows
+
+    def record(self, data, gap=0, beat_gap=0, keeps=None):
+        count = len(keeps) if keeps else max(1, -(-len(data) // WINDOW_BYTES))
+
+        # Bytes past the record end are random, so a design that decodes them is caught.
+        filler = bytes(self.random.getrandbits(8) for _ in range(count * WINDOW_BYTES - len(data)))
+        padded = data + filler
+        if keeps is None:
+            keeps = [KEEP_ALL] * (count - 1) + [(1 << (len(data) - WINDOW_BYTES * (count - 1))) - 1]
+        beats = [(padded[WINDOW_BYTES * i:WINDOW_BYTES * (i + 1)], keeps[i], i == count - 1, False)
+                 for i in range(count)]
+        gaps = [gap] + [beat_gap] * (count - 1)
+        self.emit(beats, gaps)
+        result = self.model.last_result
+        assert result.unspecified is None, f"{self.name} record {self.records}: {result.unspecified}"
+        self.records += 1
+        return result
+
+    def config(self, commands, gap=0, keep=KEEP_ALL):
+        beats = [(beat, keep, i == len(commands) - 1, True) for i, beat in enumerate(commands)]
+        self.emit(beats, [gap] * len(beats))
+
+    def reset(self, kind):
+        self.close_segment()
+        self.rows.append(RESET_POINT)
+        self.reset_pending = True
+        if kind == "core":
+            self.model.core_reset()
+        else:
+            self.model.fabric_reset()
+
+    def close_segment(self):
+        faults = check_batches(form_batches(self.segment), self.segment)
+        assert not faults, faults
+        self.segment = []
+
+    def row_line(self, row):
+        if row == RESET_POINT:
+            words = [RESET_POINT << 62] + [0] * COLUMNS
+        else:
+            words = [ROW << 62 | row.bound << 61 | row.descriptor()] + row.values
+        return "".join(f"{word:016x}" for word in reversed(words))
+
+    def write(self, folder):
+        self.close_segment()
+        assert not self.reset_pending
+        self.lines.append(f"0000{0x80:02x}00" + "0" * 72)
+        lines = [self.row_line(row) for row in self.rows]
+        lines.append(f"{END_OF_LIST << 62:016x}".rjust(128, "0"))
+        sizes = []
+        for suffix, content in (("in", self.lines), ("rows", lines)):
+            path = os.path.join(folder, f"{self.name}.{suffix}.hex")
+            with open(path, "w") as handle:
+                handle.write("\n".join(content) + "\n")
+            sizes.append(os.path.getsize(path))
+        data_rows = sum(1 for row in self.rows if row != RESET_POINT and not row.response)
+        responses = sum(1 for row in self.rows if row != RESET_POINT and row.response)
+        passes = self.model.counters[PASSES] if self.model.counters_known else None
+        return [self.name, self.records, data_rows, responses, len(self.lines) - 1, sizes[0], sizes[1], passes]
+
+
+# COMMON RECORDS
+def four_field_record(rng):
+    return (fixed64_field(1, rng.getrandbits(64))
+            + varint_field(2, rng.randrange(1 << 42, 1 << 49))
+            + varint_field(3, rng.randrange(1 << 42, 1 << 49))
+            + varint_field(4, rng.randrange(1 << 35, 1 << 42)))
+
+
+def filler_field(size):
+    assert size >= 2
+    return bytes_field(9, bytes(size - 2))
+
+
+# 1 SUSTAINED
+def sustained():
+    case = Case("sustained", 11)
+    rng = case.random
+    table = Table()
+    commands = []
+    for number, decode in ((1, PLAIN), (2, PLAIN), (3, ZIGZAG), (4, PLAIN)):
+        commands += table.place(0, number, EXTRACT, number - 1, decode)
+    commands += [reg_write(COLUMN_ENABLE, 0x0F), reg_write(ROUTE, route(5, 9))]
+    commands += slot_setup(0, AT_LEAST, 1, 1 << 42) + [reg_write(PRED_CONTROL, 0x0001)]
+    case.config(commands)
+    for _ in range(3200):
+        record = four_field_record(rng)
+        assert len(record) == WINDOW_BYTES
+        case.record(record)
+    case.config(counter_reads())
+    return case
+
+
+# 2 CLUSTERED
+def clustered():
+    case = Case("clustered", 12)
+    rng = case.random
+    table = Table()
+    commands = []
+    for number in range(1, 7):
+        commands += table.place(0, number, EXTRACT, number - 1)
+    commands += table.place(0, 7, EXTRACT, 6)
+    commands += [reg_write(COLUMN_ENABLE, 0x7F), reg_write(ROUTE, route(17, 2))]
+    case.config(commands)
+
+    def short_fields(count):
+        return b"".join(varint_field(number, rng.randrange(128)) for number in range(1, count + 1))
+
+    for index in range(480):
+        kind = index % 4
+        if kind == 0:
+            record = four_field_record(rng)
+        elif kind in (1, 3):
+            # Short fields then one long string make 5 to 7 starts in window 0.
+            count = rng.randint(4, 6)
+            string_number = 7 if kind == 1 else 8
+            head = short_fields(count)
+            record = head + bytes_field(string_number, rng.randbytes(126 - len(head)))
+            assert len(record) == 128
+        else:
+            record = bytes_field(8, rng.randbytes(62)) + short_fields(6) + bytes_field(7, rng.randbytes(18))
+            assert len(record) == 96
+        case.record(record)
+    case.config(counter_reads())
+    return case
+
+
+# 3 NESTED
+def nested_table(table):
+    commands = []
+    commands += table.place(0, 1, EXTRACT, 0)
+    commands += table.place(0, 2, DESCEND, 1)
+    commands += table.place(0, 3, DESCEND, 2)
+    commands += table.place(0, 4, SKIP)
+    commands += table.place(0, 5, EXTRACT, 5)
+    commands += table.place(1, 1, EXTRACT, 1)
+    commands += table.place(1, 2, DESCEND, 2)
+    commands += table.place(1, 6, EXTRACT, 6)
+    commands += table.place(2, 1, EXTRACT, 2)
+    commands += table.place(2, 2, DESCEND, 3)
+    commands += table.place(3, 1, EXTRACT, 3)
+    commands += table.place(3, 2, DESCEND, 4)
+    commands += table.place(4, 1, EXTRACT, 4)
+    return commands
+
+
+def chain(depth, inner):
+    message = inner
+    for _ in range(depth):
+        message = bytes_field(2, message)
+    return message
+
+
+def nested():
+    case = Case("nested", 13)
+    rng = case.random
+    table = Table()
+    case.config(nested_table(table) + [reg_write(COLUMN_ENABLE, 0x7F), reg_write(ROUTE, route(33, 4))])
+
+    def value():
+        return rng.randrange(1 << 20)
+
+    def pad_to(record, size):
+        return record + filler_field(size - len(record))
+
+    for repeat in range(6):
+        gap = 0 if repeat % 2 == 0 else 3
+
+        # descents at a window's first byte
+        for depth in (1, 2, 3):
+            record = chain(depth, varint_field(1, value())) + varint_field(1, value()) + fixed64_field(5, value())
+            case.record(record, gap)
+        for depth in (1, 2, 3):
+            first = filler_field(32)
+            inner = varint_field(1, value()) + filler_field(20)
+            case.record(first + chain(depth, inner) + varint_field(1, value()), gap)
+
+        # levels ending on one byte, mid-record and at the end
+        for depth in (2, 3, 4):
+            inner = varint_field(1, value())
+            for _ in range(depth - 1):
+                inner = varint_field(1, value()) + bytes_field(2, inner)
+            case.record(bytes_field(2, inner) + varint_field(1, value()) + fixed64_field(5, value()), gap)
+            case.record(varint_field(1, value()) + bytes_field(2, inner), gap)
+            case.record(filler_field(40) + varint_field(1, value()) + bytes_field(2, inner), gap)
+
+        # replay starting in the next window
+        case.record(filler_field(30) + bytes_field(2, varint_field(1, value()) + bytes_field(6, rng.randbytes(5))), gap)
+        case.record(filler_field(31) + bytes_field(2, varint_field(1, value())) + varint_field(1, value()), gap)
+        case.record(filler_field(29) + bytes_field(2, chain(1, varint_field(1, value()))), gap)
+
+        # empty nested messages
+        case.record(bytes_field(2, b"") + varint_field(1, value()), gap)
+        case.record(varint_field(1, value()) + bytes_field(2, b""), gap)
+        case.record(varint_field(1, value()) + chain(2, b""), gap)
+        case.record(chain(3, b"") + varint_field(1, value()) + bytes_field(2, chain(1, b"")), gap)
+
+        # descending lane after others, and in an extra pass
+        case.record(varint_field(1, value()) + fixed64_field(5, value()) + bytes_field(2, varint_field(1, value()))
+                    + varint_field(1, value()), gap)
+        fields = b"".join(varint_field(4, rng.randrange(128)) for _ in range(4))
+        case.record(fields + bytes_field(2, varint_field(1, value())) + varint_field(1, value()), gap)
+        fields = b"".join(varint_field(1, rng.randrange(128)) for _ in range(6))
+        case.record(fields + bytes_field(3, varint_field(1, value()) + bytes_field(2, varint_field(1, value()))), gap)
+
+        # nested message across windows, descend entry on a varint
+        inner = bytes_field(6, rng.randbytes(50)) + varint_field(1, value())
+        case.record(bytes_field(2, inner) + varint_field(1, value()), gap)
+        case.record(varint_field(2, value()) + varint_field(1, value()), gap)
+        case.record(pad_to(chain(4, varint_field(1, value())), 64) + chain(2, varint_field(1, value())), gap)
+
+    case.config(counter_reads())
+    return case
+
+
+# 4 COMMIT AND DISCARD
+PREDICATE_FIELDS = {0: (1, VARINT, PLAIN), 1: (3, VARINT, ZIGZAG), 2: (2, FIXED64, PLAIN), 3: (4, FIXED32, SIGN32),
+                    4: (5, VARINT, PLAIN), 5: (7, FIXED64, PLAIN), 6: (6, FIXED64, PLAIN)}
+
+
+def predicate_record(values):
+    record = b""
+    for column, value in sorted(values.items()):
+        number, wire, decode = PREDICATE_FIELDS[column]
+        if wire == VARINT:
+            record += varint_field(number, zigzag_encode(value) if decode == ZIGZAG else value & MASK64)
+        elif wire == FIXED64:
+            record += fixed64_field(number, value)
+        else:
+            record += fixed32_field(number, value)
+    return record or varint_field(9, 0)
+
+
+def commit_discard():
+    case = Case("commit_discard", 14)
+    rng = case.random
+    table = Table()
+    commands = []
+    for column, (number, wire, decode) in PREDICATE_FIELDS.items():
+        commands += table.place(0, number, EXTRACT, column, decode)
+    commands += [reg_write(COLUMN_ENABLE, 0x44), reg_write(ROUTE, route(60, 61))]
+    commands += slot_setup(0, EQUAL, 0, 1) + [reg_write(PRED_CONTROL, 0x0001)]
+    case.config(commands)
+
+    # alternating one-window records
+    pattern = [index % 2 for index in range(160)] + [rng.randrange(2) for _ in range(40)]
+    for keep in pattern:
+        record = varint_field(1, keep) + fixed64_field(2, rng.getrandbits(64)) + fixed64_field(6, rng.getrandbits(64))
+        case.record(record + filler_field(WINDOW_BYTES - len(record)))
+    case.config(counter_reads())
+
+    # every operation at its edges
+    top = (1 << 63) - 1
+    bottom = -(1 << 63)
+    groups = [
+        ([(EQUAL, False, 0, 0)], [{0: 0}, {0: 1}, {}, {0: ALL_ONES}, {0: 0, 2: 7}]),
+        ([(EQUAL, True, 2, ALL_ONES)], [{2: ALL_ONES}, {2: top}, {2: -1}]),
+        ([(AT_LEAST, False, 2, 1 << 63)], [{2: top}, {2: 1 << 63}, {2: ALL_ONES}, {2: 0}, {}]),
+        ([(AT_LEAST, True, 2, -1)], [{2: -2}, {2: -1}, {2: 0}, {2: top}, {2: bottom}]),
+        ([(AT_MOST, True, 1, 0)], [{1: bottom}, {1: -1}, {1: 0}, {1: 1}, {1: top}]),
+        ([(AT_MOST, False, 4, 0)], [{4: 0}, {4: 1}, {4: ALL_ONES}]),
+        ([(AT_LEAST, True, 3, -100), (AT_MOST, True, 3, 200)],
+         [{3: -101}, {3: -100}, {3: 0}, {3: 200}, {3: 201}, {}, {3: -(1 << 31)}, {3: (1 << 31) - 1}]),
+        ([(AT_LEAST, False, 5, 1 << 32), (AT_MOST, False, 5, 1 << 40)],
+         [{5: (1 << 32) - 1}, {5: 1 << 32}, {5: 1 << 40}, {5: (1 << 40) + 1}, {5: ALL_ONES}]),
+        ([(NULL, False, 6, 0)], [{}, {6: 0}, {0: 3}]),
+        ([(NULL, False, 7, 0)], [{}, {0: 1, 6: 2}]),
+        ([(EQUAL, False, 7, 0)], [{}, {0: 0}]),
+        ([(EQUAL, False, 0, 9), (NULL, False, 6, 0)], [{0: 9}, {0: 9, 6: 1}, {0: 8}, {6: 1}]),
+    ]
+    for slots, records in groups:
+        commands = [reg_write(COLUMN_ENABLE, 0x7F)]
+        enables = 0
+        for slot, (operation, signed, column, constant) in enumerate(slots):
+            position = 3 + 5 * slot
+            commands += slot_setup(position, operation, column, constant, signed)
+            enables |= 1 << position
+        commands += [reg_write(PRED_CONTROL, enables)]
+        case.config(commands)
+        for values in records:
+            case.record(predicate_record(values))
+
+    # repeated field keeps the last value
+    case.config(slot_setup(0, EQUAL, 0, 0) + [reg_write(PRED_CONTROL, 0x0001)])
+    case.record(varint_field(1, 5) + varint_field(1, 0))
+    case.record(varint_field(1, 0) + varint_field(1, 5))
+
+    # a slot left disabled, then all sixteen
+    case.config(slot_setup(5, EQUAL, 0, 12345) + [reg_write(PRED_CONTROL, 0x0001)])
+    case.record(varint_field(1, 0))
+    commands = []
+    for slot in range(SLOTS):
+        commands += slot_setup(slot, AT_LEAST, 0, slot)
+    case.config(commands + [reg_write(PRED_CONTROL, 0xFFFF)])
+    for value in (15, 14, 0, 1000):
+        case.record(varint_field(1, value))
+
+    # malformed commits under a failing predicate
+    case.record(varint_field(1, 0) + fixed64_field(2, 3) + tag(9, VARINT) + b"\x80\x80")
+    case.config(counter_reads())
+    return case
+
+
+# 5 CONFIGURATION
+def config_case():
+    case = Case("config", 15)
+    rng = case.random
+    table = Table()
+
+    def record(gap=0):
+        values = [rng.getrandbits(64) for _ in range(3)]
+        return case.record(fixed64_field(1, values[0]) + varint_field(2, values[1]) + fixed32_field(3, values[2]), gap)
+
+    # reads with no column enabled
+    case.config([reg_read(ID), reg_read(COLUMN_ENABLE), reg_read(PRED_CONTROL), reg_read(ROUTE),
+                 reg_read(LATENCY_MAX)] + counter_reads())
+
+    # read-only, reserved and unmapped bits
+    unmapped = [0x0004, 0x000F, 0x0030, 0x003F, 0x0046, 0x0100, 0x1010, 0x8000, 0xFFFF]
+    written = [ID, PRED_CONTROL, COLUMN_ENABLE, ROUTE, SLOT_CONTROL + 3, SLOT_CONSTANT + 15, COMMITTED, LATENCY_MAX]
+    commands = [reg_write(address, ALL_ONES) for address in written + unmapped]
+    commands += [reg_read(address) for address in written + unmapped]
+    case.config(commands, keep=0)
+
+    # unknown opcodes change nothing
+    commands = []
+    for opcode in (0, 5, 6, 0x7F, 0x80, 0xFF):
+        commands += [command(opcode, PRED_CONTROL, 0), command(opcode, 0x0101, ALL_ONES)]
+    commands += [reg_read(PRED_CONTROL), command(TABLE_READ, 0x0101)]
+    commands += [reg_write(PRED_CONTROL, 0), reg_write(SLOT_CONTROL + 3, 0), reg_write(SLOT_CONSTANT + 15, 0)]
+    commands += [reg_read(PRED_CONTROL), reg_read(SLOT_CONTROL + 3)]
+    case.config(commands, keep=0x0000FFFF)
+
+    # table, two columns enabled
+    commands = table.place(0, 1, EXTRACT, 0) + table.place(0, 2, EXTRACT, 1) + table.place(0, 3, EXTRACT, 2, SIGN32)
+    commands += [reg_write(COLUMN_ENABLE, 0x05), reg_write(ROUTE, route(12, 34))]
+    commands += [table.read(0, number) for number in (1, 2, 3)] + [command(TABLE_READ, 0x01FF)]
+    case.config(commands)
+    for _ in range(6):
+        record()
+        case.config([reg_read(COLUMN_ENABLE)])
+        record()
+        case.config([reg_read(COMMITTED), reg_read(ROUTE)])
+
+    # remap between back-to-back records
+    layouts = [
+        (0x05, route(12, 34), [(1, 0), (2, 1), (3, 2)]),
+        (0x30, route(40, 1), [(1, 4), (2, 5), (3, 2)]),
+        (0x7F, route(40, 1), [(1, 6), (2, 5), (3, 4)]),
+        (0x7F, route(3, 3), [(1, 6), (2, 5), (3, 4)]),
+        (0x00, route(3, 3), [(1, 0), (2, 1), (3, 2)]),
+        (0x03, route(63, 63), [(1, 1), (2, 0), (3, 7)]),
+    ]
+    for round_index in range(4):
+        for enables, route_value, columns in layouts:
+            commands = [reg_write(COLUMN_ENABLE, enables), reg_write(ROUTE, route_value)]
+            for number, column in columns:
+                commands += table.replace(0, number, EXTRACT, column, SIGN32 if number == 3 else PLAIN)
+            if round_index == 1:
+                commands += [reg_read(COLUMN_ENABLE), table.read(0, 1)]
+            case.config(commands)
+            for _ in range(rng.randint(8, 24)):
+                record()
+
+    # way 0 wins when both ways hit
+    number = 20
+    way1_index = hash1(0, number)
+    way0_index = hash0(0, number)
+    case.config([reg_write(COLUMN_ENABLE, 0x7F),
+                 command(TABLE_WRITE, 1 << 8 | way1_index, table_entry(0, number, EXTRACT, 3))])
+    case.record(varint_field(number, 77))
+    case.config([command(TABLE_WRITE, way0_index, table_entry(0, number, EXTRACT, 4)),
+                 command(TABLE_READ, way0_index), command(TABLE_READ, 1 << 8 | way1_index)])
+    case.record(varint_field(number, 78))
+    case.config([command(TABLE_WRITE, way0_index, table_entry(0, number, DESCEND, 1))])
+    case.record(varint_field(number, 79))
+    case.config([command(TABLE_WRITE, way0_index, 0), command(TABLE_WRITE, 1 << 8 | way1_index, 0)])
+    case.record(varint_field(number, 80) + varint_field(1, 5))
+
+    # many responses behind many rows
+    for _ in range(40):
+        record()
+    case.config([reg_read(ID)] * 3 + [table.read(0, 2)] + counter_reads())
+    return case
+
+
+# 6 MALFORMED
+def malformed():
+    case = Case("malformed", 16)
+    rng = case.random
+    table = Table()
+    commands = []
+    # Spread state numbers apart, because small states and field numbers crowd the low hash indexes.
+    for depth in range(17):
+        state = 37 * depth & 0xFF
+        commands += table.place(state, 2, DESCEND, 37 * (depth + 1) & 0xFF)
+        commands += table.place(state, 1, EXTRACT, min(depth, 6))
+    commands += table.place(0, 3, EXTRACT, 5)
+    commands += table.place(0, 4, EXTRACT, 6)
+    commands += [reg_write(COLUMN_ENABLE, 0x7F), reg_write(ROUTE, route(8, 16))]
+    commands += slot_setup(0, EQUAL, 5, 4242) + [reg_write(PRED_CONTROL, 0x0001)]
+    case.config(commands)
+
+    def good():
+        record = varint_field(3, 4242) + varint_field(1, rng.randrange(1 << 30))
+        case.record(record + fixed64_field(4, rng.getrandbits(64)))
+
+    def bad(record, **options):
+        result = case.record(record, **options)
+        assert result.malformed
+        good()
+
+    head = varint_field(1, 11) + varint_field(3, 7)
+
+    # packing errors
+    full = fixed64_field(4, 1) + varint_field(1, 2) + filler_field(WINDOW_BYTES - 11)
+    bad(full + bytes_field(9, bytes(12)), keeps=[KEEP_ALL, 0x0000FF0F])
+    bad(full + bytes_field(9, bytes(40)), keeps=[KEEP_ALL, 0xFFFF7FFF, 0x000003FF])
+    bad(full + bytes_field(9, bytes(4)), keeps=[KEEP_ALL, 0x00000000])
+    bad(bytes_field(9, bytes(20)), keeps=[0xFFFFFFFE])
+    bad(bytes_field(9, bytes(40)), keeps=[0x7FFFFFFF, 0x000003FF])
+
+    # varints
+    bad(head + tag(9, VARINT) + b"\x80\x80")
+    bad(head + b"\x88\x80")
+    bad(head + tag(9, LENGTH) + b"\x85")
+    bad(head + tag(9, VARINT) + b"\xff" * 10 + b"\x01" + varint_field(1, 3))
+    bad(head + b"\x88\x80\x80\x80\x80\x00" + b"\x05")
+    bad(head + tag(9, LENGTH) + b"\x81\x80\x80\x80\x80\x00" + b"\x00")
+
+    # fields past the record end
+    bad(head + tag(9, FIXED64) + bytes(5))
+    bad(head + tag(9, FIXED32) + bytes(3))
+    bad(head + bytes_field(9, bytes(30))[:-4])
+    bad(head + filler_field(40) + tag(9, FIXED64) + bytes(7))
+
+    # nesting
+    bad(chain(17, varint_field(1, 5)))
+    bad(varint_field(1, 1) + chain(17, b"") + varint_field(3, 9))
+    case.record(chain(16, varint_field(1, 5)) + varint_field(3, 4242))
+    bad(bytes_field(2, varint_field(1, 9) + bytes_field(7, bytes(12))[:-6]) + bytes(6) + varint_field(1, 33))
+    bad(bytes_field(2, varint_field(1, 9) + tag(2, LENGTH) + b"\x06" + varint_field(1, 6)) + varint_field(1, 44)
+        + varint_field(3, 7) + varint_field(1, 45))
+
+    # wire types, field zero, length limit
+    for wire in (3, 4, 6, 7):
+        bad(head + tag(9, wire) + bytes(9))
+    bad(head + tag(0, VARINT) + b"\x01")
+    bad(head + tag(0, LENGTH) + b"\x00")
+    bad(head + tag(9, LENGTH) + varint(1 << 24))
+    bad(head + tag(9, LENGTH) + varint((1 << 24) - 1))
+    bad(head + bytes_field(1, bytes(3)) + tag(9, LENGTH) + varint(1 << 30))
+
+    # malformed before any value
+    bad(tag(9, 6))
+    bad(b"\x80")
+
+    case.config(counter_reads())
+    return case
+
+
+# 7 LATENCY
+def latency():
+    case = Case("latency", 17)
+    rng = case.random
+    table = Table()
+    commands = []
+    for number in range(1, 7):
+        commands += table.place(0, number, EXTRACT, number - 1)
+    for depth in range(4):
+        commands += table.place(37 * depth, 7, DESCEND, 37 * (depth + 1))
+        commands += table.place(37 * (depth + 1), 1, EXTRACT, 6)
+    commands += [reg_write(COLUMN_ENABLE, 0x7F), reg_write(ROUTE, route(1, 2))]
+    case.config(commands)
+    idle = 40
+
+    def group(make, count=12):
+        for _ in range(count):
+            record = make()
+            assert len(record) <= WINDOW_BYTES
+            case.record(record, idle)
+        case.config([reg_read(LATENCY_MAX)], idle)
+
+    group(lambda: four_field_record(rng))
+    group(lambda: b"".join(varint_field(number, rng.randrange(1 << 28, 1 << 35)) for number in range(1, 5))
+          + bytes_field(5, rng.randbytes(6)))
+    group(lambda: varint_field(1, 1) + bytes_field(7, varint_field(1, rng.randrange(1 << 20)))
+          + varint_field(2, rng.randrange(1 << 20)))
+    group(lambda: bytes_field(7, bytes_field(7, bytes_field(7, varint_field(1, rng.randrange(1 << 20)))))
+          + varint_field(3, 9))
+    group(lambda: four_field_record(rng), 4)
+    return case
+
+
+# 8 RESETS
+def reset_case(kind):
+    case = Case(f"reset_{kind}", 18 if kind == "core" else 19)
+    rng = case.random
+    table = Table()
+    setup = nested_table(table) + [reg_write(COLUMN_ENABLE, 0x3F), reg_write(ROUTE, route(21, 42))]
+
+    def traffic(count):
+        for _ in range(count):
+            choice = rng.randrange(3)
+            if choice == 0:
+                record = four_field_record(rng)
+            elif choice == 1:
+                record = chain(2, varint_field(1, rng.randrange(1 << 30))) + filler_field(40) + varint_field(1, 3)
+            else:
+                inner = fixed64_field(5, 1) + varint_field(1, 2)
+                record = varint_field(1, rng.randrange(1 << 30)) + bytes_field(2, inner)
+            case.record(record, rng.choice((0, 0, 0, 2)))
+
+    case.config(setup)
+    traffic(60)
+    case.reset(kind)
+    case.record(varint_field(1, 321) + chain(1, varint_field(1, 654)))
+    if kind == "core":
+        case.config([reg_read(ID), reg_read(COLUMN_ENABLE), reg_read(COMMITTED)])
+        case.config(setup)
+    else:
+        case.config([reg_read(ID), reg_read(COLUMN_ENABLE), reg_read(ROUTE), table.read(0, 2)])
+    traffic(40)
+    if kind == "core":
+        case.config(counter_reads())
+    return case
+
+
+# 9 RANDOM
+def random_case():
+    case = Case("random", 20)
+    rng = case.random
+    table = Table()
+    states = 6
+    schema = {}
+    commands = []
+    for state in range(states):
+        numbers = set()
+        while len(numbers) < rng.randint(5, 9):
+            numbers.add(rng.choice((rng.randint(1, 15), rng.randint(16, 2047), rng.randint(1, FIELD_MASK))))
+        for number in sorted(numbers):
+            roll = rng.random()
+            if roll < 0.25 and state < states - 1:
+                entry = (DESCEND, rng.randint(state + 1, states - 1), PLAIN)
+            elif roll < 0.85:
+                entry = (EXTRACT, rng.choice((0, 1, 2, 3, 4, 5, 6, 6, 7)), rng.choice((PLAIN, ZIGZAG, SIGN32, 3)))
+            else:
+                entry = (rng.choice((SKIP, 3)), rng.randrange(256), PLAIN)
+            schema[state, number] = entry
+            commands += table.place(state, number, *entry, ways=rng.choice(((0, 1), (1, 0))))
+    commands += [reg_write(COLUMN_ENABLE, rng.randrange(1, 128)), reg_write(ROUTE, rng.randrange(4096))]
+    case.config(commands)
+
+    def value(wire):
+        roll = rng.random()
+        if roll < 0.3:
+            return rng.randrange(128)
+        if roll < 0.5:
+            return rng.choice((0, 1, 1 << 31, (1 << 32) - 1, 1 << 63, ALL_ONES))
+        return rng.getrandbits(rng.choice((16, 32, 64)))
+
+    def any_field(number, wire):
+        if wire == VARINT:
+            item = value(wire)
+            roll = rng.random()
+            if roll < 0.1:
+                return tag(number, VARINT) + varint(item, 10)
+            if roll < 0.15:
+                return tag(number, VARINT) + bytes([0xFF] * 9 + [rng.randrange(2, 128)])
+            return varint_field(number, item)
+        if wire == FIXED64:
+            return fixed64_field(number, value(wire))
+        if wire == FIXED32:
+            return fixed32_field(number, value(wire))
+        return bytes_field(number, rng.randbytes(rng.choice((0, 1, 5, 20, 40, 90))))
+
+    def message(state, depth):
+        fields = []
+        known = [number for (owner, number) in schema if owner == state]
+        for _ in range(rng.randint(0 if depth else 1, 6 if depth < 2 else 3)):
+            if fields and rng.random() < 0.1:
+                fields.append(rng.choice(fields))
+                continue
+            if rng.random() < 0.7:
+                number = rng.choice(known)
+            else:
+                number = rng.randint(1, 40)
+                while (state, number) in schema:
+                    number += 1
+            action, target, decode = schema.get((state, number), (SKIP, 0, PLAIN))
+            wire = rng.choice((VARINT, FIXED64, LENGTH, FIXED32))
+            if action == DESCEND and rng.random() < 0.85:
+                fields.append(bytes_field(number, message(target, depth + 1)))
+            elif action == DESCEND and wire == LENGTH:
+                fields.append(bytes_field(number, b""))
+            else:
+                fields.append(any_field(number, wire))
+        return b"".join(fields)
+
+    def broken(record):
+        kind = rng.randrange(6)
+        unknown = 1000 + rng.randrange(100)
+        while (0, unknown) in schema:
+            unknown += 1
+        if kind == 0:
+            return record + tag(unknown, rng.choice((3, 4, 6, 7))) + rng.randbytes(4)
+        if kind == 1:
+            return record + tag(0, rng.choice((VARINT, LENGTH))) + b"\x01"
+        if kind == 2:
+            return record + tag(unknown, VARINT) + b"\x80" * rng.randint(1, 9)
+        if kind == 3:
+            return record + tag(unknown, LENGTH) + varint(rng.randrange(1 << 24, 1 << 28))
+        if kind == 4:
+            return record + tag(unknown, FIXED64) + rng.randbytes(rng.randint(0, 7))
+        return record + tag(unknown, VARINT) + b"\xff" * 10 + b"\x01"
+
+    def configure():
+        commands = [reg_write(COLUMN_ENABLE, rng.randrange(128)), reg_write(ROUTE, rng.randrange(4096))]
+        enables = 0
+        for slot in rng.sample(range(SLOTS), rng.randint(0, 2)):
+            operation = rng.choice((EQUAL, AT_LEAST, AT_MOST, NULL, NULL))
+            constant = rng.choice((0, 1, 100, 1 << 31, 1 << 63, ALL_ONES, rng.getrandbits(64)))
+            commands += slot_setup(slot, operation, rng.randrange(8), constant, rng.random() < 0.5)
+            enables |= 1 << slot
+        commands += [reg_write(PRED_CONTROL, enables)]
+        if rng.random() < 0.5:
+            commands += [reg_read(rng.choice((ID, COLUMN_ENABLE, ROUTE, PRED_CONTROL, COMMITTED)))]
+        if rng.random() < 0.5:
+            commands += [table.read(*rng.choice(list(schema)))]
+        return commands
+
+    configure_at = set(rng.sample(range(1, 400), 7))
+    for index in range(400):
+        if index in configure_at:
+            case.config(configure(), rng.choice((0, 5)))
+        record = message(0, 0)
+        if rng.random() < 0.07:
+            record = broken(record)
+        gap = rng.choice((0,) * 6 + (1, 2, 3, 7, 20, 40))
+        beat_gap = rng.choice((0,) * 8 + (1, 4))
+        case.record(record, gap, beat_gap)
+    case.config(counter_reads())
+    return case
+
+
+CASES = [sustained, clustered, nested, commit_discard, config_case, malformed, latency,
+         lambda: reset_case("core"), lambda: reset_case("fabric"), random_case]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    default = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    parser.add_argument("--out", default=default)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    titles = ("case", "records", "rows", "resp", "beats", "in bytes", "rows bytes", "passes")
+    print("{:16} {:>7} {:>5} {:>5} {:>6} {:>9} {:>10} {:>7}".format(*titles))
+    for make in CASES:
+        summary = make().write(arguments.out)
+        print("{:16} {:7} {:5} {:5} {:6} {:9} {:10} {:>7}".format(*summary[:7], str(summary[7])))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,346 @@
+// Configuration commands, register file, table clear walk and event counters.
+module config_unit
+  import projector_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         config_valid,
+  output logic         config_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0] config_data,    // bytes 1 and 7:4 are not part of a command
+  input  logic         config_last,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         busy,
+  output logic         walk_busy,
+  output logic         table_select,
+  output logic         table_write,
+  output logic         table_read,
+  output logic         table_way,
+  output logic [7:0]   table_index,
+  output logic [63:0]  table_write_data,
+  input  logic [63:0]  table_read_data,
+  output logic [6:0]   column_enable,
+  output logic [15:0]  slot_enable,
+  output logic [1:0]   slot_operation [SLOTS],
+  output logic         slot_signed [SLOTS],
+  output logic [2:0]   slot_column [SLOTS],
+  output logic [63:0]  slot_constant [SLOTS],
+  output logic [11:0]  route,
+  output logic         response_valid,
+  input  logic         response_ready,
+  output logic [7:0]   response_opcode,
+  output logic [15:0]  response_address,
+  output logic [63:0]  response_data,
+  input  logic         event_committed,
+  input  logic         event_discarded,
+  input  logic         event_malformed,
+  input  logic         event_window,
+  input  logic         event_pass,
+  input  logic         latency_valid,
+  input  logic [7:0]   latency_cycles
+);
+
+  localparam logic [63:0] ID_VALUE = 64'h50524F4A00010000 | 64'(LANES);
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_EXECUTE,
+    STATE_ACCESS,                       // table bus driven
+    STATE_CAPTURE,                      // table read data valid
+    STATE_RESPOND
+  } command_state_t;
+
+  // TABLE CLEAR WALK
+  logic [9:0] walk_index;
+  logic       walk_issue;
+
+  assign walk_issue = ~walk_index[9];
+
+  // Hold walk_busy one cycle past the last issue, until that write has left the table bus.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_index <= '0;
+      walk_busy <= 1'b1;
+    end else begin
+      if (walk_issue) begin
+        walk_index <= walk_index + 10'd1;
+      end
+      walk_busy <= walk_issue;
+    end
+  end
+
+  // COMMAND REGISTERS
+  command_state_t state;
+  logic [7:0]     command_opcode;
+  logic [15:0]    command_address;
+  logic [63:0]    command_data;
+  logic           take;
+
+  assign config_ready = (state == STATE_IDLE) & ~walk_busy;
+  assign take = config_valid & config_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_opcode <= '0;
+      command_address <= '0;
+      command_data <= '0;
+    end else if (take) begin
+      command_opcode <= config_data[7:0];
+      command_address <= config_data[31:16];
+      command_data <= config_data[127:64];
+    end
+  end
+
+  // COMMAND DECODE
+  logic execute;
+  logic register_write;
+  logic register_read;
+  logic table_command;
+  logic table_command_read;
+
+  assign execute = state == STATE_EXECUTE;
+  assign register_write = execute & (command_opcode == OPCODE_REG_WRITE);
+  assign register_read = execute & (command_opcode == OPCODE_REG_READ);
+  assign table_command = (command_opcode == OPCODE_TABLE_WRITE) | (command_opcode == OPCODE_TABLE_READ);
+  assign table_command_read = command_opcode == OPCODE_TABLE_READ;
+
+  // COMMAND SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (take) begin
+            state <= STATE_EXECUTE;
+          end
+        end
+        STATE_EXECUTE: begin
+          if (register_read) begin
+            state <= STATE_RESPOND;
+          end else if (table_command) begin
+            state <= STATE_ACCESS;
+          end else begin
+            state <= STATE_IDLE;
+          end
+        end
+        STATE_ACCESS: begin
+          if (table_command_read) begin
+            state <= STATE_CAPTURE;
+          end else begin
+            state <= STATE_IDLE;
+          end
+        end
+        STATE_CAPTURE: begin
+          state <= STATE_RESPOND;
+        end
+        STATE_RESPOND: begin
+          if (response_ready) begin
+            state <= STATE_IDLE;
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign busy = state != STATE_IDLE;
+
+  // TABLE BUS
+  logic bus_command;
+  logic bus_load;
+
+  assign bus_command = execute & table_command;
+  assign bus_load = walk_issue | bus_command;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_select <= 1'b0;
+      table_write <= 1'b0;
+      table_read <= 1'b0;
+    end else begin
+      table_select <= bus_load | ((state == STATE_ACCESS) & table_command_read);
+      table_write <= walk_issue | (bus_command & ~table_command_read);
+      table_read <= bus_command & table_command_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_way <= 1'b0;
+      table_index <= '0;
+      table_write_data <= '0;
+    end else if (bus_load) begin
+      table_way <= walk_issue ? walk_index[8] : command_address[8];
+      table_index <= walk_issue ? walk_index[7:0] : command_address[7:0];
+      table_write_data <= walk_issue ? 64'd0 : command_data;
+    end
+  end
+
+  // CONTROL REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_enable <= '0;
+      slot_enable <= '0;
+      route <= '0;
+    end else if (register_write) begin
+      if (command_address == REG_COLUMN_ENABLE) begin
+        column_enable <= command_data[6:0];
+      end
+      if (command_address == REG_PRED_CONTROL) begin
+        slot_enable <= command_data[15:0];
+      end
+      if (command_address == REG_ROUTE) begin
+        route <= command_data[11:0];
+      end
+    end
+  end
+
+  // SLOT REGISTERS
+  logic slot_page;                      // address lies in the control or constant page
+  logic slot_write [SLOTS];
+  logic slot_clock [SLOTS];
+  logic slot_reset_open;
+
+  assign slot_page = (command_address[15:4] == REG_SLOT_CONTROL[15:4]) | (command_address[15:4] == REG_SLOT_CONSTANT[15:4]);
+
+  // Open every slot gate during reset, since the slot flops behind them reset synchronously and need an edge.
+  assign slot_reset_open = ~rst_n;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    assign slot_write[slot] = register_write & slot_page & (command_address[3:0] == 4'(slot));
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (slot_write[slot] | slot_reset_open),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clock[slot])
+    );
+
+    logic [1:0]  operation;
+    logic        signedness;
+    logic [2:0]  column;
+    logic [63:0] constant;
+
+    // One gate serves both registers of a slot, and the page bit picks the one written.
+    always_ff @(posedge slot_clock[slot]) begin
+      if (!rst_n) begin
+        operation <= '0;
+        signedness <= 1'b0;
+        column <= '0;
+        constant <= '0;
+      end else if (command_address[5]) begin
+        constant <= command_data;
+      end else begin
+        operation <= command_data[1:0];
+        signedness <= command_data[2];
+        column <= command_data[6:4];
+      end
+    end
+
+    assign slot_operation[slot] = operation;
+    assign slot_signed[slot] = signedness;
+    assign slot_column[slot] = column;
+    assign slot_constant[slot] = constant;
+  end
+
+  // EVENT COUNTERS
+  logic [31:0] committed_count;
+  logic [31:0] discarded_count;
+  logic [31:0] malformed_count;
+  logic [31:0] window_count;
+  logic [31:0] pass_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      committed_count <= '0;
+      discarded_count <= '0;
+      malformed_count <= '0;
+      window_count <= '0;
+      pass_count <= '0;
+    end else begin
+      if (event_committed) begin
+        committed_count <= committed_count + 32'd1;
+      end
+      if (event_discarded) begin
+        discarded_count <= discarded_count + 32'd1;
+      end
+      if (event_malformed) begin
+        malformed_count <= malformed_count + 32'd1;
+      end
+      if (event_window) begin
+        window_count <= window_count + 32'd1;
+      end
+      if (event_pass) begin
+        pass_count <= pass_count + 32'd1;
+      end
+    end
+  end
+
+  // LATENCY MAXIMUM
+  logic [7:0] latency_max;
+  logic       latency_clear;
+
+  assign latency_clear = register_read & (command_address == REG_LATENCY_MAX);
+
+  // A sample that arrives with the clearing read starts the next maximum rather than being lost.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latency_max <= '0;
+    end else if (latency_clear) begin
+      latency_max <= latency_valid ? latency_cycles : 8'd0;
+    end else if (latency_valid && (latency_cycles > latency_max)) begin
+      latency_max <= latency_cycles;
+    end
+  end
+
+  // REGISTER READ
+  logic [63:0] read_value;
+  logic [3:0]  read_slot;
+
+  assign read_slot = command_address[3:0];
+
+  always_comb begin
+    read_value = '0;
+    case (command_address)
+      REG_ID: read_value = ID_VALUE;
+      REG_COLUMN_ENABLE: read_value = {57'd0, column_enable};
+      REG_PRED_CONTROL: read_value = {48'd0, slot_enable};
+      REG_ROUTE: read_value = {52'd0, route};
+      REG_COMMITTED: read_value = {32'd0, committed_count};
+      REG_DISCARDED: read_value = {32'd0, discarded_count};
+      REG_MALFORMED: read_value = {32'd0, malformed_count};
+      REG_WINDOWS: read_value = {32'd0, window_count};
+      REG_PASSES: read_value = {32'd0, pass_count};
+      REG_LATENCY_MAX: read_value = {56'd0, latency_max};
+      default: begin
+        if (command_address[15:4] == REG_SLOT_CONTROL[15:4]) begin
+          read_value = {57'd0, slot_column[read_slot], 1'b0, slot_signed[read_slot], slot_operation[read_slot]};
+        end else if (command_address[15:4] == REG_SLOT_CONSTANT[15:4]) begin
+          read_value = slot_constant[read_slot];
+        end
+      end
+    endcase
+  end
+
+  // RESPONSE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_data <= '0;
+    end else if (register_read) begin
+      response_data <= read_value;
+    end else if (state == STATE_CAPTURE) begin
+      response_data <= table_read_data;
+    end
+  end
+
+  assign response_valid = state == STATE_RESPOND;
+  assign response_opcode = command_opcode;
+  assign response_address = command_address;
+
+endmodule

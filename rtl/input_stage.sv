@@ -1,0 +1,195 @@
+// C0 input stage with its skid buffer, packing check and configuration steering.
+module input_stage
+  import projector_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         flush_n,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  input  logic [255:0] s_axis_tdata,
+  input  logic [31:0]  s_axis_tkeep,
+  input  logic         s_axis_tlast,
+  input  logic         s_axis_tuser,
+  input  logic         hold,
+  input  logic         pipeline_idle,
+  input  logic         config_busy,
+  output logic         beat_valid,
+  input  logic         beat_ready,
+  output logic [255:0] beat_data,
+  output logic [5:0]   beat_bytes,
+  output logic         beat_last,
+  output logic         beat_error,
+  output logic [7:0]   beat_stamp,
+  output logic         config_valid,
+  input  logic         config_ready,
+  output logic [127:0] config_data,
+  output logic         config_last,
+  output logic [7:0]   stamp_now
+);
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic [5:0]   bytes;
+    logic         last;
+    logic         error;
+    logic         configuration;  // beat of a configuration packet
+    logic         first;          // first beat of its packet
+    logic [7:0]   stamp;
+  } entry_t;
+
+  // CYCLE STAMP
+  logic [7:0] stamp_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamp_count <= '0;
+    end else begin
+      stamp_count <= stamp_count + 8'd1;
+    end
+  end
+
+  assign stamp_now = stamp_count;
+
+  // PACKING CHECK
+  logic       keep_full;
+  logic       keep_gap;
+  logic [5:0] keep_run;                // set bytes from byte 0 up to the first clear one
+
+  assign keep_full = &s_axis_tkeep;
+
+  always_comb begin
+    keep_gap = ~s_axis_tkeep[0];
+    for (int i = 1; i < WINDOW_BYTES; i++) begin
+      keep_gap = keep_gap | (s_axis_tkeep[i] & ~s_axis_tkeep[i - 1]);
+    end
+  end
+
+  always_comb begin
+    keep_run = 6'(WINDOW_BYTES);
+    for (int i = WINDOW_BYTES - 1; i >= 0; i--) begin
+      if (!s_axis_tkeep[i]) begin
+        keep_run = 6'(i);
+      end
+    end
+  end
+
+  // PACKET TRACKING
+  logic   accept;
+  logic   store;
+  logic   packet_open;
+  logic   packet_configuration;
+  logic   dropping;
+  logic   incoming_configuration;
+  entry_t incoming;
+
+  assign accept = s_axis_tvalid & s_axis_tready;
+  assign store = accept & ~dropping;
+  assign incoming_configuration = packet_open ? packet_configuration : s_axis_tuser;
+
+  always_comb begin
+    incoming.data = s_axis_tdata;
+    incoming.last = s_axis_tlast;
+    incoming.first = ~packet_open;
+    incoming.configuration = incoming_configuration;
+    incoming.bytes = s_axis_tlast ? keep_run : 6'(WINDOW_BYTES);
+    incoming.error = ~incoming_configuration & (s_axis_tlast ? keep_gap : ~keep_full);
+    incoming.stamp = stamp_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !flush_n) begin
+      packet_open <= 1'b0;
+    end else if (store) begin
+      packet_open <= ~s_axis_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packet_configuration <= 1'b0;
+    end else if (store && !packet_open) begin
+      packet_configuration <= s_axis_tuser;
+    end
+  end
+
+  // Take and discard the rest of a packet that a fabric reset cut, because the decompressor keeps sending it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropping <= 1'b0;
+    end else if (!flush_n) begin
+      dropping <= dropping | packet_open;
+    end else if (accept && s_axis_tlast) begin
+      dropping <= 1'b0;
+    end
+  end
+
+  // SKID BUFFER
+  logic   head_valid;
+  logic   spare_valid;
+  entry_t head;
+  entry_t spare;
+  logic   pop;
+  logic   head_enable;
+  logic   spare_enable;
+  logic   spare_valid_next;
+
+  assign pop = (beat_valid & beat_ready) | (config_valid & config_ready);
+  assign head_enable = (pop & spare_valid) | (store & (~head_valid | pop));
+  assign spare_enable = store & head_valid & ~pop;
+  assign spare_valid_next = (spare_valid & ~pop) | spare_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !flush_n) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      head_valid <= spare_valid | store | (head_valid & ~pop);
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else if (head_enable) begin
+      head <= spare_valid ? spare : incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare <= '0;
+    end else if (spare_enable) begin
+      spare <= incoming;
+    end
+  end
+
+  // TREADY
+  logic ready_flop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_flop <= 1'b0;
+    end else begin
+      ready_flop <= ~hold & ~spare_valid_next;
+    end
+  end
+
+  // Gate with both reset synchronizer outputs, which fall at once, to refuse a beat in the cycle a reset arrives.
+  assign s_axis_tready = ready_flop & rst_n & flush_n;
+
+  // STEERING
+  assign beat_valid = head_valid & ~head.configuration & ~config_busy & flush_n;
+  assign config_valid = head_valid & head.configuration & (~head.first | pipeline_idle) & flush_n;
+
+  assign beat_data = head.data;
+  assign beat_bytes = head.bytes;
+  assign beat_last = head.last;
+  assign beat_error = head.error;
+  assign beat_stamp = head.stamp;
+
+  assign config_data = head.data[127:0];
+  assign config_last = head.last;
+
+endmodule

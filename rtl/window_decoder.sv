@@ -1,0 +1,156 @@
+// C1 decode of every byte offset of a window over that window and the next beat of its record.
+module window_decoder
+  import projector_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           beat_valid,
+  output logic           beat_ready,
+  input  logic [255:0]   beat_data,
+  input  logic [5:0]     beat_bytes,
+  input  logic           beat_last,
+  input  logic           beat_error,
+  input  logic [7:0]     beat_stamp,
+  output logic           window_valid,
+  input  logic           window_ready,
+  output logic           window_first,
+  output logic           window_last,
+  output logic [5:0]     window_bytes,
+  output logic           window_error,
+  output logic [7:0]     window_stamp,
+  output logic [511:0]   window_data,
+  output offset_decode_t window_decode [WINDOW_BYTES],
+  output logic           busy
+);
+
+  localparam int PAIR_BYTES = 2 * WINDOW_BYTES;
+  localparam int REACH_BYTES = 15;     // bytes that one offset decoder looks at
+
+  // HELD BEAT
+  logic         held_valid;
+  logic [255:0] held_data;
+  logic [5:0]   held_bytes;
+  logic         held_last;
+  logic         held_error;
+  logic [7:0]   held_stamp;
+  logic         held_first;
+  logic         record_open;           // a record has beats still to come
+
+  // HANDSHAKE
+  logic output_free;
+  logic decode_fire;
+  logic take_beat;
+
+  assign output_free = ~window_valid | window_ready;
+  assign decode_fire = held_valid & output_free & (held_last | beat_valid);
+  assign beat_ready = ~held_valid | output_free;
+  assign take_beat = beat_valid & beat_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      record_open <= 1'b0;
+    end else begin
+      if (take_beat) begin
+        held_valid <= 1'b1;
+        record_open <= ~beat_last;
+      end else if (decode_fire) begin
+        held_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_data <= '0;
+      held_bytes <= '0;
+      held_last <= 1'b0;
+      held_error <= 1'b0;
+      held_stamp <= '0;
+      held_first <= 1'b0;
+    end else if (take_beat) begin
+      held_data <= beat_data;
+      held_bytes <= beat_bytes;
+      held_last <= beat_last;
+      held_error <= beat_error;
+      held_stamp <= beat_stamp;
+      held_first <= ~record_open;
+    end
+  end
+
+  // WINDOW PAIR
+  // Bytes past the record end read as zero and are marked absent, so a varint
+  // that would need them is reported as unterminated.
+  logic [PAIR_BYTES-1:0]   present;
+  logic [8*PAIR_BYTES-1:0] pair;
+
+  always_comb begin
+    for (int b = 0; b < WINDOW_BYTES; b++) begin
+      present[b] = 6'(b) < held_bytes;
+      present[WINDOW_BYTES + b] = ~held_last & (6'(b) < beat_bytes);
+      pair[8 * b +: 8] = present[b] ? held_data[8 * b +: 8] : 8'h00;
+      pair[8 * (WINDOW_BYTES + b) +: 8] = present[WINDOW_BYTES + b] ? beat_data[8 * b +: 8] : 8'h00;
+    end
+  end
+
+  // OFFSET DECODERS
+  // The last offset reaches byte 45 of the pair, so no padding is needed.
+  offset_decode_t decode [WINDOW_BYTES];
+
+  for (genvar offset = 0; offset < WINDOW_BYTES; offset++) begin : g_offset
+    logic [4:0] tail_more;
+
+    for (genvar i = 0; i < 5; i++) begin : g_tail
+      assign tail_more[i] = pair[8 * (offset + 10 + i) + 7];
+    end
+
+    offset_decoder #(
+      .OFFSET(offset)
+    ) u_offset (
+      .field_bytes(pair[8 * offset +: 80]),
+      .tail_more  (tail_more),
+      .present    (present[offset +: REACH_BYTES]),
+      .decode     (decode[offset])
+    );
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
+    end else begin
+      if (decode_fire) begin
+        window_valid <= 1'b1;
+      end else if (window_ready) begin
+        window_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_first <= 1'b0;
+      window_last <= 1'b0;
+      window_bytes <= '0;
+      window_error <= 1'b0;
+      window_stamp <= '0;
+      window_data <= '0;
+      for (int o = 0; o < WINDOW_BYTES; o++) begin
+        window_decode[o] <= '0;
+      end
+    end else if (decode_fire) begin
+      window_first <= held_first;
+      window_last <= held_last;
+      window_bytes <= held_bytes;
+      window_error <= held_error;
+      window_stamp <= held_stamp;
+      window_data <= pair;
+      for (int o = 0; o < WINDOW_BYTES; o++) begin
+        window_decode[o] <= decode[o];
+      end
+    end
+  end
+
+  assign busy = held_valid | window_valid;
+
+endmodule

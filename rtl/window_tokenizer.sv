@@ -1,0 +1,685 @@
+// C2 field boundaries, nesting stack and table reads, with the window sideband of C3 to C5.
+module window_tokenizer
+  import projector_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           window_valid,
+  output logic           window_ready,
+  input  logic           window_first,
+  input  logic           window_last,
+  input  logic [5:0]     window_bytes,
+  input  logic           window_error,
+  input  logic [7:0]     window_stamp,
+  input  logic [511:0]   window_data,
+  input  offset_decode_t window_decode [WINDOW_BYTES],
+  output logic           issue_valid [LANES],
+  output logic [28:0]    issue_field [LANES],
+  output logic [1:0]     issue_wire [LANES],
+  output logic [7:0]     issue_state [LANES],
+  output logic [7:0]     issue_index0 [LANES],
+  output logic [7:0]     issue_index1 [LANES],
+  output logic [5:0]     issue_value_offset [LANES],
+  output logic [23:0]    issue_length [LANES],
+  output logic [511:0]   lookup_data,
+  input  logic           lane_descend [LANES],
+  input  logic [7:0]     lane_next_state [LANES],
+  output logic           lane_kill [LANES],
+  output logic           stage5_valid,
+  output logic           stage5_end,
+  output logic           stage5_malformed,
+  output logic [7:0]     stage5_stamp,
+  output logic           window_taken,
+  output logic           pass_issued,
+  output logic           busy
+);
+
+  // Levels that end on the same byte share one group, so one compare pops them all.
+  localparam int GROUPS = STACK_DEPTH;
+  localparam int COUNTS = GROUPS + 1;  // one-hot group count, 0 to 16
+
+  // KEPT WINDOW
+  offset_decode_t kept_decode [WINDOW_BYTES];
+  logic [511:0]   kept_data;
+  logic [19:0]    kept_window;         // window number within its record
+  logic           kept_last;
+  logic [5:0]     kept_bytes;
+  logic [7:0]     kept_stamp;
+  logic [24:0]    kept_next [WINDOW_BYTES];
+  logic           kept_ok [WINDOW_BYTES];
+  logic [7:0]     kept_hash0 [WINDOW_BYTES];
+  logic [7:0]     kept_hash1 [WINDOW_BYTES];
+  logic           kept_is_start [WINDOW_BYTES];  // the next field starts in_nested the record and window
+
+  // PASS CONTEXT
+  logic [24:0]       carry;            // next start, from the kept window's first byte
+  logic              kept_more;        // starts remain in the kept window
+  logic [COUNTS-1:0] group_count;
+  logic [7:0]        state;
+  logic              stopped;
+
+  // NESTING STACK
+  logic [24:0] group_end [GROUPS];     // record position where the group ends
+  logic [7:0]  group_parent [GROUPS];  // state restored when the group ends
+  logic [4:0]  group_depth [GROUPS];   // levels up to and including the group
+
+  // ISSUED LANES
+  logic              lane_valid [LANES];
+  logic [7:0]        lane_state [LANES];
+  logic [COUNTS-1:0] lane_count [LANES];
+  logic [5:0]        lane_value_offset [LANES];
+  logic [24:0]       lane_next [LANES];
+
+  // DESCENT SELECT
+  // The lanes send descend and next state straight from the table compare,
+  // so everything below that depends on them is kept to a few selects.
+  logic [LANES-1:0] descend;
+  logic [LANES-1:0] first_descend;
+  logic             replay;
+
+  always_comb begin
+    logic earlier;
+    earlier = 1'b0;
+    for (int j = 0; j < LANES; j++) begin
+      descend[j] = lane_descend[j] & lane_valid[j];
+      lane_kill[j] = earlier;
+      first_descend[j] = descend[j] & ~earlier;
+      earlier = earlier | descend[j];
+    end
+  end
+
+  assign replay = |descend;
+
+  // NORMAL PASS SOURCE
+  logic        normal_formed;
+  logic        normal_fresh;           // first window of a record
+  logic [24:0] normal_next [WINDOW_BYTES];
+  logic        normal_ok [WINDOW_BYTES];
+  logic [7:0]  normal_hash0 [WINDOW_BYTES];
+  logic [7:0]  normal_hash1 [WINDOW_BYTES];
+  logic        normal_is_start [WINDOW_BYTES];
+  logic        normal_last;
+  logic [5:0]  normal_bytes;
+  logic [7:0]  normal_stamp;
+  logic        normal_error;
+  logic [19:0] normal_window;
+  logic [19:0] following_window;
+
+  assign normal_formed = kept_more | window_valid;
+  assign normal_fresh = ~kept_more & window_first;
+  assign normal_last = kept_more ? kept_last : window_last;
+  assign normal_bytes = kept_more ? kept_bytes : window_bytes;
+  assign normal_stamp = kept_more ? kept_stamp : window_stamp;
+  assign normal_error = ~kept_more & window_error;
+  assign following_window = kept_window + 20'd1;
+
+  always_comb begin
+    normal_window = following_window;
+    if (kept_more) begin
+      normal_window = kept_window;
+    end else if (window_first) begin
+      normal_window = '0;
+    end
+  end
+
+  for (genvar o = 0; o < WINDOW_BYTES; o++) begin : g_offset
+    assign kept_next[o] = kept_decode[o].next;
+    assign kept_ok[o] = kept_decode[o].ok;
+    assign kept_hash0[o] = kept_decode[o].hash0;
+    assign kept_hash1[o] = kept_decode[o].hash1;
+    assign kept_is_start[o] = (kept_next[o][24:5] == '0) & (~kept_last | ({1'b0, kept_next[o][4:0]} < kept_bytes));
+
+    assign normal_next[o] = kept_more ? kept_next[o] : window_decode[o].next;
+    assign normal_ok[o] = kept_more ? kept_ok[o] : window_decode[o].ok;
+    assign normal_hash0[o] = kept_more ? kept_hash0[o] : window_decode[o].hash0;
+    assign normal_hash1[o] = kept_more ? kept_hash1[o] : window_decode[o].hash1;
+    assign normal_is_start[o] = (normal_next[o][24:5] == '0) & (~normal_last | ({1'b0, normal_next[o][4:0]} < normal_bytes));
+  end
+
+  // NORMAL PASS START
+  logic              normal_start_in;  // the carried start lies in this window
+  logic [4:0]        normal_start;
+  logic [24:0]       normal_carry;     // carried start, from this window's first byte
+  logic [COUNTS-1:0] normal_count_start;
+  logic [7:0]        normal_state_start;
+  logic              normal_stopped;
+
+  always_comb begin
+    normal_start_in = carry[24:5] == 20'd1;
+    normal_start = carry[4:0];
+    normal_carry = {carry[24:5] - 20'd1, carry[4:0]};
+    if (kept_more) begin
+      normal_start_in = carry[24:5] == '0;
+      normal_carry = carry;
+    end else if (window_first) begin
+      normal_start_in = 1'b1;
+      normal_start = '0;
+      normal_carry = '0;
+    end
+  end
+
+  assign normal_count_start = normal_fresh ? COUNTS'(1) : group_count;
+  assign normal_state_start = normal_fresh ? 8'd0 : state;
+  assign normal_stopped = (~normal_fresh & stopped) | normal_error;
+
+  // STACK AGAINST THE WINDOWS
+  logic [GROUPS-1:0] group_in_kept;
+  logic [GROUPS-1:0] group_in_normal;
+  logic              normal_bottom_at_end;  // group 0 ends at the record end
+  logic              kept_bottom_at_end;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic in_following;
+
+    assign group_in_kept[g] = group_end[g][24:5] == kept_window;
+    assign in_following = group_end[g][24:5] == following_window;
+    assign group_in_normal[g] = kept_more ? group_in_kept[g] : in_following;
+  end
+
+  assign normal_bottom_at_end = group_end[0] == ({normal_window, 5'd0} + 25'(normal_bytes));
+  assign kept_bottom_at_end = group_end[0] == ({kept_window, 5'd0} + 25'(kept_bytes));
+
+  // NORMAL PASS CHAIN
+  logic [4:0]        normal_position [LANES + 1];
+  logic              normal_reach [LANES + 1];
+  logic [COUNTS-1:0] normal_count [LANES + 1];
+  logic [7:0]        normal_state [LANES + 1];
+  logic [LANES:0]    normal_issue;
+  logic [LANES-1:0]  normal_fault;
+  logic [7:0]        normal_index0 [LANES];
+  logic [7:0]        normal_index1 [LANES];
+
+  assign normal_position[0] = normal_start;
+  assign normal_reach[0] = normal_start_in & ~normal_stopped & (~normal_last | ({1'b0, normal_start} < normal_bytes));
+  assign normal_count[0] = normal_count_start;
+  assign normal_state[0] = normal_state_start;
+  assign normal_issue[LANES] = 1'b0;
+
+  for (genvar r = 0; r < LANES; r++) begin : g_normal
+    logic [GROUPS-1:0] ends_here;
+    logic [7:0]        top_parent;
+    logic              pop;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign ends_here[g] = normal_count[r][g + 1] & group_in_normal[g] & (group_end[g][4:0] == normal_position[r]);
+    end
+
+    always_comb begin
+      top_parent = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        top_parent = top_parent | ({8{normal_count[r][g + 1]}} & group_parent[g]);
+      end
+    end
+
+    assign pop = normal_reach[r] & (|ends_here);
+    assign normal_count[r + 1] = pop ? normal_count[r] >> 1 : normal_count[r];
+    assign normal_state[r + 1] = pop ? top_parent : normal_state[r];
+    assign normal_issue[r] = normal_reach[r] & normal_ok[normal_position[r]];
+    assign normal_fault[r] = normal_reach[r] & ~normal_ok[normal_position[r]];
+    assign normal_reach[r + 1] = normal_issue[r] & normal_is_start[normal_position[r]];
+    assign normal_position[r + 1] = normal_next[normal_position[r]][4:0];
+    assign normal_index0[r] = state_part0(normal_state[r + 1]) ^ normal_hash0[normal_position[r]];
+    assign normal_index1[r] = state_part1(normal_state[r + 1]) ^ normal_hash1[normal_position[r]];
+  end
+
+  // NORMAL PASS RESULT
+  logic [4:0]  normal_last_position;
+  logic        normal_further;
+  logic [24:0] normal_carry_out;
+  logic        normal_stack_clear;
+  logic        normal_end;
+  logic        normal_malformed;
+  logic        normal_stop;
+
+  always_comb begin
+    normal_last_position = '0;
+    for (int r = 0; r < LANES; r++) begin
+      normal_last_position = normal_last_position | ({5{normal_issue[r] & ~normal_issue[r + 1]}} & normal_position[r]);
+    end
+  end
+
+  assign normal_further = normal_reach[LANES];
+
+  always_comb begin
+    normal_carry_out = normal_carry;
+    if (normal_further) begin
+      normal_carry_out = 25'(normal_position[LANES]);
+    end else if (normal_issue[0]) begin
+      normal_carry_out = normal_next[normal_last_position];
+    end
+  end
+
+  assign normal_stack_clear = normal_count[LANES][0] | (normal_count[LANES][1] & normal_bottom_at_end);
+  assign normal_stop = normal_stopped | (|normal_fault);
+  assign normal_end = ~normal_further & normal_last;
+  assign normal_malformed = normal_stop | (normal_carry_out != 25'(normal_bytes)) | ~normal_stack_clear;
+
+  // REPLAY CHAINS
+  // One chain is formed for every lane that could descend, from its value
+  // offset in the kept window, while the table is read. The table output then
+  // picks a chain and supplies the nested state for the lanes still in_nested.
+  logic [4:0]        replay_position [LANES][LANES + 1];
+  logic              replay_issue [LANES][LANES];
+  logic              replay_in_nested [LANES][LANES];
+  logic [7:0]        replay_state [LANES][LANES];    // state of a lane that has left the nested group
+  logic [COUNTS-1:0] replay_count [LANES][LANES];
+  logic [7:0]        replay_hash0 [LANES][LANES];
+  logic [7:0]        replay_hash1 [LANES][LANES];
+  logic [LANES-1:0]  replay_further;
+  logic [LANES-1:0]  replay_any;
+  logic [LANES-1:0]  replay_stop;
+  logic [LANES-1:0]  replay_in_nested_out;
+  logic [LANES-1:0]  replay_stack_clear;
+  logic [4:0]        replay_last_position [LANES];
+  logic [7:0]        replay_state_out [LANES];
+  logic [COUNTS-1:0] replay_count_out [LANES];
+  logic              push_full [LANES];
+  logic              push_merge [LANES];
+  logic [24:0]       push_end [LANES];
+  logic [4:0]        push_depth [LANES];
+
+  for (genvar j = 0; j < LANES; j++) begin : g_replay
+    // Restore of the descending lane
+    logic [4:0]        depth;
+    logic [24:0]       top_end;
+    logic [7:0]        top_parent;
+    logic [7:0]        parent;
+    logic [COUNTS-1:0] below;          // group count once the nested group has ended
+    logic              nested_in;
+    logic              nested_at_end;
+    logic              start_in;
+
+    always_comb begin
+      depth = '0;
+      top_end = '0;
+      top_parent = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        depth = depth | ({5{lane_count[j][g + 1]}} & group_depth[g]);
+        top_end = top_end | ({25{lane_count[j][g + 1]}} & group_end[g]);
+        top_parent = top_parent | ({8{lane_count[j][g + 1]}} & group_parent[g]);
+      end
+    end
+
+    assign push_depth[j] = depth;
+    assign push_full[j] = depth[4];
+    assign push_end[j] = {kept_window + lane_next[j][24:5], lane_next[j][4:0]};
+    assign push_merge[j] = ~lane_count[j][0] & (top_end == push_end[j]);
+    assign parent = push_merge[j] ? top_parent : lane_state[j];
+    assign below = push_merge[j] ? lane_count[j] >> 1 : lane_count[j];
+    assign nested_in = lane_next[j][24:5] == '0;
+    assign nested_at_end = lane_next[j] == 25'(kept_bytes);
+    assign start_in = ~lane_value_offset[j][5];
+
+    // Chain through the kept window
+    logic [4:0]        chain [LANES + 1];
+    logic              reach [LANES + 1];
+    logic              in_nested [LANES + 1];
+    logic [COUNTS-1:0] count [LANES + 1];
+    logic [7:0]        alternate [LANES + 1];
+    logic [LANES:0]    issue;
+    logic [LANES-1:0]  fault;
+
+    assign chain[0] = lane_value_offset[j][4:0];
+    assign reach[0] = start_in & ~push_full[j] & (~kept_last | ({1'b0, lane_value_offset[j][4:0]} < kept_bytes));
+    assign in_nested[0] = 1'b1;
+    assign count[0] = below;
+    assign alternate[0] = parent;
+    assign issue[LANES] = 1'b0;
+
+    for (genvar r = 0; r < LANES; r++) begin : g_lane
+      logic [GROUPS-1:0] ends_here;
+      logic [7:0]        lane_top_parent;
+      logic              nested_ends;
+      logic              pop_nested;
+      logic              pop_group;
+      logic [4:0]        position;
+
+      assign position = chain[r];
+
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        assign ends_here[g] = count[r][g + 1] & group_in_kept[g] & (group_end[g][4:0] == position);
+      end
+
+      always_comb begin
+        lane_top_parent = '0;
+        for (int g = 0; g < GROUPS; g++) begin
+          lane_top_parent = lane_top_parent | ({8{count[r][g + 1]}} & group_parent[g]);
+        end
+      end
+
+      assign nested_ends = nested_in & (lane_next[j][4:0] == position);
+      assign pop_nested = reach[r] & in_nested[r] & nested_ends;
+      assign pop_group = reach[r] & ~in_nested[r] & (|ends_here);
+      assign in_nested[r + 1] = in_nested[r] & ~pop_nested;
+      assign count[r + 1] = pop_group ? count[r] >> 1 : count[r];
+      assign alternate[r + 1] = pop_group ? lane_top_parent : alternate[r];
+      assign issue[r] = reach[r] & kept_ok[position];
+      assign fault[r] = reach[r] & ~kept_ok[position];
+      assign reach[r + 1] = issue[r] & kept_is_start[position];
+      assign chain[r + 1] = kept_next[position][4:0];
+
+      assign replay_issue[j][r] = issue[r];
+      assign replay_in_nested[j][r] = in_nested[r + 1];
+      assign replay_state[j][r] = alternate[r + 1];
+      assign replay_count[j][r] = in_nested[r + 1] ? count[r + 1] << 1 : count[r + 1];
+      assign replay_hash0[j][r] = kept_hash0[position];
+      assign replay_hash1[j][r] = kept_hash1[position];
+    end
+
+    for (genvar r = 0; r <= LANES; r++) begin : g_position
+      assign replay_position[j][r] = chain[r];
+    end
+
+    always_comb begin
+      replay_last_position[j] = '0;
+      for (int r = 0; r < LANES; r++) begin
+        replay_last_position[j] = replay_last_position[j] | ({5{issue[r] & ~issue[r + 1]}} & replay_position[j][r]);
+      end
+    end
+
+    assign replay_further[j] = reach[LANES];
+    assign replay_any[j] = issue[0];
+    assign replay_stop[j] = push_full[j] | (|fault);
+    assign replay_in_nested_out[j] = in_nested[LANES];
+    assign replay_state_out[j] = alternate[LANES];
+    assign replay_count_out[j] = in_nested[LANES] ? count[LANES] << 1 : count[LANES];
+    assign replay_stack_clear[j] = in_nested[LANES] ? nested_at_end & below[0] : count[LANES][0] | (count[LANES][1] & kept_bottom_at_end);
+  end
+
+  // SELECTED REPLAY
+  logic              selected_further;
+  logic              selected_any;
+  logic              selected_stop;
+  logic              selected_in_nested;
+  logic              selected_stack_clear;
+  logic              selected_full;
+  logic              selected_merge;
+  logic [4:0]        selected_last_position;
+  logic [4:0]        selected_end_position;
+  logic [5:0]        selected_value_offset;
+  logic [7:0]        selected_next_state;
+  logic [7:0]        selected_state_out;
+  logic [7:0]        selected_lane_state;
+  logic [COUNTS-1:0] selected_count_out;
+  logic [COUNTS-1:0] selected_lane_count;
+  logic [24:0]       selected_push_end;
+  logic [4:0]        selected_push_depth;
+  logic [24:0]       replay_carry_out;
+  logic              replay_end;
+  logic              replay_malformed;
+
+  always_comb begin
+    selected_further = 1'b0;
+    selected_any = 1'b0;
+    selected_stop = 1'b0;
+    selected_in_nested = 1'b0;
+    selected_stack_clear = 1'b0;
+    selected_full = 1'b0;
+    selected_merge = 1'b0;
+    selected_last_position = '0;
+    selected_end_position = '0;
+    selected_value_offset = '0;
+    selected_next_state = '0;
+    selected_state_out = '0;
+    selected_lane_state = '0;
+    selected_count_out = '0;
+    selected_lane_count = '0;
+    selected_push_end = '0;
+    selected_push_depth = '0;
+    for (int j = 0; j < LANES; j++) begin
+      selected_further = selected_further | (first_descend[j] & replay_further[j]);
+      selected_any = selected_any | (first_descend[j] & replay_any[j]);
+      selected_stop = selected_stop | (first_descend[j] & replay_stop[j]);
+      selected_in_nested = selected_in_nested | (first_descend[j] & replay_in_nested_out[j]);
+      selected_stack_clear = selected_stack_clear | (first_descend[j] & replay_stack_clear[j]);
+      selected_full = selected_full | (first_descend[j] & push_full[j]);
+      selected_merge = selected_merge | (first_descend[j] & push_merge[j]);
+      selected_last_position = selected_last_position | ({5{first_descend[j]}} & replay_last_position[j]);
+      selected_end_position = selected_end_position | ({5{first_descend[j]}} & replay_position[j][LANES]);
+      selected_value_offset = selected_value_offset | ({6{first_descend[j]}} & lane_value_offset[j]);
+      selected_next_state = selected_next_state | ({8{first_descend[j]}} & lane_next_state[j]);
+      selected_state_out = selected_state_out | ({8{first_descend[j]}} & replay_state_out[j]);
+      selected_lane_state = selected_lane_state | ({8{first_descend[j]}} & lane_state[j]);
+      selected_count_out = selected_count_out | ({COUNTS{first_descend[j]}} & replay_count_out[j]);
+      selected_lane_count = selected_lane_count | ({COUNTS{first_descend[j]}} & lane_count[j]);
+      selected_push_end = selected_push_end | ({25{first_descend[j]}} & push_end[j]);
+      selected_push_depth = selected_push_depth | ({5{first_descend[j]}} & push_depth[j]);
+    end
+  end
+
+  always_comb begin
+    replay_carry_out = 25'(selected_value_offset);
+    if (selected_further) begin
+      replay_carry_out = 25'(selected_end_position);
+    end else if (selected_any) begin
+      replay_carry_out = kept_next[selected_last_position];
+    end
+  end
+
+  assign replay_end = ~selected_further & kept_last;
+  assign replay_malformed = selected_stop | (replay_carry_out != 25'(kept_bytes)) | ~selected_stack_clear;
+
+  // ISSUE
+  // The index is the only issue output on the automaton loop: the descending
+  // lane's next state is XORed into the precomputed field parts and selected.
+  logic        use_kept;
+  logic [28:0] source_field [WINDOW_BYTES];
+  logic [1:0]  source_wire [WINDOW_BYTES];
+  logic [5:0]  source_value_offset [WINDOW_BYTES];
+  logic [24:0] source_next [WINDOW_BYTES];
+  logic [4:0]  issue_position [LANES];
+  logic [24:0] issue_next [LANES];
+  logic [COUNTS-1:0] issue_count [LANES];
+
+  assign use_kept = replay | kept_more;
+
+  for (genvar o = 0; o < WINDOW_BYTES; o++) begin : g_source
+    assign source_field[o] = use_kept ? kept_decode[o].field : window_decode[o].field;
+    assign source_wire[o] = use_kept ? kept_decode[o].wire_type : window_decode[o].wire_type;
+    assign source_value_offset[o] = use_kept ? kept_decode[o].value_offset : window_decode[o].value_offset;
+    assign source_next[o] = use_kept ? kept_next[o] : window_decode[o].next;
+  end
+
+  for (genvar r = 0; r < LANES; r++) begin : g_issue
+    logic       replay_valid;
+    logic [7:0] replay_state_selected;
+    logic [7:0] replay_index0;
+    logic [7:0] replay_index1;
+    logic [4:0] replay_position_selected;
+    logic [COUNTS-1:0] replay_count_selected;
+
+    always_comb begin
+      replay_valid = 1'b0;
+      replay_state_selected = '0;
+      replay_index0 = '0;
+      replay_index1 = '0;
+      replay_position_selected = '0;
+      replay_count_selected = '0;
+      for (int j = 0; j < LANES; j++) begin
+        logic [7:0] lane_state_here;
+        lane_state_here = replay_in_nested[j][r] ? lane_next_state[j] : replay_state[j][r];
+        replay_valid = replay_valid | (first_descend[j] & replay_issue[j][r]);
+        replay_state_selected = replay_state_selected | ({8{first_descend[j]}} & lane_state_here);
+        replay_index0 = replay_index0 | ({8{first_descend[j]}} & (state_part0(lane_state_here) ^ replay_hash0[j][r]));
+        replay_index1 = replay_index1 | ({8{first_descend[j]}} & (state_part1(lane_state_here) ^ replay_hash1[j][r]));
+        replay_position_selected = replay_position_selected | ({5{first_descend[j]}} & replay_position[j][r]);
+        replay_count_selected = replay_count_selected | ({COUNTS{first_descend[j]}} & replay_count[j][r]);
+      end
+    end
+
+    assign issue_valid[r] = replay ? replay_valid : normal_formed & normal_issue[r];
+    assign issue_state[r] = replay ? replay_state_selected : normal_state[r + 1];
+    assign issue_index0[r] = replay ? replay_index0 : normal_index0[r];
+    assign issue_index1[r] = replay ? replay_index1 : normal_index1[r];
+    assign issue_position[r] = replay ? replay_position_selected : normal_position[r];
+    assign issue_count[r] = replay ? replay_count_selected : normal_count[r + 1];
+
+    assign issue_field[r] = source_field[issue_position[r]];
+    assign issue_wire[r] = source_wire[issue_position[r]];
+    assign issue_value_offset[r] = source_value_offset[issue_position[r]];
+    assign issue_next[r] = source_next[issue_position[r]];
+    assign issue_length[r] = issue_next[r][23:0] - 24'(issue_value_offset[r]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int r = 0; r < LANES; r++) begin
+        lane_valid[r] <= 1'b0;
+        lane_state[r] <= '0;
+        lane_count[r] <= COUNTS'(1);
+        lane_value_offset[r] <= '0;
+        lane_next[r] <= '0;
+      end
+    end else begin
+      for (int r = 0; r < LANES; r++) begin
+        lane_valid[r] <= issue_valid[r];
+        lane_state[r] <= issue_state[r];
+        lane_count[r] <= issue_count[r];
+        lane_value_offset[r] <= issue_value_offset[r];
+        lane_next[r] <= issue_next[r];
+      end
+    end
+  end
+
+  // WINDOW HANDSHAKE
+  // A window leaves C1 with its first pass. Further passes and replays read
+  // the kept copy, which is also the byte pair that the lanes see in C3.
+  assign window_ready = ~kept_more & ~replay;
+  assign window_taken = window_valid & window_ready;
+  assign pass_issued = replay | normal_formed;
+  assign lookup_data = kept_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int o = 0; o < WINDOW_BYTES; o++) begin
+        kept_decode[o] <= '0;
+      end
+      kept_data <= '0;
+      kept_window <= '0;
+      kept_last <= 1'b0;
+      kept_bytes <= '0;
+      kept_stamp <= '0;
+    end else if (window_taken) begin
+      for (int o = 0; o < WINDOW_BYTES; o++) begin
+        kept_decode[o] <= window_decode[o];
+      end
+      kept_data <= window_data;
+      kept_window <= normal_window;
+      kept_last <= window_last;
+      kept_bytes <= window_bytes;
+      kept_stamp <= window_stamp;
+    end
+  end
+
+  // CONTEXT UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry <= '0;
+      kept_more <= 1'b0;
+      group_count <= COUNTS'(1);
+      state <= '0;
+      stopped <= 1'b0;
+    end else if (replay) begin
+      carry <= replay_carry_out;
+      kept_more <= selected_further;
+      group_count <= selected_count_out;
+      state <= selected_in_nested ? selected_next_state : selected_state_out;
+      stopped <= selected_stop;
+    end else if (normal_formed) begin
+      carry <= normal_carry_out;
+      kept_more <= normal_further;
+      group_count <= normal_count[LANES];
+      state <= normal_state[LANES];
+      stopped <= normal_stop;
+    end
+  end
+
+  // STACK PUSH
+  // A nested message that ends on the same byte as the group below joins that
+  // group, so a group holds all levels that end together.
+  logic push;
+
+  assign push = replay & ~selected_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_end[g] <= '0;
+        group_parent[g] <= '0;
+        group_depth[g] <= '0;
+      end
+    end else if (push) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (selected_merge & selected_lane_count[g + 1]) begin
+          group_depth[g] <= selected_push_depth + 5'd1;
+        end
+        if (~selected_merge & selected_lane_count[g]) begin
+          group_end[g] <= selected_push_end;
+          group_parent[g] <= selected_lane_state;
+          group_depth[g] <= selected_push_depth + 5'd1;
+        end
+      end
+    end
+  end
+
+  // WINDOW SIDEBAND
+  // A pass whose lane descends is no longer the record's last, so its end and
+  // malformed flags are cleared on the way to C4 and the replay carries them.
+  logic       stage3_valid;
+  logic       stage3_end;
+  logic       stage3_malformed;
+  logic [7:0] stage3_stamp;
+  logic       stage4_valid;
+  logic       stage4_end;
+  logic       stage4_malformed;
+  logic [7:0] stage4_stamp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+      stage3_end <= 1'b0;
+      stage3_malformed <= 1'b0;
+      stage3_stamp <= '0;
+      stage4_valid <= 1'b0;
+      stage4_end <= 1'b0;
+      stage4_malformed <= 1'b0;
+      stage4_stamp <= '0;
+      stage5_valid <= 1'b0;
+      stage5_end <= 1'b0;
+      stage5_malformed <= 1'b0;
+      stage5_stamp <= '0;
+    end else begin
+      stage3_valid <= pass_issued;
+      stage3_end <= replay ? replay_end : normal_formed & normal_end;
+      stage3_malformed <= replay ? replay_end & replay_malformed : normal_formed & normal_end & normal_malformed;
+      stage3_stamp <= replay ? kept_stamp : normal_stamp;
+      stage4_valid <= stage3_valid;
+      stage4_end <= stage3_end & ~replay;
+      stage4_malformed <= stage3_malformed & ~replay;
+      stage4_stamp <= stage3_stamp;
+      stage5_valid <= stage4_valid;
+      stage5_end <= stage4_end;
+      stage5_malformed <= stage4_malformed;
+      stage5_stamp <= stage4_stamp;
+    end
+  end
+
+  assign busy = kept_more | stage3_valid | stage4_valid | stage5_valid;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((first_descend & (first_descend - 1'b1)) == '0) else $error("more than one replay in a cycle");
+      assert ((group_count != '0) && ((group_count & (group_count - 1'b1)) == '0)) else $error("group count is not one-hot");
+      for (int g = 0; g < GROUPS; g++) begin
+        assert (group_depth[g] <= 5'(STACK_DEPTH)) else $error("nesting depth above 16");
+      end
+      for (int j = 0; j < LANES; j++) begin
+        assert (!(lane_descend[j] && !lane_valid[j])) else $error("descent from a lane that was not issued");
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,940 @@
+// Self-checking testbench of the projector, run from one case's stimulus and expected rows.
+`timescale 1ns / 1ps
+
+module projector_tb;
+
+  // BENCH SIZES
+  localparam int STIMULUS_DEPTH = 65536;
+  localparam int ROWS_DEPTH = 16384;
+  localparam int NOC_CREDITS = 8;
+  localparam int BATCH_ROWS = 32;
+  localparam int COLUMNS = 7;
+  localparam real FABRIC_PERIOD_NS = 1.0;
+  localparam int INITIAL_RESET_CYCLES = 20;
+  localparam int RESET_CYCLES = 10;
+  localparam int RESET_DELAY_CYCLES = 16;     // latest assertion after the reset point or an open packet
+  localparam int PACKET_WAIT_CYCLES = 300;    // core cycles to wait for an open packet
+  localparam int BLOCK_AHEAD_BEATS = 64;      // beats ahead of the reset point at which the router stops
+  localparam int RESET_READY_LIMIT = 2000;    // core cycles for the first beat after a reset
+  localparam int HOLD_CYCLES = 2000;          // fabric cycles of withheld credits
+  localparam int DRAIN_PHASE_CYCLES = 64;
+  localparam int PROBE_STALL_CYCLES = 2000;   // fabric cycles without a flit during the credit probe
+  localparam int STALL_LIMIT = 6000;          // core cycles with neither a beat nor a flit
+  localparam int QUIET_CYCLES = 300;          // fabric cycles without a flit before the end
+  localparam real EDGE_MARGIN_NS = 0.02;
+
+  // CASE FILE FIELDS
+  localparam int FLAG_LAST = 296;
+  localparam int FLAG_USER = 297;
+  localparam int FLAG_RESET = 298;
+  localparam int FLAG_END = 303;
+  localparam logic [1:0] ROW_DATA = 2'b01;
+  localparam logic [1:0] ROW_END = 2'b10;
+  localparam logic [1:0] ROW_MARKER = 2'b11;
+  localparam int ROW_BOUND = 61;
+
+  // FLIT KINDS
+  localparam logic [1:0] KIND_HEAD = 2'b00;
+  localparam logic [1:0] KIND_BODY = 2'b01;
+  localparam logic [1:0] KIND_TAIL = 2'b11;
+
+  typedef enum int {RESET_NONE, RESET_CORE, RESET_FABRIC} reset_kind_t;
+  typedef enum int {DRIVE_IDLE, DRIVE_GAP, DRIVE_OFFER, DRIVE_RESET, DRIVE_DONE} drive_state_t;
+
+  // PORTS
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [255:0] s_axis_tdata = '0;
+  logic [31:0]  s_axis_tkeep = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tuser = 1'b0;
+  logic         fabric_clk = 1'b0;
+  logic         fabric_rst_n = 1'b1;
+  logic         noc_flit_valid;
+  logic [1:0]   noc_flit_kind;
+  logic [255:0] noc_flit_data;
+  logic         noc_credit = 1'b0;
+  logic [7:0]   scan_out;
+
+  projector dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .noc_flit_valid(noc_flit_valid),
+    .noc_flit_kind (noc_flit_kind),
+    .noc_flit_data (noc_flit_data),
+    .noc_credit    (noc_credit),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // RUN SETTINGS
+  string       test_name = "";
+  string       case_name = "";
+  string       case_dir = "tests/cases";
+  string       reset_name = "none";
+  string       reset_at = "pipeline";
+  string       drain_name = "random";
+  string       figure_name = "";
+  int          seed = 1;
+  int          credit_hold = 0;
+  real         core_period_ns = 1.176;
+  real         slow_period_ns = 1.176;
+  real         fabric_offset_ns = 0.0;
+  reset_kind_t reset_kind = RESET_NONE;
+
+  // CASE CONTENTS
+  logic [319:0] stimulus [STIMULUS_DEPTH];
+  logic [511:0] expected [ROWS_DEPTH];
+  int           beat_lines = 0;
+  int           stimulus_marker = -1;
+  int           row_end = -1;
+  int           row_marker = -1;
+
+  // SHARED STATE
+  logic bench_ready = 1'b0;
+  logic checks_on = 1'b0;
+  logic bench_over = 1'b0;
+  logic drive_done = 1'b0;
+  logic after_marker = 1'b0;
+  logic half_offered = 1'b0;
+  logic reset_requested = 1'b0;
+  logic reset_asserted = 1'b0;
+  logic reset_offer = 1'b0;
+  logic reset_released = 1'b0;
+  real  reset_point_ns = 0.0;
+  logic packet_open = 1'b0;
+  int   flits_seen = 0;
+  int   rows_checked = 0;
+  int   rows_before_marker = 0;
+
+  // RANDOM STREAMS
+  logic [31:0] drain_random = 32'h1;
+
+  function automatic logic [31:0] shuffle(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic logic [31:0] stream_start(input int stream);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * stream;
+    if (value == 0) begin
+      value = 32'h1234_5678;
+    end
+    return shuffle(shuffle(value));
+  endfunction
+
+  // FAILURE
+  task automatic fail(input string reason);
+    if (!bench_over) begin
+      bench_over = 1'b1;
+      $display("BENCH FAIL %s (at %0.3f ns, %s)", reason, $realtime, case_name);
+      $finish;
+    end
+  endtask
+
+  // EDGE CLEARANCE
+  // Resets are moved off every clock edge by at least EDGE_MARGIN_NS, so that no
+  // sampling edge sees a reset change in the same time step.
+  function automatic logic near_grid(input real time_ns, input real origin_ns, input real step_ns);
+    real position;
+    real fraction;
+    position = (time_ns - origin_ns) / step_ns;
+    fraction = position - $floor(position);
+    return (fraction * step_ns < EDGE_MARGIN_NS) || ((1.0 - fraction) * step_ns < EDGE_MARGIN_NS);
+  endfunction
+
+  function automatic real clear_of_edges(input real time_ns);
+    real result;
+    result = time_ns;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      if (near_grid(result, 0.0, core_period_ns / 2.0) || near_grid(result, fabric_offset_ns, FABRIC_PERIOD_NS / 2.0)) begin
+        result = result + 0.007;
+      end
+    end
+    return result;
+  endfunction
+
+  task automatic wait_until(input real time_ns);
+    real target;
+    target = clear_of_edges(time_ns);
+    #(target - $realtime);
+  endtask
+
+  // CASE LOADING
+  task automatic load_case();
+    string stimulus_file;
+    string rows_file;
+    int    handle;
+    int    markers;
+
+    stimulus_file = {case_dir, "/", case_name, ".in.hex"};
+    rows_file = {case_dir, "/", case_name, ".rows.hex"};
+    handle = $fopen(stimulus_file, "r");
+    if (handle == 0) begin
+      fail({"missing stimulus file ", stimulus_file});
+      return;
+    end
+    $fclose(handle);
+    handle = $fopen(rows_file, "r");
+    if (handle == 0) begin
+      fail({"missing rows file ", rows_file});
+      return;
+    end
+    $fclose(handle);
+    $readmemh(stimulus_file, stimulus);
+    $readmemh(rows_file, expected);
+
+    markers = 0;
+    beat_lines = -1;
+    for (int i = 0; i < STIMULUS_DEPTH; i++) begin
+      if (stimulus[i][FLAG_END] === 1'b1) begin
+        beat_lines = i;
+        break;
+      end
+      if (stimulus[i][FLAG_RESET] === 1'b1) begin
+        stimulus_marker = i;
+        markers++;
+      end
+    end
+    if (beat_lines < 0) begin
+      fail("stimulus has no end line");
+      return;
+    end
+    if (markers > 1) begin
+      fail("stimulus has more than one reset point");
+      return;
+    end
+
+    for (int i = 0; i < ROWS_DEPTH; i++) begin
+      if (expected[i][63:62] === ROW_END) begin
+        row_end = i;
+        break;
+      end
+      if (expected[i][63:62] === ROW_MARKER) begin
+        if (row_marker >= 0) begin
+          fail("rows file has more than one reset point");
+          return;
+        end
+        row_marker = i;
+      end else if (expected[i][63:62] !== ROW_DATA) begin
+        fail($sformatf("rows file line %0d is neither a row nor a marker", i));
+        return;
+      end
+    end
+    if (row_end < 0) begin
+      fail("rows file has no end line");
+      return;
+    end
+
+    if ((stimulus_marker >= 0) != (row_marker >= 0)) begin
+      fail("stimulus and rows file disagree on the reset point");
+    end else if ((stimulus_marker >= 0) && (reset_kind == RESET_NONE)) begin
+      fail("case has a reset point but no +reset=core or +reset=fabric");
+    end else if ((stimulus_marker < 0) && (reset_kind != RESET_NONE)) begin
+      fail("+reset given for a case without a reset point");
+    end
+  endtask
+
+  // SETUP, CLOCKS AND INITIAL RESET
+  real limit_ns;
+
+  initial begin : setup
+    logic [31:0] phase_random;
+
+    void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reset=%s", reset_name));
+    void'($value$plusargs("reset_at=%s", reset_at));
+    void'($value$plusargs("credit_hold=%d", credit_hold));
+    void'($value$plusargs("drain=%s", drain_name));
+    void'($value$plusargs("figure=%s", figure_name));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+
+    if (case_name == "") begin
+      fail("no +test or +case given");
+    end
+    if (reset_name == "core") begin
+      reset_kind = RESET_CORE;
+    end else if (reset_name == "fabric") begin
+      reset_kind = RESET_FABRIC;
+    end else if (reset_name != "none") begin
+      fail({"unknown +reset=", reset_name});
+    end
+    if ((reset_at != "pipeline") && (reset_at != "packet")) begin
+      fail({"unknown +reset_at=", reset_at});
+    end
+    if ((drain_name != "random") && (drain_name != "full")) begin
+      fail({"unknown +drain=", drain_name});
+    end
+    slow_period_ns = (core_period_ns > FABRIC_PERIOD_NS) ? core_period_ns : FABRIC_PERIOD_NS;
+    phase_random = stream_start(1);
+    fabric_offset_ns = 0.001 * (phase_random % 1000);
+    drain_random = stream_start(3);
+
+    load_case();
+    $display("case %s: %0d beats, %0d expected rows, reset %s, seed %0d, core period %0.3f ns",
+             case_name, beat_lines, row_end - ((row_marker >= 0) ? 1 : 0), reset_name, seed, core_period_ns);
+
+    fork
+      forever begin
+        #(core_period_ns / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(fabric_offset_ns);
+        forever begin
+          #(FABRIC_PERIOD_NS / 2.0);
+          fabric_clk = ~fabric_clk;
+        end
+      end
+    join_none
+
+    // Both resets fall at 0.2 ns, ahead of the first edge of either clock, because a level held
+    // from time 0 gives asynchronous reset flops no falling edge in a two-state simulator.
+    #0.2;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    #(2.0 * slow_period_ns);
+    checks_on = 1'b1;
+    wait_until($realtime + INITIAL_RESET_CYCLES * slow_period_ns);
+    core_rst_n = 1'b1;
+    wait_until($realtime + 0.25);
+    fabric_rst_n = 1'b1;
+    bench_ready = 1'b1;
+
+    limit_ns = 50000.0 + 40.0 * (beat_lines + row_end) * slow_period_ns;
+    if (credit_hold != 0) begin
+      limit_ns = limit_ns + HOLD_CYCLES * FABRIC_PERIOD_NS;
+    end
+    #(limit_ns);
+    fail($sformatf("watchdog after %0.0f ns, %0d rows checked", limit_ns, rows_checked));
+  end
+
+  // RESET POINT
+  // The beat after the marker is offered from the moment the reset arrives, so any
+  // transfer during the reset is seen, and it is still offered in the first cycle after.
+  logic router_stopped;
+
+  assign router_stopped = !reset_asserted &&
+                          (reset_requested || ((reset_at == "packet") && (stimulus_marker >= 0) &&
+                                               (stimulus_index + BLOCK_AHEAD_BEATS >= stimulus_marker)));
+
+  initial begin : reset_point
+    logic [31:0] reset_random;
+    real         delay_ns;
+
+    wait (reset_requested);
+    if (reset_at == "packet") begin
+      for (int cycle = 0; (cycle < PACKET_WAIT_CYCLES) && !packet_open; cycle++) begin
+        @(posedge core_clk);
+      end
+    end
+    reset_random = stream_start(2);
+    delay_ns = 0.001 * (reset_random % $rtoi(RESET_DELAY_CYCLES * core_period_ns * 1000.0));
+    wait_until($realtime + EDGE_MARGIN_NS + delay_ns);
+    reset_offer = 1'b1;
+    reset_asserted = 1'b1;
+    if (reset_kind == RESET_CORE) begin
+      core_rst_n = 1'b0;
+    end else begin
+      fabric_rst_n = 1'b0;
+    end
+    $display("%s reset asserted at %0.3f ns, %0.3f ns after the reset point", reset_name, $realtime, $realtime - reset_point_ns);
+    if (packet_open) begin
+      $display("a packet was open at the reset");
+    end
+
+    wait_until($realtime + RESET_CYCLES * slow_period_ns);
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    reset_offer = 1'b0;
+    reset_released = 1'b1;
+  end
+
+  // STIMULUS DRIVER AND INPUT CHECKS
+  drive_state_t drive_state = DRIVE_IDLE;
+  logic         beat_valid = 1'b0;
+  int           stimulus_index = 0;
+  int           gap_left = 0;
+  int           beats_taken = 0;
+  int           core_cycle = 0;
+  int           measure_first = 0;
+  int           measure_last = 0;
+  int           measure_start_cycle = 0;
+  int           measure_end_cycle = 0;
+  logic         hold_pending = 1'b0;
+  logic [289:0] hold_beat = '0;
+  int           idle_cycles = 0;
+  int           flits_before = 0;
+  logic         release_seen = 1'b0;
+  int           release_wait = 0;
+
+  assign s_axis_tvalid = beat_valid | reset_offer;
+
+  task automatic present_line(input logic [319:0] line);
+    if (line[FLAG_RESET]) begin
+      beat_valid <= 1'b0;
+      reset_requested <= 1'b1;
+      reset_point_ns <= $realtime;
+      drive_state <= DRIVE_RESET;
+    end else begin
+      beat_valid <= 1'b1;
+      drive_state <= DRIVE_OFFER;
+    end
+  endtask
+
+  task automatic begin_line(input int index);
+    logic [319:0] line;
+    line = stimulus[index];
+    stimulus_index <= index;
+    if (line[FLAG_END]) begin
+      beat_valid <= 1'b0;
+      drive_state <= DRIVE_DONE;
+      drive_done <= 1'b1;
+    end else begin
+      s_axis_tdata <= line[255:0];
+      s_axis_tkeep <= line[287:256];
+      s_axis_tlast <= line[FLAG_LAST];
+      s_axis_tuser <= line[FLAG_USER];
+      if (index >= beat_lines / 2) begin
+        half_offered <= 1'b1;
+      end
+      if (line[319:304] != 16'd0) begin
+        beat_valid <= 1'b0;
+        gap_left <= int'(line[319:304]);
+        drive_state <= DRIVE_GAP;
+      end else begin
+        present_line(line);
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    logic taken;
+    int   taken_count;
+
+    core_cycle <= core_cycle + 1;
+    if (bench_ready && !bench_over) begin
+      taken = s_axis_tvalid && (s_axis_tready === 1'b1);
+      taken_count = beats_taken + (taken ? 1 : 0);
+
+      // Input port rules
+      if (taken && !core_rst_n) begin
+        fail("beat accepted at an edge with core_rst_n low");
+      end
+      if (taken && !fabric_rst_n) begin
+        fail("beat accepted at an edge with fabric_rst_n low");
+      end
+      if (core_rst_n && fabric_rst_n && $isunknown(s_axis_tready)) begin
+        fail("s_axis_tready unknown out of reset");
+      end
+      if (hold_pending && !(s_axis_tvalid && ({s_axis_tlast, s_axis_tuser, s_axis_tkeep, s_axis_tdata} === hold_beat))) begin
+        fail("beat changed or withdrawn while valid and not ready");
+      end
+      hold_pending <= s_axis_tvalid && !taken;
+      hold_beat <= {s_axis_tlast, s_axis_tuser, s_axis_tkeep, s_axis_tdata};
+
+      // First beat after the reset
+      if (reset_released && !release_seen) begin
+        release_seen <= 1'b1;
+        if (!s_axis_tvalid) begin
+          fail("no beat offered in the first cycle after the reset");
+        end
+      end
+      if (release_seen && (stimulus_index == stimulus_marker) && !taken) begin
+        release_wait <= release_wait + 1;
+        if (release_wait > RESET_READY_LIMIT) begin
+          fail($sformatf("first beat after the reset not taken within %0d core cycles", RESET_READY_LIMIT));
+        end
+      end
+
+      // Throughput over the middle half of the beats
+      if (taken && (taken_count == beat_lines / 4)) begin
+        measure_first <= taken_count;
+        measure_start_cycle <= core_cycle;
+      end
+      if (taken && (taken_count == (3 * beat_lines) / 4)) begin
+        measure_last <= taken_count;
+        measure_end_cycle <= core_cycle;
+      end
+      beats_taken <= taken_count;
+
+      // Progress watchdog
+      if (taken || (flits_seen != flits_before)) begin
+        idle_cycles <= 0;
+      end else begin
+        idle_cycles <= idle_cycles + 1;
+        if (idle_cycles > STALL_LIMIT) begin
+          fail($sformatf("no beat or flit for %0d core cycles, %0d of %0d beats taken, %0d rows checked",
+                         STALL_LIMIT, beats_taken, beat_lines, rows_checked));
+        end
+      end
+      flits_before <= flits_seen;
+
+      // Driver
+      case (drive_state)
+        DRIVE_IDLE: begin
+          begin_line(0);
+        end
+        DRIVE_GAP: begin
+          if (gap_left <= 1) begin
+            present_line(stimulus[stimulus_index]);
+          end else begin
+            gap_left <= gap_left - 1;
+          end
+        end
+        DRIVE_RESET: begin
+          if (reset_offer) begin
+            beat_valid <= 1'b1;
+            drive_state <= DRIVE_OFFER;
+          end
+        end
+        DRIVE_OFFER: begin
+          if (taken) begin
+            if (stimulus_index == stimulus_marker) begin
+              after_marker <= 1'b1;
+            end
+            begin_line(stimulus_index + 1);
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ROUTER MODEL AND PACKET CHECKS
+  int           drain_percent = 100;
+  int           drain_phase = 0;
+  int           hold_left = 0;
+  logic         hold_done = 1'b0;
+  int           router_occupancy = 0;
+  int           sender_credits = NOC_CREDITS;
+  int           quiet_cycles = 0;
+  logic         probe_active = 1'b0;
+  int           probe_flits = 0;
+
+  logic         packet_response = 1'b0;
+  logic         packet_after_marker = 1'b0;
+  logic [255:0] packet_head = '0;
+  int           packet_rows = 0;
+  logic [6:0]   packet_mask = '0;
+  logic [6:0]   packet_sequence = '0;
+  logic [31:0]  packet_presence [COLUMNS];
+  int           packet_values_needed = 0;
+  int           packet_bodies = 0;
+  logic [63:0]  packet_values [COLUMNS * BATCH_ROWS];
+  logic [63:0]  response_data = '0;
+  logic [6:0]   next_sequence = '0;
+  logic         switched = 1'b0;
+  logic         cut_seen = 1'b0;
+  int           row_index = 0;
+  int           heads_seen = 0;
+  int           tails_seen = 0;
+
+  function automatic string packet_name();
+    if (packet_response) begin
+      return "response packet";
+    end
+    return $sformatf("packet with sequence %0d", packet_sequence);
+  endfunction
+
+  function automatic logic rows_complete();
+    return ((row_marker < 0) || switched) && (row_index == row_end);
+  endfunction
+
+  function automatic logic cut_allowed();
+    return (reset_kind == RESET_CORE) && reset_asserted && !packet_after_marker;
+  endfunction
+
+  task automatic check_next_row(input logic [63:0] header, input logic [63:0] values [COLUMNS], input int batch_row);
+    logic [511:0] row;
+    string        where;
+
+    if (!switched && (row_marker >= 0) && (row_index >= row_marker)) begin
+      fail($sformatf("more rows before the reset point than the %0d expected", row_marker));
+      return;
+    end
+    if (row_index >= row_end) begin
+      fail($sformatf("row beyond the %0d expected rows, in %s", row_end, packet_name()));
+      return;
+    end
+    row = expected[row_index];
+    where = $sformatf("row %0d (%s, batch row %0d)", row_index, packet_name(), batch_row);
+
+    if (row[15] && !header[15]) begin
+      fail($sformatf("%s: expected a response row", where));
+    end else if (!row[15] && header[15]) begin
+      fail($sformatf("%s: expected a data row", where));
+    end else if (row[21:16] != header[21:16]) begin
+      fail($sformatf("%s destination: expected %0d, got %0d", where, row[21:16], header[21:16]));
+    end else if (row[27:22] != header[27:22]) begin
+      fail($sformatf("%s source: expected %0d, got %0d", where, row[27:22], header[27:22]));
+    end else if (header[15]) begin
+      if (row[51:44] != header[51:44]) begin
+        fail($sformatf("%s opcode: expected %0d, got %0d", where, row[51:44], header[51:44]));
+      end else if (row[43:28] != header[43:28]) begin
+        fail($sformatf("%s address: expected 0x%04h, got 0x%04h", where, row[43:28], header[43:28]));
+      end else if (row[ROW_BOUND] && !(values[0] <= row[127:64])) begin
+        fail($sformatf("%s data: expected at most %0d, got %0d", where, row[127:64], values[0]));
+      end else if (!row[ROW_BOUND] && (values[0] !== row[127:64])) begin
+        fail($sformatf("%s data: expected 0x%016h, got 0x%016h", where, row[127:64], values[0]));
+      end
+    end else begin
+      if (row[13:7] != header[13:7]) begin
+        fail($sformatf("%s mask: expected 0x%02h, got 0x%02h", where, row[13:7], header[13:7]));
+      end else if (row[6:0] != header[6:0]) begin
+        fail($sformatf("%s presence: expected 0x%02h, got 0x%02h", where, row[6:0], header[6:0]));
+      end else if (row[14] != header[14]) begin
+        fail($sformatf("%s malformed: expected %0d, got %0d", where, row[14], header[14]));
+      end else begin
+        for (int c = 0; c < COLUMNS; c++) begin
+          if (values[c] !== row[64 * c + 64 +: 64]) begin
+            fail($sformatf("%s column %0d: expected 0x%016h, got 0x%016h", where, c, row[64 * c + 64 +: 64], values[c]));
+            break;
+          end
+        end
+      end
+    end
+    row_index++;
+    rows_checked++;
+    if (!switched) begin
+      rows_before_marker++;
+    end
+  endtask
+
+  task automatic close_data_packet(input logic [255:0] tail);
+    logic [63:0] header;
+    logic [63:0] values [COLUMNS];
+    logic [63:0] row_values [BATCH_ROWS][COLUMNS];
+    logic        complete;
+    int          position;
+
+    if ((tail[255:14] != '0) || (tail[6:1] != packet_rows[5:0]) || (tail[13:7] != packet_sequence)) begin
+      fail($sformatf("%s: tail 0x%04h does not repeat rows %0d and sequence %0d",
+                     packet_name(), tail[15:0], packet_rows, packet_sequence));
+      return;
+    end
+
+    complete = (packet_bodies == (packet_values_needed + 3) / 4);
+    if (!complete) begin
+      if (tail[0] && cut_allowed()) begin
+        cut_seen = 1'b1;
+        return;
+      end
+      fail($sformatf("%s: tail after %0d of %0d body flits", packet_name(), packet_bodies, (packet_values_needed + 3) / 4));
+      return;
+    end
+
+    // A core reset may end a whole packet with an error tail, which then carries no malformed row.
+    if (tail[0] && cut_allowed() && (row_index < row_end) && (row_index + packet_rows - 1 < ROWS_DEPTH) &&
+        !expected[row_index + packet_rows - 1][14]) begin
+      cut_seen = 1'b1;
+      return;
+    end
+
+    position = 0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int j = 0; j < BATCH_ROWS; j++) begin
+        row_values[j][c] = '0;
+        if ((j < packet_rows) && packet_presence[c][j]) begin
+          row_values[j][c] = packet_values[position];
+          position++;
+        end
+      end
+    end
+
+    for (int j = 0; j < packet_rows; j++) begin
+      header = '0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        header[c] = packet_presence[c][j];
+        values[c] = row_values[j][c];
+      end
+      header[13:7] = packet_mask;
+      header[14] = (j == packet_rows - 1) && tail[0];
+      header[21:16] = packet_head[5:0];
+      header[27:22] = packet_head[11:6];
+      check_next_row(header, values, j);
+      if (bench_over) begin
+        return;
+      end
+    end
+  endtask
+
+  task automatic close_response_packet(input logic [255:0] tail);
+    logic [63:0] header;
+    logic [63:0] values [COLUMNS];
+
+    if ((packet_bodies != 1) || (tail != '0)) begin
+      if (tail[0] && cut_allowed()) begin
+        cut_seen = 1'b1;
+        return;
+      end
+      fail($sformatf("response packet: %0d body flits and tail 0x%h, expected one body flit and a zero tail",
+                     packet_bodies, tail[15:0]));
+      return;
+    end
+    header = '0;
+    header[15] = 1'b1;
+    header[21:16] = packet_head[5:0];
+    header[27:22] = packet_head[11:6];
+    header[43:28] = packet_head[55:40];
+    header[51:44] = packet_head[39:32];
+    for (int c = 0; c < COLUMNS; c++) begin
+      values[c] = '0;
+    end
+    values[0] = response_data;
+    check_next_row(header, values, 0);
+  endtask
+
+  task automatic take_head(input logic [255:0] data);
+    int present;
+
+    if (packet_open) begin
+      fail($sformatf("head flit inside an open %s", packet_name()));
+      return;
+    end
+    if (!switched && cut_seen) begin
+      fail("packet after one cut by the reset, ahead of the reset point");
+      return;
+    end
+    packet_open = 1'b1;
+    packet_after_marker = switched;
+    packet_head = data;
+    packet_bodies = 0;
+    packet_rows = int'(data[24:19]);
+    packet_response = (packet_rows == 0);
+    packet_sequence = data[18:12];
+    packet_mask = data[31:25];
+    heads_seen++;
+
+    if (packet_response) begin
+      if (data[31:12] != '0) begin
+        fail($sformatf("response head with nonzero bits 31:12 (0x%05h)", data[31:12]));
+      end
+      packet_values_needed = 1;
+      return;
+    end
+
+    if (packet_rows > BATCH_ROWS) begin
+      fail($sformatf("data head with %0d rows", packet_rows));
+      return;
+    end
+    if (packet_sequence != next_sequence) begin
+      fail($sformatf("data head sequence %0d, expected %0d", packet_sequence, next_sequence));
+      return;
+    end
+    next_sequence = next_sequence + 7'd1;
+
+    present = 0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      packet_presence[c] = data[32 * c + 32 +: 32];
+      if (!packet_mask[c] && (packet_presence[c] != '0)) begin
+        fail($sformatf("%s: presence in column %0d outside mask 0x%02h", packet_name(), c, packet_mask));
+        return;
+      end
+      if ((packet_rows < 32) && ((packet_presence[c] >> packet_rows) != '0)) begin
+        fail($sformatf("%s: presence in column %0d beyond row %0d", packet_name(), c, packet_rows));
+        return;
+      end
+      present = present + $countones(packet_presence[c]);
+    end
+    packet_values_needed = present;
+  endtask
+
+  task automatic take_body(input logic [255:0] data);
+    if (!packet_open) begin
+      fail("body flit outside a packet");
+      return;
+    end
+    if (packet_response) begin
+      if (packet_bodies != 0) begin
+        fail("second body flit in a response packet");
+        return;
+      end
+      response_data = data[63:0];
+    end else begin
+      if (packet_bodies >= (packet_values_needed + 3) / 4) begin
+        fail($sformatf("%s: body flit beyond the %0d present values", packet_name(), packet_values_needed));
+        return;
+      end
+      for (int q = 0; q < 4; q++) begin
+        if (4 * packet_bodies + q < packet_values_needed) begin
+          packet_values[4 * packet_bodies + q] = data[64 * q +: 64];
+        end else if (data[64 * q +: 64] != '0) begin
+          fail($sformatf("%s: padding value %0d of the last body flit is not zero", packet_name(), q));
+          return;
+        end
+      end
+    end
+    packet_bodies++;
+  endtask
+
+  task automatic take_tail(input logic [255:0] data);
+    if (!packet_open) begin
+      fail("tail flit outside a packet");
+      return;
+    end
+    packet_open = 1'b0;
+    tails_seen++;
+    if (packet_response) begin
+      close_response_packet(data);
+    end else begin
+      close_data_packet(data);
+    end
+  endtask
+
+  task automatic finish_run();
+    real rate;
+
+    if (figure_name != "") begin
+      if (measure_end_cycle <= measure_start_cycle) begin
+        fail("too few beats to measure throughput");
+        return;
+      end
+      rate = 1000.0 * (measure_last - measure_first) / (measure_end_cycle - measure_start_cycle);
+      $display("throughput over beats %0d to %0d: %0d beats in %0d core cycles",
+               measure_first, measure_last, measure_last - measure_first, measure_end_cycle - measure_start_cycle);
+      $display("FIGURE %s %0.1f", figure_name, rate);
+    end
+    if (row_marker >= 0) begin
+      $display("%0d of %0d rows ahead of the reset point arrived", rows_before_marker, row_marker);
+      if (cut_seen) begin
+        $display("the reset cut a packet");
+      end
+    end
+    $display("%0d rows checked, %0d beats, %0d packets, %0d core cycles", rows_checked, beats_taken, heads_seen, core_cycle);
+    bench_over = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  always @(posedge fabric_clk) begin
+    logic drain;
+
+    if (checks_on && !bench_over) begin
+      if (!fabric_rst_n) begin
+        // The router's input port resets with the block, so its buffer empties and the flits it held are never credited.
+        if (noc_flit_valid !== 1'b0) begin
+          fail("noc_flit_valid high while fabric_rst_n is low");
+        end
+        router_occupancy = 0;
+        sender_credits = NOC_CREDITS;
+        noc_credit <= 1'b0;
+        if (packet_open) begin
+          packet_open = 1'b0;
+          cut_seen = 1'b1;
+        end
+        next_sequence = '0;
+        probe_active = 1'b1;
+        probe_flits = 0;
+      end else begin
+        if (after_marker && !switched && !packet_open) begin
+          switched = 1'b1;
+          row_index = row_marker + 1;
+        end
+
+        // Drain rate and credit hold
+        if (drain_phase == 0) begin
+          drain_random = shuffle(drain_random);
+          case (drain_random[2:0])
+            3'd0, 3'd1, 3'd2: drain_percent = 100;
+            3'd3: drain_percent = 80;
+            3'd4: drain_percent = 50;
+            3'd5: drain_percent = 25;
+            3'd6: drain_percent = 10;
+            default: drain_percent = 0;
+          endcase
+          if (drain_name == "full") begin
+            drain_percent = 100;
+          end
+        end
+        drain_phase = (drain_phase + 1) % DRAIN_PHASE_CYCLES;
+        if ((credit_hold != 0) && half_offered && !hold_done) begin
+          hold_done = 1'b1;
+          hold_left = HOLD_CYCLES;
+          $display("credits withheld for %0d fabric cycles from %0.3f ns", HOLD_CYCLES, $realtime);
+        end
+        drain_random = shuffle(drain_random);
+        drain = (router_occupancy > 0) && ((drain_random % 100) < drain_percent) && (hold_left == 0) &&
+                !router_stopped && !probe_active;
+        if (hold_left > 0) begin
+          hold_left--;
+        end
+
+        // A flit uses a credit held before this edge, and a returned credit counts from the next one.
+        if ($isunknown(noc_flit_valid)) begin
+          fail("noc_flit_valid unknown out of reset");
+        end else if (noc_flit_valid) begin
+          if ($isunknown(noc_flit_kind) || (noc_flit_kind == 2'b10)) begin
+            fail($sformatf("flit of unknown kind %b", noc_flit_kind));
+          end else if (sender_credits == 0) begin
+            fail("flit sent without a credit, router buffer overflow");
+          end else begin
+            sender_credits--;
+            flits_seen++;
+            quiet_cycles = 0;
+            case (noc_flit_kind)
+              KIND_HEAD: take_head(noc_flit_data);
+              KIND_BODY: take_body(noc_flit_data);
+              default: take_tail(noc_flit_data);
+            endcase
+          end
+        end else begin
+          quiet_cycles++;
+        end
+        if (noc_credit) begin
+          sender_credits++;
+        end
+
+        // After a fabric reset no credit is returned until NOC_CREDITS flits have arrived, so a
+        // counter that restarted short stops the output while rows are still due.
+        if (probe_active) begin
+          if (noc_flit_valid) begin
+            probe_flits++;
+          end
+          if ((probe_flits == NOC_CREDITS) || rows_complete()) begin
+            probe_active = 1'b0;
+          end else if (quiet_cycles >= PROBE_STALL_CYCLES) begin
+            fail($sformatf("output stopped after %0d flits since the fabric reset with no credit returned, %0d rows still due",
+                           probe_flits, row_end - row_index));
+          end
+        end
+
+        if (drain) begin
+          router_occupancy--;
+        end
+        if (noc_flit_valid) begin
+          router_occupancy++;
+        end
+        noc_credit <= drain;
+
+        // End of run
+        if (drive_done && rows_complete() && !packet_open &&
+            (router_occupancy == 0) && !noc_credit && (sender_credits == NOC_CREDITS) && (quiet_cycles >= QUIET_CYCLES)) begin
+          finish_run();
+        end
+      end
+    end
+  end
+
+endmodule
