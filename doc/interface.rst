@@ -182,7 +182,7 @@ core_rst_n alone
   Core logic resets and s_axis_tready falls at once. Registers return to their reset values and every table entry is cleared to invalid by a walk of 512 core cycles, one way after the other. Records in flight and staged rows not yet sent are lost. The framer ends a packet in progress with a tail flit whose error bit is set, then clears its read pointer. s_axis_tready rises only after the walk and after the framer has reported its pointer clear. The decompressor's output stage must be reset by the same signal and restart at a record boundary.
 
 fabric_rst_n alone
-  Fabric logic resets and noc_flit_valid falls at once. The credit counter returns to NOC_CREDITS and no packet stays open. The router's input port must be reset by the same signal. The core side drops the record in progress and every record in the pipeline, clears its row pointer, holds s_axis_tready low until the fabric side is out of reset, and then drops the rest of a cut packet up to its TLAST. Configuration and tables are kept.
+  Fabric logic resets and noc_flit_valid falls at once. The credit counter returns to NOC_CREDITS and no packet stays open. The router's input port must be reset by the same signal. The core side drops the record in progress and every record in the pipeline, clears its row pointer, holds s_axis_tready low until the fabric side is out of reset, and then drops the rest of a cut packet up to its TLAST. Commands of a cut configuration packet that had not yet been taken are dropped with it. Configuration and tables are kept.
 
 Where requests meet
 -------------------
@@ -196,6 +196,8 @@ Two lanes writing one column in a window         The later field in the record w
 Descriptor and values of one row                  Different banks by construction, so one write per bank per cycle
 Commit against the next record's first write      The commit and the next row pointer are decided in the cycle of the last write, so the next record writes the right row
 Response row against data rows                    Rows leave in the order they were committed
+Read of LATENCY_MAX against a new sample           The read returns the old maximum, and the sample starts the next one
+Read of a counter against its event                The read returns the value before the event
 Credit return against a flit in the same cycle    The returned credit is usable from the next cycle
 core_rst_n against traffic                        Input stops at once, output ends its packet with an error tail
 fabric_rst_n against traffic                      Output stops at once, the core drops the record in progress

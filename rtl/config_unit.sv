@@ -202,44 +202,55 @@ module config_unit
   end
 
   // SLOT REGISTERS
-  logic slot_page;                      // address lies in the control or constant page
-  logic slot_write [SLOTS];
-  logic slot_clock [SLOTS];
   logic slot_reset_open;
-
-  assign slot_page = (command_address[15:4] == REG_SLOT_CONTROL[15:4]) | (command_address[15:4] == REG_SLOT_CONSTANT[15:4]);
 
   // Open every slot gate during reset, since the slot flops behind them reset synchronously and need an edge.
   assign slot_reset_open = ~rst_n;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    assign slot_write[slot] = register_write & slot_page & (command_address[3:0] == 4'(slot));
-
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     (slot_write[slot] | slot_reset_open),
-      .test_enable(scan_en),
-      .gated_clk  (slot_clock[slot])
-    );
-
+    logic control_write;
+    logic constant_write;
+    logic control_clock;
+    logic constant_clock;
     logic [1:0]  operation;
     logic        signedness;
     logic [2:0]  column;
     logic [63:0] constant;
 
-    // One gate serves both registers of a slot, and the page bit picks the one written.
-    always_ff @(posedge slot_clock[slot]) begin
+    assign control_write = register_write & (command_address == REG_SLOT_CONTROL + 16'(slot));
+    assign constant_write = register_write & (command_address == REG_SLOT_CONSTANT + 16'(slot));
+
+    clock_gate u_control_gate (
+      .clk        (clk),
+      .enable     (control_write | slot_reset_open),
+      .test_enable(scan_en),
+      .gated_clk  (control_clock)
+    );
+
+    clock_gate u_constant_gate (
+      .clk        (clk),
+      .enable     (constant_write | slot_reset_open),
+      .test_enable(scan_en),
+      .gated_clk  (constant_clock)
+    );
+
+    always_ff @(posedge control_clock) begin
       if (!rst_n) begin
         operation <= '0;
         signedness <= 1'b0;
         column <= '0;
-        constant <= '0;
-      end else if (command_address[5]) begin
-        constant <= command_data;
       end else begin
         operation <= command_data[1:0];
         signedness <= command_data[2];
         column <= command_data[6:4];
+      end
+    end
+
+    always_ff @(posedge constant_clock) begin
+      if (!rst_n) begin
+        constant <= '0;
+      end else begin
+        constant <= command_data;
       end
     end
 

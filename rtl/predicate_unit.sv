@@ -20,6 +20,7 @@ module predicate_unit
   output logic        record_pass
 );
 
+  // SLOT OPERATIONS
   localparam logic [1:0] OPERATION_EQUAL = 2'd0;
   localparam logic [1:0] OPERATION_AT_LEAST = 2'd1;
   localparam logic [1:0] OPERATION_AT_MOST = 2'd2;
