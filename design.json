@@ -21,27 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "fabric_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "projector_tb",
-    "files": ["tb/projector_tb.sv"],
+    "files": [
+      "tb/projector_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=sustained +workload"
+      "+case=sustained +workload +drain=full +figure=windows_per_kcycle",
+      "+case=clustered +drain=full +figure=clustered_windows_per_kcycle",
+      "+case=nested",
+      "+case=commit_discard",
+      "+case=config +credit_hold=1",
+      "+case=malformed",
+      "+case=latency",
+      "+case=reset_core +reset=core +reset_at=packet",
+      "+case=reset_core +reset=core +seed=2",
+      "+case=reset_fabric +reset=fabric +reset_at=packet",
+      "+case=random +seed=1",
+      "+case=random +seed=2 +credit_hold=1"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/projector_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_windows_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_windows_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

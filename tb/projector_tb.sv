@@ -12,7 +12,8 @@ module projector_tb;
   localparam real FABRIC_PERIOD_NS = 1.0;
   localparam int INITIAL_RESET_CYCLES = 20;
   localparam int RESET_CYCLES = 10;
-  localparam int RESET_DELAY_CYCLES = 16;     // latest assertion after the reset point or an open packet
+  localparam int RESET_DELAY_CYCLES = 16;     // latest assertion after the reset point, in core cycles
+  localparam int RESET_FLITS = 8;             // latest assertion in flits after a packet is open
   localparam int PACKET_WAIT_CYCLES = 300;    // core cycles to wait for an open packet
   localparam int BLOCK_AHEAD_BEATS = 64;      // beats ahead of the reset point at which the router stops
   localparam int RESET_READY_LIMIT = 2000;    // core cycles for the first beat after a reset
@@ -114,6 +115,7 @@ module projector_tb;
   logic reset_released = 1'b0;
   real  reset_point_ns = 0.0;
   logic packet_open = 1'b0;
+  int   stimulus_index = 0;
   int   flits_seen = 0;
   int   rows_checked = 0;
   int   rows_before_marker = 0;
@@ -332,24 +334,37 @@ module projector_tb;
   // RESET POINT
   // The beat after the marker is offered from the moment the reset arrives, so any
   // transfer during the reset is seen, and it is still offered in the first cycle after.
+  //
+  // A packet reset stops the router ahead of the reset point, so that a backlog builds, and
+  // restarts it at full rate there. The reset then falls inside a cycle of the flit burst,
+  // with records still in the pipeline, a packet open and flits held by the router.
   logic router_stopped;
+  logic router_rushed;
 
-  assign router_stopped = !reset_asserted &&
-                          (reset_requested || ((reset_at == "packet") && (stimulus_marker >= 0) &&
-                                               (stimulus_index + BLOCK_AHEAD_BEATS >= stimulus_marker)));
+  assign router_stopped = (reset_at == "packet") && (stimulus_marker >= 0) && !reset_requested &&
+                          (stimulus_index + BLOCK_AHEAD_BEATS >= stimulus_marker);
+  assign router_rushed = (reset_at == "packet") && reset_requested && !reset_asserted;
 
   initial begin : reset_point
     logic [31:0] reset_random;
     real         delay_ns;
+    int          flit_target;
 
     wait (reset_requested);
+    reset_random = stream_start(2);
     if (reset_at == "packet") begin
       for (int cycle = 0; (cycle < PACKET_WAIT_CYCLES) && !packet_open; cycle++) begin
         @(posedge core_clk);
       end
+      flit_target = flits_seen + int'(reset_random % RESET_FLITS);
+      for (int cycle = 0; (cycle < PACKET_WAIT_CYCLES) && (flits_seen < flit_target); cycle++) begin
+        @(posedge core_clk);
+      end
+      reset_random = shuffle(reset_random);
+      delay_ns = 0.001 * (reset_random % $rtoi(FABRIC_PERIOD_NS * 1000.0));
+    end else begin
+      delay_ns = 0.001 * (reset_random % $rtoi(RESET_DELAY_CYCLES * core_period_ns * 1000.0));
     end
-    reset_random = stream_start(2);
-    delay_ns = 0.001 * (reset_random % $rtoi(RESET_DELAY_CYCLES * core_period_ns * 1000.0));
     wait_until($realtime + EDGE_MARGIN_NS + delay_ns);
     reset_offer = 1'b1;
     reset_asserted = 1'b1;
@@ -373,7 +388,6 @@ module projector_tb;
   // STIMULUS DRIVER AND INPUT CHECKS
   drive_state_t drive_state = DRIVE_IDLE;
   logic         beat_valid = 1'b0;
-  int           stimulus_index = 0;
   int           gap_left = 0;
   int           beats_taken = 0;
   int           core_cycle = 0;
@@ -864,9 +878,9 @@ module projector_tb;
             3'd6: drain_percent = 10;
             default: drain_percent = 0;
           endcase
-          if (drain_name == "full") begin
-            drain_percent = 100;
-          end
+        end
+        if ((drain_name == "full") || router_rushed) begin
+          drain_percent = 100;
         end
         drain_phase = (drain_phase + 1) % DRAIN_PHASE_CYCLES;
         if ((credit_hold != 0) && half_offered && !hold_done) begin
