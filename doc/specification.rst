@@ -10,9 +10,9 @@ The core handles one 32-byte window per core cycle (27.2 GB/s at 850 MHz) as lon
 
 The latency from a beat's acceptance to the staging write of a value from it is
 
-    latency = 7 + S + P + D core cycles,
+    latency = 6 + S + P + D + W core cycles,
 
-where S is the number of register stages added in closure (0 or 1), P the extra passes and D the descents ahead of the field in that window. The limit is 10. A window waits in the decode stage until the next beat of its record has arrived, because its last fields may run into that beat, so in continuous traffic a one-window record reaches its staging write 7 cycles after acceptance. The last window of a record does not wait.
+where S is the number of register stages added in closure (0 or 1), P the extra passes and D the descents ahead of the field in that window, and W the idle cycles between the beat and the next beat of its record. A window waits in the decode stage until that next beat has arrived, because its last fields may run into it. The last window of a record does not wait, so W is 0 for it and for every window of a record whose beats come back to back. A one-window record alone in the pipeline thus reaches its staging write 6 cycles after acceptance, a value behind five starts in its window 7 cycles, and a value behind one descent 7 cycles. A beat that waits in the skid buffer, behind earlier windows, a configuration packet or a hold, adds its wait. The limit is 10.
 
 The output runs at 1.0 GHz with 32 bytes per flit (32 GB/s). Every extracted field gives one 8-byte value, so with fields of 8 bytes or more the values never exceed the input bytes. A batch of 32 rows adds a head and a tail flit. For 32 one-window records with four extracted fields, the batch is 32 body flits and 2 more, 34 ns of output against 37.6 ns of input.
 
@@ -108,7 +108,9 @@ A response row holds its read data in column 0.
 Framer
 ~~~~~~
 
-The framer reads each committed row's descriptor as soon as the row is committed, and gathers rows into a batch. When the batch closes it sends the head flit and then the body flits. It lists the present values in flit order and reads ahead up to 16 values, issuing each cycle the oldest waiting read of each bank, so that values of one column that share a bank are read in parallel with values of the next columns. Read data goes into a reorder buffer of 16 values, and a body flit leaves when its four values have arrived and a credit is free. Descriptor reads take a bank when no value read needs it. Once the tail has been sent, the read pointer moves past the batch.
+The framer reads descriptors up to four rows ahead of the batch being gathered, out of order, on banks that no value read needs in that cycle, and the gatherer takes up to two rows a cycle into the open batch. When a batch closes it sends the head flit and then the body flits. It lists the present values in flit order, up to four rows of one column a cycle, and reads ahead up to 16 values, issuing each cycle the oldest waiting read of each bank. Values of one column that share a bank are thus read in parallel with values of the next columns. Read data goes into a reorder buffer of 16 values, and a body flit leaves when its four values have arrived and a credit is free. Once the tail has been sent, the read pointer moves past the batch. A batch times out 64 cycles after its last row joined with no further row waiting.
+
+With 32 one-window records of four extracted columns, a batch leaves in 34 fabric cycles. With columns 0 to 2 in every record and columns 3 to 6 taking turns, it takes 36, because those columns of a batch sit on only two banks each.
 
 Clocks and resets
 -----------------

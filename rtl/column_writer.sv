@@ -61,8 +61,8 @@ module column_writer
 
     for (int lane = 0; lane < LANES; lane++) begin
       lane_wins[lane] = lane_staged[lane];
-      for (int later = lane + 1; later < LANES; later++) begin
-        if (lane_staged[later] && value_column[later] == value_column[lane]) begin
+      for (int later = 0; later < LANES; later++) begin
+        if (later > lane && lane_staged[later] && value_column[later] == value_column[lane]) begin
           lane_wins[lane] = 1'b0;
         end
       end
@@ -78,7 +78,8 @@ module column_writer
 
   assign record_end = stage5_valid & stage5_end;
   assign record_commit = record_end & (stage5_malformed | record_pass);
-  assign response_take = response_valid & ~record_open & ~stage5_valid;
+  // The configuration unit is not reset with the pipeline, so a response is refused here while rst_n is low.
+  assign response_take = response_valid & ~record_open & ~stage5_valid & rst_n;
   assign descriptor_write = record_end | response_take;
   assign commit = record_commit | response_take;
 

@@ -38,22 +38,6 @@ module output_framer
     return binary;
   endfunction
 
-  // Counts held as thermometers, bit n set for a count of at least n + 1, saturating at 5.
-  function automatic logic [4:0] count_add(input logic [4:0] first, input logic [4:0] second);
-    logic [5:0] first_at_least;
-    logic [5:0] second_at_least;
-    logic [4:0] sum;
-    first_at_least = {first, 1'b1};
-    second_at_least = {second, 1'b1};
-    sum = '0;
-    for (int count = 1; count <= 5; count++) begin
-      for (int part = 0; part <= count; part++) begin
-        sum[count - 1] = sum[count - 1] | (first_at_least[part] & second_at_least[count - part]);
-      end
-    end
-    return sum;
-  endfunction
-
   // CORE RESET AND CLEAN
   // core_reset_n falls asynchronously, so it is sampled by one flop and only that flop is used.
   logic          core_down;
@@ -168,6 +152,17 @@ module output_framer
   assign timeout = ~gather_closed & ~gather_empty & (rows_waiting == '0) & (gather_idle == 6'(BATCH_TIMEOUT - 1));
   assign hand_over = gather_closed & batch_free & ~flush;
 
+  logic [31:0] first_row;
+  logic [31:0] second_row;
+  logic [6:0]  first_presence;
+  logic [6:0]  second_presence;
+
+  assign first_presence = first.presence;
+  assign second_presence = second.presence;
+
+  assign first_row = 32'd1 << gather_count[4:0];
+  assign second_row = absorb_second ? (32'd2 << gather_count[4:0]) : '0;
+
   always_comb begin
     for (int column = 0; column < COLUMNS; column++) begin
       gather_values[column] = |gather_presence[column];
@@ -194,10 +189,7 @@ module output_framer
         gather_count <= gather_count + (absorb_second ? 6'd2 : 6'd1);
         gather_malformed <= absorb_second ? second.malformed : first.malformed;
         for (int column = 0; column < COLUMNS; column++) begin
-          gather_presence[column][gather_count[4:0]] <= first.presence[column];
-          if (absorb_second) begin
-            gather_presence[column][gather_count[4:0] + 5'd1] <= second.presence[column];
-          end
+          gather_presence[column] <= (gather_presence[column] & ~(first_row | second_row)) | ({32{first_presence[column]}} & first_row) | ({32{second_presence[column]}} & second_row);
         end
         if (gather_empty) begin
           gather_response <= first.response;
@@ -269,95 +261,18 @@ module output_framer
     end
   end
 
-  // VALUE LISTING
-  // Takes the lowest present rows of the current column, at most four and no more than free slots.
-  logic [4:0]  order_occupied;
-  logic [4:0]  order_free;
-  logic [4:0]  take_limit;
-  logic        list_active;
-  logic [31:0] list_bits;
-  logic [4:0]  rows_before [32];
-  logic [4:0]  rows_total;
-  logic [31:0] list_taken;
-  logic        take_valid [4];
-  logic [4:0]  take_row [4];
-  logic [2:0]  take_count;
-  logic        column_done;
-  logic        batch_done;
-  logic [4:0]  list_index;
-  logic [4:0]  send_index;
-  logic        send_body;
+  // The batch contents change only at a hand-over, so they sit behind one clock gate.
+  logic batch_clk;
 
-  assign order_occupied = list_index - send_index;
-  assign order_free = 5'(ORDER_SLOTS) - order_occupied + (send_body ? 5'd4 : 5'd0);
-  assign list_active = batch_valid & ~batch_listed & ~flush;
-  assign list_bits = list_active ? list_remaining : '0;
+  clock_gate u_batch_gate (
+    .clk        (clk),
+    .enable     (hand_over | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (batch_clk)
+  );
 
-  always_comb begin
-    logic [4:0] prefix [32];
-    for (int row = 0; row < 32; row++) begin
-      prefix[row] = {4'b0000, list_bits[row]};
-    end
-    for (int level = 0; level < 5; level++) begin
-      for (int row = 31; row >= 0; row--) begin
-        if (row >= (1 << level)) begin
-          prefix[row] = count_add(prefix[row], prefix[row - (1 << level)]);
-        end
-      end
-    end
-    rows_before[0] = '0;
-    for (int row = 1; row < 32; row++) begin
-      rows_before[row] = prefix[row - 1];
-    end
-    rows_total = prefix[31];
-  end
-
-  always_comb begin
-    logic [5:0] before_at_least;
-    logic       under_limit;
-    for (int count = 0; count < 5; count++) begin
-      take_limit[count] = (count < 4) && (order_free >= 5'(count + 1));
-    end
-
-    for (int slot = 0; slot < 4; slot++) begin
-      take_valid[slot] = rows_total[slot] & take_limit[slot];
-      take_row[slot] = '0;
-    end
-    list_taken = '0;
-    for (int row = 0; row < 32; row++) begin
-      before_at_least = {rows_before[row], 1'b1};
-      under_limit = 1'b0;
-      for (int count = 1; count <= 4; count++) begin
-        under_limit = under_limit | (take_limit[count - 1] & ~before_at_least[count]);
-      end
-      list_taken[row] = list_bits[row] & under_limit;
-      for (int slot = 0; slot < 4; slot++) begin
-        if (list_bits[row] && before_at_least[slot] && !before_at_least[slot + 1]) begin
-          take_row[slot] = take_row[slot] | 5'(row);
-        end
-      end
-    end
-
-    take_count = '0;
-    for (int slot = 0; slot < 4; slot++) begin
-      take_count = take_count + 3'(take_valid[slot]);
-    end
-
-    column_done = 1'b1;
-    for (int count = 1; count <= 5; count++) begin
-      if (rows_total[count - 1] && !take_limit[count - 1]) begin
-        column_done = 1'b0;
-      end
-    end
-    column_done = column_done & list_active;
-    batch_done = column_done & ~list_next_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      batch_valid <= 1'b0;
-      batch_head_sent <= 1'b0;
-      batch_listed <= 1'b0;
+  always_ff @(posedge batch_clk) begin
+    if (!rst_n) begin
       batch_count <= '0;
       batch_response <= 1'b0;
       batch_malformed <= 1'b0;
@@ -367,11 +282,90 @@ module output_framer
       batch_address <= '0;
       batch_opcode <= '0;
       batch_base <= '0;
-      list_column <= '0;
-      list_remaining <= '0;
       for (int column = 0; column < COLUMNS; column++) begin
         batch_presence[column] <= '0;
       end
+    end else begin
+      batch_count <= gather_count;
+      batch_response <= gather_response;
+      batch_malformed <= gather_malformed;
+      batch_has_values <= gather_first_valid;
+      batch_mask <= gather_mask;
+      batch_route <= gather_route;
+      batch_address <= gather_address;
+      batch_opcode <= gather_opcode;
+      batch_base <= gather_base;
+      for (int column = 0; column < COLUMNS; column++) begin
+        batch_presence[column] <= gather_presence[column];
+      end
+    end
+  end
+
+  // VALUE LISTING
+  // Each cycle takes up to four present rows of the current column, lowest first and no more than
+  // the free slots, from its lower half while that has any and from its upper half after it.
+  logic [4:0]  order_occupied;
+  logic [4:0]  order_free;
+  logic [3:0]  take_limit;
+  logic        list_active;
+  logic        list_upper;
+  logic [15:0] list_bits;
+  logic [31:0] list_taken;
+  logic        take_valid [4];
+  logic [4:0]  take_row [4];
+  logic [2:0]  take_count;
+  logic        column_done;
+  logic        batch_done;
+  logic [4:0]  list_index;
+  logic [4:0]  send_index;
+  logic        send_head;
+  logic        send_body;
+
+  assign order_occupied = list_index - send_index;
+  assign order_free = 5'(ORDER_SLOTS) - order_occupied + (send_body ? 5'd4 : 5'd0);
+  assign list_active = batch_valid & ~batch_listed & ~flush;
+  assign list_upper = list_remaining[15:0] == '0;
+  assign list_bits = !list_active ? '0 : list_upper ? list_remaining[31:16] : list_remaining[15:0];
+
+  always_comb begin
+    logic [15:0] bits;
+    logic [15:0] lowest;
+    logic [15:0] taken;
+    for (int pick = 0; pick < 4; pick++) begin
+      take_limit[pick] = order_free >= 5'(pick + 1);
+    end
+
+    bits = list_bits;
+    taken = '0;
+    take_count = '0;
+    for (int pick = 0; pick < 4; pick++) begin
+      lowest = bits & ~(bits - 16'd1);
+      take_valid[pick] = (bits != '0) & take_limit[pick];
+      take_row[pick] = {list_upper, 4'b0000};
+      for (int row = 0; row < 16; row++) begin
+        if (lowest[row]) begin
+          take_row[pick] = take_row[pick] | 5'(row);
+        end
+      end
+      if (take_valid[pick]) begin
+        taken = taken | lowest;
+        take_count = take_count + 3'd1;
+      end
+      bits = bits & ~lowest;
+    end
+
+    list_taken = list_upper ? {taken, 16'h0000} : {16'h0000, taken};
+    column_done = list_active & ((list_bits & ~taken) == '0) & (list_upper | (list_remaining[31:16] == '0));
+    batch_done = column_done & ~list_next_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      batch_valid <= 1'b0;
+      batch_head_sent <= 1'b0;
+      batch_listed <= 1'b0;
+      list_column <= '0;
+      list_remaining <= '0;
     end else begin
       if (send_head) begin
         batch_head_sent <= 1'b1;
@@ -389,20 +383,8 @@ module output_framer
         batch_valid <= gather_closed;
         batch_head_sent <= 1'b0;
         batch_listed <= ~gather_first_valid;
-        batch_count <= gather_count;
-        batch_response <= gather_response;
-        batch_malformed <= gather_malformed;
-        batch_has_values <= gather_first_valid;
-        batch_mask <= gather_mask;
-        batch_route <= gather_route;
-        batch_address <= gather_address;
-        batch_opcode <= gather_opcode;
-        batch_base <= gather_base;
         list_column <= gather_first;
         list_remaining <= gather_presence[gather_first];
-        for (int column = 0; column < COLUMNS; column++) begin
-          batch_presence[column] <= gather_presence[column];
-        end
       end
     end
   end
@@ -420,6 +402,8 @@ module output_framer
   logic [3:0]  value_return_slot [BANKS];
   logic        value_issue [BANKS];
   logic [3:0]  value_slot [BANKS];
+  logic [ORDER_SLOTS-1:0] value_grant [BANKS];
+  logic [6:0]  value_address [BANKS];
   logic [3:0]  send_slot;
 
   assign send_slot = send_index[3:0];
@@ -427,21 +411,26 @@ module output_framer
   // Oldest waiting read of each bank, counted from the slot that leaves next
   always_comb begin
     logic [ORDER_SLOTS-1:0] request;
-    logic [ORDER_SLOTS-1:0] rotated;
-    logic [3:0]             oldest;
+    logic [ORDER_SLOTS-1:0] from_send;
+    logic [ORDER_SLOTS-1:0] later;
+    for (int slot = 0; slot < ORDER_SLOTS; slot++) begin
+      from_send[slot] = 4'(slot) >= send_slot;
+    end
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int slot = 0; slot < ORDER_SLOTS; slot++) begin
         request[slot] = slot_allocated[slot] & ~slot_issued[slot] & (slot_bank[slot] == 3'(bank)) & ~flush;
       end
-      rotated = (request >> send_slot) | (request << (5'(ORDER_SLOTS) - {1'b0, send_slot}));
-      oldest = '0;
-      for (int slot = ORDER_SLOTS - 1; slot >= 0; slot--) begin
-        if (rotated[slot]) begin
-          oldest = 4'(slot);
+      later = request & from_send;
+      value_grant[bank] = (later != '0) ? (later & ~(later - 1'b1)) : (request & ~(request - 1'b1));
+      value_issue[bank] = |request;
+      value_slot[bank] = '0;
+      value_address[bank] = '0;
+      for (int slot = 0; slot < ORDER_SLOTS; slot++) begin
+        if (value_grant[bank][slot]) begin
+          value_slot[bank] = value_slot[bank] | 4'(slot);
+          value_address[bank] = value_address[bank] | slot_address[slot];
         end
       end
-      value_issue[bank] = |request;
-      value_slot[bank] = oldest + send_slot;
     end
   end
 
@@ -450,7 +439,7 @@ module output_framer
     for (int bank = 0; bank < BANKS; bank++) begin
       fetch_issue[bank] = fetch_want[bank] & ~value_issue[bank];
       bank_read[bank] = value_issue[bank] | fetch_issue[bank];
-      bank_read_address[bank] = value_issue[bank] ? slot_address[value_slot[bank]] : fetch_address[bank];
+      bank_read_address[bank] = value_issue[bank] ? value_address[bank] : fetch_address[bank];
     end
   end
 
@@ -503,13 +492,20 @@ module output_framer
 
   // SLOT VALUES
   // Each slot's 64 value flops load only when its read returns, so they sit behind their own clock gate.
+  // The bank selects are held low in reset and the gate is open, so every slot loads zero then.
+  logic        slot_select [ORDER_SLOTS][BANKS];
+  logic [63:0] slot_input [ORDER_SLOTS];
+
   always_comb begin
     for (int slot = 0; slot < ORDER_SLOTS; slot++) begin
       slot_write[slot] = 1'b0;
+      slot_input[slot] = '0;
       for (int bank = 0; bank < BANKS; bank++) begin
         if (value_return[bank] && value_return_slot[bank] == 4'(slot)) begin
           slot_write[slot] = 1'b1;
         end
+        slot_select[slot][bank] = rst_n & (slot_bank[slot] == 3'(bank));
+        slot_input[slot] = slot_input[slot] | ({64{slot_select[slot][bank]}} & bank_read_data[bank]);
       end
     end
   end
@@ -526,11 +522,7 @@ module output_framer
     );
 
     always_ff @(posedge slot_clk) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= bank_read_data[slot_bank[slot]];
-      end
+      value <= slot_input[slot];
     end
 
     assign slot_value[slot] = value;
@@ -554,9 +546,11 @@ module output_framer
         slot_address[slot] <= '0;
       end
     end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (value_issue[bank]) begin
-          slot_issued[value_slot[bank]] <= 1'b1;
+      for (int slot = 0; slot < ORDER_SLOTS; slot++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (value_grant[bank][slot]) begin
+            slot_issued[slot] <= 1'b1;
+          end
         end
       end
       for (int slot = 0; slot < ORDER_SLOTS; slot++) begin
@@ -576,14 +570,14 @@ module output_framer
       end
 
       // A batch's first value starts a flit, so the index is rounded up to a multiple of four at its end.
-      for (int part = 0; part < 4; part++) begin
-        if (take_valid[part]) begin
-          slot_allocated[list_slot + 4'(part)] <= 1'b1;
-          slot_issued[list_slot + 4'(part)] <= 1'b0;
-          slot_arrived[list_slot + 4'(part)] <= 1'b0;
-          slot_last[list_slot + 4'(part)] <= batch_done && (3'(part + 1) == take_count);
-          slot_address[list_slot + 4'(part)] <= batch_base + 7'(take_row[part]);
-          slot_bank[list_slot + 4'(part)] <= list_column + batch_base[2:0] + take_row[part][2:0];
+      for (int pick = 0; pick < 4; pick++) begin
+        if (take_valid[pick]) begin
+          slot_allocated[list_slot + 4'(pick)] <= 1'b1;
+          slot_issued[list_slot + 4'(pick)] <= 1'b0;
+          slot_arrived[list_slot + 4'(pick)] <= 1'b0;
+          slot_last[list_slot + 4'(pick)] <= batch_done && (3'(pick + 1) == take_count);
+          slot_address[list_slot + 4'(pick)] <= batch_base + 7'(take_row[pick]);
+          slot_bank[list_slot + 4'(pick)] <= list_column + batch_base[2:0] + take_row[pick][2:0];
         end
       end
       if (batch_done) begin
@@ -622,7 +616,6 @@ module output_framer
   // PACKET SEQUENCE
   logic [CREDIT_WIDTH-1:0] credits;
   logic                    credit_ok;
-  logic                    send_head;
   logic                    send_tail;
   logic                    send_error_tail;
   logic                    send_flit;
@@ -668,7 +661,11 @@ module output_framer
       read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
 
       if (send_head) begin
-        packet_state <= batch_has_values ? PACKET_BODY : PACKET_TAIL;
+        if (batch_has_values) begin
+          packet_state <= PACKET_BODY;
+        end else begin
+          packet_state <= PACKET_TAIL;
+        end
         packet_count <= batch_count;
         packet_sequence <= sequence_count;
         packet_response <= batch_response;
