@@ -56,7 +56,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=sustained +workload +drain=full +figure=windows_per_kcycle",
+      "+case=sustained +workload +drain=full +full_batches +figure=windows_per_kcycle",
       "+case=clustered +drain=full +figure=clustered_windows_per_kcycle",
       "+case=nested",
       "+case=commit_discard",

@@ -152,9 +152,7 @@ class Case:
     def record(self, data, gap=0, beat_gap=0, keeps=None):
         count = len(keeps) if keeps else max(1, -(-len(data) // WINDOW_BYTES))
 
-        # Bytes past the record end are random, so a design that decodes them is caught.
-        filler = bytes(self.random.getrandbits(8) for _ in range(count * WINDOW_BYTES - len(data)))
-        padded = data + filler
+        padded = data + self.garbage(count * WINDOW_BYTES - len(data))
         if keeps is None:
             keeps = [KEEP_ALL] * (count - 1) + [(1 << (len(data) - WINDOW_BYTES * (count - 1))) - 1]
         beats = [(padded[WINDOW_BYTES * i:WINDOW_BYTES * (i + 1)], keeps[i], i == count - 1, False)
@@ -165,6 +163,12 @@ class Case:
         assert result.unspecified is None, f"{self.name} record {self.records}: {result.unspecified}"
         self.records += 1
         return result
+
+    def garbage(self, size):
+        # Bytes past the record end are never zero and mostly carry a continuation bit, so a decoder
+        # that reads them as present finds a longer varint or a different value.
+        return bytes(self.random.choice((self.random.randrange(0x80, 0x100),) * 3 + (self.random.randrange(1, 0x80),))
+                     for _ in range(size))
 
     def config(self, commands, gap=0, keep=KEEP_ALL):
         beats = [(beat, keep, i == len(commands) - 1, True) for i, beat in enumerate(commands)]
@@ -188,7 +192,7 @@ class Case:
         if row == RESET_POINT:
             words = [RESET_POINT << 62] + [0] * COLUMNS
         else:
-            words = [ROW << 62 | row.bound << 61 | row.descriptor()] + row.values
+            words = [ROW << 62 | row.descriptor()] + row.values
         return "".join(f"{word:016x}" for word in reversed(words))
 
     def write(self, folder):
@@ -220,6 +224,24 @@ def four_field_record(rng):
 def filler_field(size):
     assert size >= 2
     return bytes_field(9, bytes(size - 2))
+
+
+def sized_value(rng, size):
+    if size == 1:
+        return rng.randrange(128)
+    if size == 10:
+        return rng.randrange(1 << 63, 1 << 64)
+    return rng.randrange(1 << 7 * (size - 1), 1 << 7 * size)
+
+
+def any_width(rng):
+    width = rng.randint(0, 64)
+    return rng.randrange(1 << width - 1, 1 << width) if width else 0
+
+
+def signed_any_width(rng):
+    value = any_width(rng) >> 1
+    return -value - 1 if rng.random() < 0.5 else value
 
 
 # 1 SUSTAINED
@@ -276,21 +298,25 @@ def clustered():
 
 
 # 3 NESTED
+LEVEL_STATES = (0, 0x93, 0x2E, 0xC5, 0x6A, 0xB1, 0x5C, 0xF7)   # every state bit both set and clear
+
+
 def nested_table(table):
+    level = LEVEL_STATES
     commands = []
     commands += table.place(0, 1, EXTRACT, 0)
-    commands += table.place(0, 2, DESCEND, 1)
-    commands += table.place(0, 3, DESCEND, 2)
+    commands += table.place(0, 2, DESCEND, level[1])
+    commands += table.place(0, 3, DESCEND, level[2])
     commands += table.place(0, 4, SKIP)
     commands += table.place(0, 5, EXTRACT, 5)
-    commands += table.place(1, 1, EXTRACT, 1)
-    commands += table.place(1, 2, DESCEND, 2)
-    commands += table.place(1, 6, EXTRACT, 6)
-    commands += table.place(2, 1, EXTRACT, 2)
-    commands += table.place(2, 2, DESCEND, 3)
-    commands += table.place(3, 1, EXTRACT, 3)
-    commands += table.place(3, 2, DESCEND, 4)
-    commands += table.place(4, 1, EXTRACT, 4)
+    commands += table.place(level[1], 1, EXTRACT, 1)
+    commands += table.place(level[1], 2, DESCEND, level[2])
+    commands += table.place(level[1], 6, EXTRACT, 6)
+    commands += table.place(level[2], 1, EXTRACT, 2)
+    commands += table.place(level[2], 2, DESCEND, level[3])
+    commands += table.place(level[3], 1, EXTRACT, 3)
+    commands += table.place(level[3], 2, DESCEND, level[4])
+    commands += table.place(level[4], 1, EXTRACT, 4)
     return commands
 
 
@@ -301,11 +327,24 @@ def chain(depth, inner):
     return message
 
 
+def ladder(rng, depth):
+    before = b"".join(varint_field(1, sized_value(rng, rng.randint(1, 3))) for _ in range(rng.randint(0, 6)))
+    after = b"".join(varint_field(1, sized_value(rng, rng.randint(1, 3))) for _ in range(rng.choice((0, 0, 1, 2, 3))))
+    if depth == 0:
+        return before + after
+    return before + bytes_field(2, ladder(rng, depth - 1)) + after
+
+
 def nested():
     case = Case("nested", 13)
     rng = case.random
     table = Table()
-    case.config(nested_table(table) + [reg_write(COLUMN_ENABLE, 0x7F), reg_write(ROUTE, route(33, 4))])
+    commands = nested_table(table)
+    for level in range(4, 8):
+        commands += table.place(LEVEL_STATES[level], 2, DESCEND, LEVEL_STATES[min(level + 1, 7)])
+    for level in range(5, 8):
+        commands += table.place(LEVEL_STATES[level], 1, EXTRACT, level % COLUMNS)
+    case.config(commands + [reg_write(COLUMN_ENABLE, 0x7F), reg_write(ROUTE, route(33, 4))])
 
     def value():
         return rng.randrange(1 << 20)
@@ -358,6 +397,25 @@ def nested():
         case.record(bytes_field(2, inner) + varint_field(1, value()), gap)
         case.record(varint_field(2, value()) + varint_field(1, value()), gap)
         case.record(pad_to(chain(4, varint_field(1, value())), 64) + chain(2, varint_field(1, value())), gap)
+
+    # descending lane 0 to 3 with the nested message's first byte late in the window or in the next one
+    for first in list(range(16, 32)) + [32, 33, 38]:
+        for lane in range(LANES):
+            start = first - 2 - 2 * lane
+            fields = b"".join(varint_field(1, rng.randrange(1, 128)) for _ in range(lane))
+            inner = ladder(rng, rng.randint(0, 3))
+            after = rng.choice((b"", varint_field(1, value())))
+            case.record(filler_field(WINDOW_BYTES + start) + fields + bytes_field(2, inner) + after, rng.choice((0, 0, 3)))
+
+    # a one-field message entered from every lane, ending the record and every level around it
+    for depth in range(4):
+        for lane in range(LANES):
+            fields = b"".join(varint_field(1, rng.randrange(1, 128)) for _ in range(lane))
+            case.record(chain(depth, fields + bytes_field(2, varint_field(1, value()))), rng.choice((0, 0, 3)))
+
+    # several fields on every level down to sixteen levels
+    for index in range(160):
+        case.record(ladder(rng, index % 16 + 1), rng.choice((0, 0, 3)))
 
     case.config(counter_reads())
     return case
@@ -418,11 +476,11 @@ def commit_discard():
         ([(EQUAL, False, 7, 0)], [{}, {0: 0}]),
         ([(EQUAL, False, 0, 9), (NULL, False, 6, 0)], [{0: 9}, {0: 9, 6: 1}, {0: 8}, {6: 1}]),
     ]
-    for slots, records in groups:
+    for group, (slots, records) in enumerate(groups):
         commands = [reg_write(COLUMN_ENABLE, 0x7F)]
         enables = 0
         for slot, (operation, signed, column, constant) in enumerate(slots):
-            position = 3 + 5 * slot
+            position = (3 + 7 * group + 5 * slot) % SLOTS
             commands += slot_setup(position, operation, column, constant, signed)
             enables |= 1 << position
         commands += [reg_write(PRED_CONTROL, enables)]
@@ -445,8 +503,51 @@ def commit_discard():
     for value in (15, 14, 0, 1000):
         case.record(varint_field(1, value))
 
+    # null on a present column in every slot, the column disabled and its value from every lane
+    for index in range(LANES * COLUMNS):
+        slot = index % SLOTS
+        column = index % COLUMNS
+        lane = index // COLUMNS
+        case.config([reg_write(COLUMN_ENABLE, 0x7F ^ 1 << column)] + slot_setup(slot, NULL, column, ALL_ONES)
+                    + [reg_write(PRED_CONTROL, 1 << slot)])
+        ahead = b"".join(varint_field(9, rng.randrange(128)) for _ in range(lane))
+        for later in (b"", filler_field(40)):
+            case.record(ahead + predicate_record({column: rng.getrandbits(32)}) + later)
+            case.record(ahead + predicate_record({(column + 1) % COLUMNS: rng.getrandbits(32)}) + later)
+
     # malformed commits under a failing predicate
     case.record(varint_field(1, 0) + fixed64_field(2, 3) + tag(9, VARINT) + b"\x80\x80")
+    case.config(counter_reads())
+
+    # varints of every length and every decode in every lane, each followed by another field
+    case.config([reg_write(PRED_CONTROL, 0)])
+    for size in range(1, 11):
+        for lane in range(LANES):
+            fields = [varint_field(1, sized_value(rng, size)), varint_field(3, zigzag_encode(signed_any_width(rng))),
+                      fixed32_field(4, rng.getrandbits(32)), fixed32_field(6, rng.getrandbits(32) | 1 << 31)]
+            fields = fields[LANES - lane:] + fields[:LANES - lane]
+            case.record(b"".join(fields) + varint_field(5, rng.randrange(1, 1 << 14)))
+
+    # rows with values only every fourth or eighth row, so a batch's values share one bank
+    case.config([reg_write(COLUMN_ENABLE, 0x7F)])
+    for stride in (8, 4, 8):
+        for index in range(64):
+            full = {column: rng.getrandbits(32) for column in range(COLUMNS)}
+            case.record(predicate_record(full if index % stride == 0 else {}))
+
+    # headers of every size at the last offsets of a window, often ending the record
+    def trailer():
+        return rng.choice((b"", b"", varint_field(5, rng.randrange(1, 128)), fixed32_field(4, rng.getrandbits(32))))
+
+    for offset in range(20, WINDOW_BYTES):
+        for tag_size in range(1, 6):
+            for size in range(1, 11):
+                value = sized_value(rng, rng.randint(1, size))
+                case.record(filler_field(offset) + tag(1, VARINT, tag_size) + varint(value, size) + trailer())
+            for size in range(1, 6):
+                payload = rng.randbytes(rng.randrange(8))
+                case.record(filler_field(offset) + tag(1, LENGTH, tag_size) + varint(len(payload), size) + payload
+                            + trailer())
     case.config(counter_reads())
     return case
 
@@ -605,6 +706,32 @@ def malformed():
     bad(tag(9, 6))
     bad(b"\x80")
 
+    # a tag, length or value cut at every byte of the last beat, within it or from the beat before
+    def continued(count):
+        return bytes(0x80 | rng.randrange(128) for _ in range(count))
+
+    cut_fields = (continued,
+                  lambda size: tag(1, LENGTH) + continued(size - 1),
+                  lambda size: tag(1, VARINT) + continued(size - 1))
+    count = 0
+    for kept in range(1, WINDOW_BYTES + 1):
+        for size in range(1, 11):
+            for beats in (1, 2):
+                end = WINDOW_BYTES * (beats - 1) + kept
+                start = end - size
+                if start < 0 or start == 1 or (beats == 2 and start >= WINDOW_BYTES):
+                    continue
+                for make in cut_fields:
+                    if start >= 5:
+                        head = varint_field(3, 4242) + filler_field(start - 3)
+                    else:
+                        head = filler_field(start) if start else b""
+                    result = case.record(head + make(size))
+                    assert result.malformed
+                    count += 1
+                    if count % 4 == 0:
+                        good()
+
     case.config(counter_reads())
     return case
 
@@ -638,6 +765,9 @@ def latency():
           + varint_field(2, rng.randrange(1 << 20)))
     group(lambda: bytes_field(7, bytes_field(7, bytes_field(7, varint_field(1, rng.randrange(1 << 20)))))
           + varint_field(3, 9))
+    group(lambda: b"".join(varint_field(number % 6 + 1, rng.randrange(1 << 14)) for number in range(9)), 6)
+    group(lambda: b"".join(varint_field(number, rng.randrange(128)) for number in range(1, 6))
+          + bytes_field(7, varint_field(1, rng.randrange(1 << 14))), 6)
     group(lambda: four_field_record(rng), 4)
     return case
 
@@ -661,15 +791,25 @@ def reset_case(kind):
                 record = varint_field(1, rng.randrange(1 << 30)) + bytes_field(2, inner)
             case.record(record, rng.choice((0, 0, 0, 2)))
 
+    # Every register bit is set before the reset, so one that keeps its value shows in the reads after it.
+    # Slots test for column 7, which is never present, so records still pass.
     case.config(setup)
+    commands = [reg_write(COLUMN_ENABLE, 0x7F), reg_write(ROUTE, 0xFFF), reg_write(PRED_CONTROL, ALL_ONES)]
+    for slot in range(SLOTS):
+        commands += slot_setup(slot, NULL, 7, ALL_ONES, signed=True)
+    case.config(commands)
     traffic(60)
     case.reset(kind)
     case.record(varint_field(1, 321) + chain(1, varint_field(1, 654)))
+    commands = [reg_read(address) for address in (ID, COLUMN_ENABLE, PRED_CONTROL, ROUTE)]
+    commands += [reg_read(SLOT_CONTROL + slot) for slot in range(SLOTS)]
+    commands += [reg_read(SLOT_CONSTANT + slot) for slot in range(SLOTS)]
+    commands += [table.read(*key) for key in table.keys]
     if kind == "core":
-        case.config([reg_read(ID), reg_read(COLUMN_ENABLE), reg_read(COMMITTED)])
+        case.config(commands + counter_reads() + [reg_read(LATENCY_MAX)])
         case.config(setup)
     else:
-        case.config([reg_read(ID), reg_read(COLUMN_ENABLE), reg_read(ROUTE), table.read(0, 2)])
+        case.config(commands)
     traffic(40)
     if kind == "core":
         case.config(counter_reads())
@@ -690,8 +830,8 @@ def random_case():
             numbers.add(rng.choice((rng.randint(1, 15), rng.randint(16, 2047), rng.randint(1, FIELD_MASK))))
         for number in sorted(numbers):
             roll = rng.random()
-            if roll < 0.25 and state < states - 1:
-                entry = (DESCEND, rng.randint(state + 1, states - 1), PLAIN)
+            if roll < 0.4:
+                entry = (DESCEND, rng.randint(1, states - 1), PLAIN)
             elif roll < 0.85:
                 entry = (EXTRACT, rng.choice((0, 1, 2, 3, 4, 5, 6, 6, 7)), rng.choice((PLAIN, ZIGZAG, SIGN32, 3)))
             else:
@@ -705,9 +845,11 @@ def random_case():
         roll = rng.random()
         if roll < 0.3:
             return rng.randrange(128)
-        if roll < 0.5:
+        if roll < 0.4:
             return rng.choice((0, 1, 1 << 31, (1 << 32) - 1, 1 << 63, ALL_ONES))
-        return rng.getrandbits(rng.choice((16, 32, 64)))
+        if roll < 0.6 and wire == VARINT:
+            return zigzag_encode(signed_any_width(rng))
+        return any_width(rng)
 
     def any_field(number, wire):
         if wire == VARINT:
@@ -727,7 +869,7 @@ def random_case():
     def message(state, depth):
         fields = []
         known = [number for (owner, number) in schema if owner == state]
-        for _ in range(rng.randint(0 if depth else 1, 6 if depth < 2 else 3)):
+        for _ in range(rng.randint(0 if depth else 1, 6 if depth < 3 else 3)):
             if fields and rng.random() < 0.1:
                 fields.append(rng.choice(fields))
                 continue
@@ -739,7 +881,7 @@ def random_case():
                     number += 1
             action, target, decode = schema.get((state, number), (SKIP, 0, PLAIN))
             wire = rng.choice((VARINT, FIXED64, LENGTH, FIXED32))
-            if action == DESCEND and rng.random() < 0.85:
+            if action == DESCEND and depth < 8 and rng.random() < 0.85:
                 fields.append(bytes_field(number, message(target, depth + 1)))
             elif action == DESCEND and wire == LENGTH:
                 fields.append(bytes_field(number, b""))
@@ -767,7 +909,7 @@ def random_case():
     def configure():
         commands = [reg_write(COLUMN_ENABLE, rng.randrange(128)), reg_write(ROUTE, rng.randrange(4096))]
         enables = 0
-        for slot in rng.sample(range(SLOTS), rng.randint(0, 2)):
+        for slot in rng.sample(range(SLOTS), rng.choice((0, 0, 1, 2))):
             operation = rng.choice((EQUAL, AT_LEAST, AT_MOST, NULL, NULL))
             constant = rng.choice((0, 1, 100, 1 << 31, 1 << 63, ALL_ONES, rng.getrandbits(64)))
             commands += slot_setup(slot, operation, rng.randrange(8), constant, rng.random() < 0.5)

@@ -7,7 +7,7 @@ COLUMNS = 7
 SLOTS = 16
 STACK_DEPTH = 16
 BATCH_ROWS = 32
-LATENCY_BASE = 7
+LATENCY_BASE = 6             # a record alone in the pipeline, its beats back to back
 CLOSURE_STAGES = 0
 MASK64 = (1 << 64) - 1
 FIELD_MASK = (1 << 29) - 1
@@ -158,7 +158,6 @@ class Row:
     address: int = 0
     opcode: int = 0
     values: list = dataclass_field(default_factory=lambda: [0] * COLUMNS)
-    bound: bool = False          # response data is an upper bound
 
     def descriptor(self):
         return (self.presence | self.mask << 7 | self.malformed << 14 | self.response << 15
@@ -280,9 +279,12 @@ class Projector:
                     acted = action == EXTRACT or (action == DESCEND and field.wire == LENGTH)
                     if field.number > FIELD_MASK:
                         unspecified = "field number above 29 bits"
-                    # A field that ends beyond the record is still acted on and fails at the record end.
+                    # An acted field that runs into a packing error or past the record end has an outcome that
+                    # the interface leaves open, so the generator refuses it.
                     if error_window is not None and field.next > WINDOW_BYTES * error_window and acted:
                         unspecified = "acted field runs into a packing error"
+                    if field.next > length and acted:
+                        unspecified = "acted field ends beyond the record"
                     lanes += 1
 
                     if action == DESCEND and field.wire == LENGTH:
@@ -331,8 +333,8 @@ class Projector:
         self.counters[WINDOWS] += len(beats)
         self.counters[PASSES] += sum(result.passes)
         if result.latency_extra is not None:
-            bound = LATENCY_BASE + CLOSURE_STAGES + result.latency_extra
-            self.latency_bound = max(self.latency_bound, bound)
+            latency = LATENCY_BASE + CLOSURE_STAGES + result.latency_extra
+            self.latency_bound = max(self.latency_bound, latency)
         self.last_result = result
 
         if not result.malformed and not self.predicates_pass(result.values):
@@ -384,17 +386,16 @@ class Projector:
             if opcode == REG_WRITE:
                 self.write_register(address, value)
             elif opcode == REG_READ:
-                read, bound = self.read_register(address)
-                rows.append(self.response(opcode, address, read, bound))
+                rows.append(self.response(opcode, address, self.read_register(address)))
             elif opcode == TABLE_WRITE:
                 self.table[address >> 8 & 1][address & 0xFF] = value
             elif opcode == TABLE_READ:
                 rows.append(self.response(opcode, address, self.table[address >> 8 & 1][address & 0xFF]))
         return rows
 
-    def response(self, opcode, address, data, bound=False):
+    def response(self, opcode, address, data):
         row = Row(response=True, destination=self.route & 0x3F, source=self.route >> 6 & 0x3F,
-                  address=address, opcode=opcode, bound=bound)
+                  address=address, opcode=opcode)
         row.values[0] = data
         return row
 
@@ -413,14 +414,14 @@ class Projector:
     def read_register(self, address):
         if address in COUNTERS:
             assert self.counters_known, "counter read after a fabric reset"
-            return self.counters[address] & 0xFFFFFFFF, False
+            return self.counters[address] & 0xFFFFFFFF
         if address == LATENCY_MAX:
-            bound = self.latency_bound
+            latency = self.latency_bound
             self.latency_bound = 0
-            return bound, True
+            return latency
         if SLOT_CONTROL <= address < SLOT_CONTROL + SLOTS:
-            return self.slot_control[address - SLOT_CONTROL], False
+            return self.slot_control[address - SLOT_CONTROL]
         if SLOT_CONSTANT <= address < SLOT_CONSTANT + SLOTS:
-            return self.slot_constant[address - SLOT_CONSTANT], False
+            return self.slot_constant[address - SLOT_CONSTANT]
         fixed = {ID: ID_VALUE, COLUMN_ENABLE: self.column_enable, PRED_CONTROL: self.pred_control, ROUTE: self.route}
-        return fixed.get(address, 0), False
+        return fixed.get(address, 0)

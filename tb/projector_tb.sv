@@ -32,7 +32,6 @@ module projector_tb;
   localparam logic [1:0] ROW_DATA = 2'b01;
   localparam logic [1:0] ROW_END = 2'b10;
   localparam logic [1:0] ROW_MARKER = 2'b11;
-  localparam int ROW_BOUND = 61;
 
   // FLIT KINDS
   localparam logic [1:0] KIND_HEAD = 2'b00;
@@ -89,6 +88,7 @@ module projector_tb;
   string       figure_name = "";
   int          seed = 1;
   int          credit_hold = 0;
+  logic        full_batches = 1'b0;
   real         core_period_ns = 1.176;
   real         slow_period_ns = 1.176;
   real         fabric_offset_ns = 0.0;
@@ -267,6 +267,7 @@ module projector_tb;
     void'($value$plusargs("reset=%s", reset_name));
     void'($value$plusargs("reset_at=%s", reset_at));
     void'($value$plusargs("credit_hold=%d", credit_hold));
+    full_batches = $test$plusargs("full_batches");
     void'($value$plusargs("drain=%s", drain_name));
     void'($value$plusargs("figure=%s", figure_name));
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -608,9 +609,7 @@ module projector_tb;
         fail($sformatf("%s opcode: expected %0d, got %0d", where, row[51:44], header[51:44]));
       end else if (row[43:28] != header[43:28]) begin
         fail($sformatf("%s address: expected 0x%04h, got 0x%04h", where, row[43:28], header[43:28]));
-      end else if (row[ROW_BOUND] && !(values[0] <= row[127:64])) begin
-        fail($sformatf("%s data: expected at most %0d, got %0d", where, row[127:64], values[0]));
-      end else if (!row[ROW_BOUND] && (values[0] !== row[127:64])) begin
+      end else if (values[0] !== row[127:64]) begin
         fail($sformatf("%s data: expected 0x%016h, got 0x%016h", where, row[127:64], values[0]));
       end
     end else begin
@@ -640,6 +639,7 @@ module projector_tb;
     logic [63:0] header;
     logic [63:0] values [COLUMNS];
     logic [63:0] row_values [BATCH_ROWS][COLUMNS];
+    logic [63:0] next_row;
     logic        complete;
     int          position;
 
@@ -690,6 +690,14 @@ module projector_tb;
       check_next_row(header, values, j);
       if (bench_over) begin
         return;
+      end
+    end
+
+    // With +full_batches a short batch must be followed by a row that could not have joined it.
+    if (full_batches && (packet_rows < BATCH_ROWS) && !tail[0] && (row_index < row_end)) begin
+      next_row = expected[row_index];
+      if (!next_row[15] && (next_row[13:7] == packet_mask) && (next_row[27:16] == packet_head[11:0])) begin
+        fail($sformatf("%s closed after %0d rows ahead of row %0d, which could have joined it", packet_name(), packet_rows, row_index));
       end
     end
   endtask
