@@ -4,7 +4,7 @@ module offset_decoder
 #(
   parameter int OFFSET = 0
 ) (
-  input  logic [79:0]    field_bytes,  // 10 bytes from the offset, zero where absent
+  input  logic [79:0]    field_bytes,  // 10 bytes from the offset
   input  logic [4:0]     tail_more,    // continuation bits of the 5 bytes after those
   input  logic [14:0]    present,      // byte lies inside the record
   output offset_decode_t decode
@@ -94,7 +94,6 @@ module offset_decoder
   logic                    length_done;
   logic                    value_done;
   logic [34:0]             length_raw;
-  logic [3:0]              header_count;
 
   always_comb begin
     for (int m = 0; m < HEADER_BYTES; m++) begin
@@ -105,11 +104,9 @@ module offset_decoder
     end
     length_done = 1'b0;
     value_done = 1'b0;
-    header_count = '0;
     for (int m = 0; m < HEADER_BYTES; m++) begin
       header_size[m] = header_byte[m] & ~header_more[m];
       value_done = value_done | (header_size[m] & header_present[m]);
-      header_count = header_count | ({4{header_size[m]}} & 4'(m + 1));
       if (m < LENGTH_BYTES) begin
         length_done = length_done | (header_size[m] & header_present[m]);
       end
@@ -141,40 +138,54 @@ module offset_decoder
   end
 
   // VALUE POSITION
-  logic [2:0]  tag_count;
-  logic [5:0]  value_offset;
-  logic [5:0]  step;                   // value offset plus any short value length
-  logic [23:0] length_value;
+  // Byte counts come from the one-hot sizes by table, so the next start needs
+  // one add ahead of the carry select and no chain of small adds.
+  logic [2:0] tag_count;
+  logic [3:0] both_count;              // tag and second varint together
+  logic [3:0] short_count;             // tag and any value that is not length-delimited
+  logic [5:0] value_offset;
+  logic [6:0] length_base;
+  logic [6:0] low_sum;
+  logic [18:0] high_plain;
+  logic [18:0] high_carried;
 
   always_comb begin
     tag_count = '0;
+    both_count = '0;
     for (int k = 0; k < TAG_BYTES; k++) begin
       tag_count = tag_count | ({3{tag_size[k]}} & 3'(k + 1));
+      for (int m = 0; m < HEADER_BYTES; m++) begin
+        both_count = both_count | ({4{tag_size[k] & header_size[m]}} & 4'(k + m + 2));
+      end
     end
   end
-
-  assign value_offset = 6'(OFFSET) + 6'(tag_count) + (is_length ? 6'(header_count) : 6'd0);
-  assign length_value = is_length ? length_raw[23:0] : 24'd0;
 
   always_comb begin
-    step = value_offset;
-    if (is_varint) begin
-      step = value_offset + 6'(header_count);
-    end
+    short_count = both_count;
     if (is_fixed64) begin
-      step = value_offset + 6'd8;
+      short_count = 4'(tag_count) + 4'd8;
     end
     if (is_fixed32) begin
-      step = value_offset + 6'd4;
+      short_count = 4'(tag_count) + 4'd4;
     end
   end
+
+  assign value_offset = 6'(OFFSET) + (is_length ? 6'(both_count) : 6'(tag_count));
+
+  // NEXT START
+  // The upper length bits take the carry of the low sum by a select, so the
+  // increment runs beside the low add instead of after it.
+  assign length_base = 7'(OFFSET) + (is_length ? 7'(length_raw[5:0]) : 7'd0);
+  assign low_sum = length_base + 7'(short_count);
+  assign high_plain = is_length ? 19'(length_raw[23:6]) : 19'd0;
+  assign high_carried = is_length ? 19'(length_raw[23:6]) + 19'd1 : 19'd1;
 
   // OUTPUTS
   assign decode.ok = tag_done & wire_legal & ~field_zero & header_done;
   assign decode.field = field;
   assign decode.wire_type = is_fixed32 ? WIRE_FIXED32 : wire_raw[1:0];
   assign decode.value_offset = value_offset;
-  assign decode.next = 25'(length_value) + 25'(step);
+  assign decode.next = {low_sum[6] ? high_carried : high_plain, low_sum[5:0]};
   assign decode.hash0 = field_fold0(field);
   assign decode.hash1 = field_fold1(field);
 

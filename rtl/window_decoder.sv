@@ -37,6 +37,8 @@ module window_decoder
   logic         record_open;           // a record has beats still to come
 
   // HANDSHAKE
+  // A beat that is not its record's last waits for the next beat to be
+  // offered, since its last fields may run into it.
   logic output_free;
   logic decode_fire;
   logic take_beat;
@@ -79,17 +81,22 @@ module window_decoder
   end
 
   // WINDOW PAIR
-  // Bytes past the record end read as zero and are marked absent, so a varint
-  // that would need them is reported as unterminated.
+  // The decoders read the raw pair and judge absent bytes by the present
+  // flags alone, which keeps the byte masking off their path. The pair that
+  // goes on to the lanes reads zero past the record end.
   logic [PAIR_BYTES-1:0]   present;
+  logic [8*PAIR_BYTES-1:0] raw_pair;
   logic [8*PAIR_BYTES-1:0] pair;
+
+  assign raw_pair = {beat_data, held_data};
 
   always_comb begin
     for (int b = 0; b < WINDOW_BYTES; b++) begin
       present[b] = 6'(b) < held_bytes;
       present[WINDOW_BYTES + b] = ~held_last & (6'(b) < beat_bytes);
-      pair[8 * b +: 8] = present[b] ? held_data[8 * b +: 8] : 8'h00;
-      pair[8 * (WINDOW_BYTES + b) +: 8] = present[WINDOW_BYTES + b] ? beat_data[8 * b +: 8] : 8'h00;
+    end
+    for (int b = 0; b < PAIR_BYTES; b++) begin
+      pair[8 * b +: 8] = present[b] ? raw_pair[8 * b +: 8] : 8'h00;
     end
   end
 
@@ -101,13 +108,13 @@ module window_decoder
     logic [4:0] tail_more;
 
     for (genvar i = 0; i < 5; i++) begin : g_tail
-      assign tail_more[i] = pair[8 * (offset + 10 + i) + 7];
+      assign tail_more[i] = raw_pair[8 * (offset + 10 + i) + 7];
     end
 
     offset_decoder #(
       .OFFSET(offset)
     ) u_offset (
-      .field_bytes(pair[8 * offset +: 80]),
+      .field_bytes(raw_pair[8 * offset +: 80]),
       .tail_more  (tail_more),
       .present    (present[offset +: REACH_BYTES]),
       .decode     (decode[offset])
