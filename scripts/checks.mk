@@ -1,0 +1,22 @@
+# OWN CHECKS
+CHECKS_DIR := build/checks
+SCAN_DB ?= build/flow/8_scan_stitch.odb
+SCAN_CHAINS ?= build/flow/scan_chains.txt
+DB ?= build/flow/6_final.odb
+
+.PHONY: scan-test xcheck check-targets own-checks
+
+# The chain listing is written by the stitching step beside its database.
+scan-test: $(SCAN_DB)
+	@mkdir -p $(CHECKS_DIR)/scan
+	SCAN_NETLIST=$(CHECKS_DIR)/scan/netlist.v openroad -no_init -no_splash -exit -db $(SCAN_DB) scripts/scan_shift_test.tcl
+	python3 scripts/scan_shift_test.py $(CHECKS_DIR)/scan/netlist.v $(SCAN_CHAINS) $(CHECKS_DIR)/scan
+
+xcheck:
+	python3 scripts/xcheck.py --work $(CHECKS_DIR)/xcheck
+
+check-targets: $(DB)
+	openroad -no_init -no_splash -exit -db $(DB) scripts/check_targets.tcl
+
+own-checks: scan-test xcheck check-targets
+	@echo "Own checks passed"
