@@ -48,8 +48,11 @@ module window_tokenizer
   logic [5:0]     kept_bytes;
   logic [7:0]     kept_stamp;
   logic [24:0]    kept_next [WINDOW_BYTES];
+  logic           kept_ok [WINDOW_BYTES];
   logic [7:0]     kept_hash0 [WINDOW_BYTES];
   logic [7:0]     kept_hash1 [WINDOW_BYTES];
+  logic           kept_is_start [WINDOW_BYTES];  // the next field starts inside the record and window
+  logic           kept_end_hit [WINDOW_BYTES];   // the field ends exactly at the record end
 
   // PASS CONTEXT
   logic [24:0]       carry;            // next start, from the kept window's first byte
@@ -90,29 +93,15 @@ module window_tokenizer
 
   assign replay = |descend;
 
-  // POSITION CODES
-  // Chain positions travel one-hot, so a chain step is an AND-OR over the
-  // offsets with no decoder in front of it. A binary position costs about a
-  // hundred picoseconds more per step once its select lines are buffered.
-  function automatic logic [WINDOW_BYTES-1:0] position_bit(input logic [4:0] position);
-    return WINDOW_BYTES'(1) << position;
-  endfunction
-
-  function automatic logic [4:0] position_number(input logic [WINDOW_BYTES-1:0] hot);
-    logic [4:0] number;
-    number = '0;
-    for (int o = 0; o < WINDOW_BYTES; o++) begin
-      number = number | ({5{hot[o]}} & 5'(o));
-    end
-    return number;
-  endfunction
-
   // NORMAL PASS SOURCE
   logic        normal_formed;
   logic        normal_fresh;           // first window of a record
   logic [24:0] normal_next [WINDOW_BYTES];
+  logic        normal_ok [WINDOW_BYTES];
   logic [7:0]  normal_hash0 [WINDOW_BYTES];
   logic [7:0]  normal_hash1 [WINDOW_BYTES];
+  logic        normal_is_start [WINDOW_BYTES];
+  logic        normal_end_hit [WINDOW_BYTES];
   logic        normal_last;
   logic [5:0]  normal_bytes;
   logic [7:0]  normal_stamp;
@@ -137,38 +126,19 @@ module window_tokenizer
     end
   end
 
-  // OFFSET TABLES
-  // Per offset: the field is good, another start follows it in the window,
-  // the one-hot next start, and the field ends exactly at the record end.
-  logic [WINDOW_BYTES-1:0] kept_good;
-  logic [WINDOW_BYTES-1:0] kept_follows;
-  logic [WINDOW_BYTES-1:0] kept_end_hit;
-  logic [WINDOW_BYTES-1:0] kept_step [WINDOW_BYTES];
-  logic [WINDOW_BYTES-1:0] normal_good;
-  logic [WINDOW_BYTES-1:0] normal_follows;
-  logic [WINDOW_BYTES-1:0] normal_end_hit;
-  logic [WINDOW_BYTES-1:0] normal_step [WINDOW_BYTES];
-
   for (genvar o = 0; o < WINDOW_BYTES; o++) begin : g_offset
-    logic kept_is_start;
-    logic normal_is_start;
-
     assign kept_next[o] = kept_decode[o].next;
+    assign kept_ok[o] = kept_decode[o].ok;
     assign kept_hash0[o] = kept_decode[o].hash0;
     assign kept_hash1[o] = kept_decode[o].hash1;
-    assign kept_good[o] = kept_decode[o].ok;
-    assign kept_is_start = (kept_next[o][24:5] == '0) & (~kept_last | ({1'b0, kept_next[o][4:0]} < kept_bytes));
-    assign kept_follows[o] = kept_good[o] & kept_is_start;
-    assign kept_step[o] = kept_follows[o] ? position_bit(kept_next[o][4:0]) : '0;
+    assign kept_is_start[o] = (kept_next[o][24:5] == '0) & (~kept_last | ({1'b0, kept_next[o][4:0]} < kept_bytes));
     assign kept_end_hit[o] = kept_next[o] == 25'(kept_bytes);
 
     assign normal_next[o] = kept_more ? kept_next[o] : window_decode[o].next;
+    assign normal_ok[o] = kept_more ? kept_ok[o] : window_decode[o].ok;
     assign normal_hash0[o] = kept_more ? kept_hash0[o] : window_decode[o].hash0;
     assign normal_hash1[o] = kept_more ? kept_hash1[o] : window_decode[o].hash1;
-    assign normal_good[o] = kept_more ? kept_good[o] : window_decode[o].ok;
-    assign normal_is_start = (normal_next[o][24:5] == '0) & (~normal_last | ({1'b0, normal_next[o][4:0]} < normal_bytes));
-    assign normal_follows[o] = normal_good[o] & normal_is_start;
-    assign normal_step[o] = normal_follows[o] ? position_bit(normal_next[o][4:0]) : '0;
+    assign normal_is_start[o] = (normal_next[o][24:5] == '0) & (~normal_last | ({1'b0, normal_next[o][4:0]} < normal_bytes));
     assign normal_end_hit[o] = normal_next[o] == 25'(normal_bytes);
   end
 
@@ -218,68 +188,54 @@ module window_tokenizer
   // NORMAL PASS STACK VIEW
   // The top groups are read once for the pass, and each lane compares its
   // start only with the group that the lanes before it have left on top.
-  logic [WINDOW_BYTES-1:0] normal_view_hot [LANES];  // end of the group, if it lies in this window
-  logic [7:0]              normal_view_parent [LANES];
+  logic       normal_view_live [LANES];  // group exists and ends in this window
+  logic [4:0] normal_view_low [LANES];
+  logic [7:0] normal_view_parent [LANES];
 
   for (genvar k = 0; k < LANES; k++) begin : g_normal_view
     logic [GROUPS-1:0] pick;
-    logic [4:0]        low;
 
     assign pick = GROUPS'(normal_count_start >> (k + 1));
 
     always_comb begin
-      low = '0;
+      normal_view_low[k] = '0;
       normal_view_parent[k] = '0;
       for (int g = 0; g < GROUPS; g++) begin
-        low = low | ({5{pick[g]}} & group_end[g][4:0]);
+        normal_view_low[k] = normal_view_low[k] | ({5{pick[g]}} & group_end[g][4:0]);
         normal_view_parent[k] = normal_view_parent[k] | ({8{pick[g]}} & group_parent[g]);
       end
     end
 
-    assign normal_view_hot[k] = (|(pick & group_in_normal)) ? position_bit(low) : '0;
+    assign normal_view_live[k] = |(pick & group_in_normal);
   end
 
   // NORMAL PASS CHAIN
-  logic [WINDOW_BYTES-1:0] normal_hot [LANES + 1];     // start of each lane, empty when it has none
-  logic [LANES:0]          normal_reach;
-  logic [LANES:0]          normal_popped [LANES + 1];  // one-hot count of groups popped so far
-  logic [COUNTS-1:0]       normal_count [LANES + 1];
-  logic [7:0]              normal_state [LANES + 1];
-  logic [LANES:0]          normal_issue;
-  logic [LANES-1:0]        normal_fault;
-  logic [7:0]              normal_index0 [LANES];
-  logic [7:0]              normal_index1 [LANES];
+  logic [4:0]        normal_position [LANES + 1];
+  logic              normal_reach [LANES + 1];
+  logic [LANES:0]    normal_popped [LANES + 1];  // one-hot count of groups popped so far
+  logic [COUNTS-1:0] normal_count [LANES + 1];
+  logic [7:0]        normal_state [LANES + 1];
+  logic [LANES:0]    normal_issue;
+  logic [LANES-1:0]  normal_fault;
+  logic [7:0]        normal_index0 [LANES];
+  logic [7:0]        normal_index1 [LANES];
 
+  assign normal_position[0] = normal_start;
   assign normal_reach[0] = normal_start_in & ~normal_stopped & (~normal_last | ({1'b0, normal_start} < normal_bytes));
-
-  always_comb begin
-    logic [WINDOW_BYTES-1:0] here;
-    here = normal_reach[0] ? position_bit(normal_start) : '0;
-    for (int r = 0; r < LANES; r++) begin
-      normal_hot[r] = here;
-      here = '0;
-      for (int o = 0; o < WINDOW_BYTES; o++) begin
-        here = here | ({WINDOW_BYTES{normal_hot[r][o]}} & normal_step[o]);
-      end
-    end
-    normal_hot[LANES] = here;
-  end
   assign normal_popped[0] = (LANES + 1)'(1);
   assign normal_count[0] = normal_count_start;
   assign normal_state[0] = normal_state_start;
   assign normal_issue[LANES] = 1'b0;
 
   for (genvar r = 0; r < LANES; r++) begin : g_normal
-    logic [LANES-1:0]        ends_here;
-    logic                    pop;
-    logic [7:0]              hash0;
-    logic [7:0]              hash1;
+    logic [LANES-1:0] ends_here;
+    logic             pop;
 
     for (genvar k = 0; k < LANES; k++) begin : g_view
-      assign ends_here[k] = normal_popped[r][k] & (|(normal_hot[r] & normal_view_hot[k]));
+      assign ends_here[k] = normal_popped[r][k] & normal_view_live[k] & (normal_view_low[k] == normal_position[r]);
     end
 
-    assign pop = |ends_here;
+    assign pop = normal_reach[r] & (|ends_here);
     assign normal_popped[r + 1] = pop ? normal_popped[r] << 1 : normal_popped[r];
 
     always_comb begin
@@ -293,55 +249,44 @@ module window_tokenizer
       end
     end
 
-    always_comb begin
-      hash0 = '0;
-      hash1 = '0;
-      for (int o = 0; o < WINDOW_BYTES; o++) begin
-        hash0 = hash0 | ({8{normal_hot[r][o]}} & normal_hash0[o]);
-        hash1 = hash1 | ({8{normal_hot[r][o]}} & normal_hash1[o]);
-      end
-    end
-
-    assign normal_reach[r + 1] = |(normal_hot[r] & normal_follows);
-    assign normal_issue[r] = |(normal_hot[r] & normal_good);
-    assign normal_fault[r] = |(normal_hot[r] & ~normal_good);
-    assign normal_index0[r] = state_part0(normal_state[r + 1]) ^ hash0;
-    assign normal_index1[r] = state_part1(normal_state[r + 1]) ^ hash1;
+    assign normal_issue[r] = normal_reach[r] & normal_ok[normal_position[r]];
+    assign normal_fault[r] = normal_reach[r] & ~normal_ok[normal_position[r]];
+    assign normal_reach[r + 1] = normal_issue[r] & normal_is_start[normal_position[r]];
+    assign normal_position[r + 1] = normal_next[normal_position[r]][4:0];
+    assign normal_index0[r] = state_part0(normal_state[r + 1]) ^ normal_hash0[normal_position[r]];
+    assign normal_index1[r] = state_part1(normal_state[r + 1]) ^ normal_hash1[normal_position[r]];
   end
 
   // NORMAL PASS RESULT
-  logic [WINDOW_BYTES-1:0] normal_last_hot;
-  logic                    normal_further;
-  logic [24:0]             normal_last_next;
-  logic [24:0]             normal_carry_out;
-  logic                    normal_position_ok;  // the record ends where its last field does
-  logic                    normal_stack_clear;
-  logic                    normal_end;
-  logic                    normal_malformed;
-  logic                    normal_stop;
+  logic [4:0]  normal_last_position;
+  logic        normal_further;
+  logic [24:0] normal_carry_out;
+  logic        normal_position_ok;     // the record ends where its last field does
+  logic        normal_stack_clear;
+  logic        normal_end;
+  logic        normal_malformed;
+  logic        normal_stop;
 
   always_comb begin
-    normal_last_hot = '0;
+    normal_last_position = '0;
     for (int r = 0; r < LANES; r++) begin
-      normal_last_hot = normal_last_hot | ({WINDOW_BYTES{normal_issue[r] & ~normal_issue[r + 1]}} & normal_hot[r]);
-    end
-    normal_last_next = '0;
-    for (int o = 0; o < WINDOW_BYTES; o++) begin
-      normal_last_next = normal_last_next | ({25{normal_last_hot[o]}} & normal_next[o]);
+      normal_last_position = normal_last_position | ({5{normal_issue[r] & ~normal_issue[r + 1]}} & normal_position[r]);
     end
   end
 
   assign normal_further = normal_reach[LANES];
 
+  // The record end is judged by a flag per offset, which keeps the 25-bit
+  // compare off the path through the chain and the carry select.
   always_comb begin
     normal_carry_out = normal_carry;
     normal_position_ok = normal_carry == 25'(normal_bytes);
     if (normal_further) begin
-      normal_carry_out = 25'(position_number(normal_hot[LANES]));
+      normal_carry_out = 25'(normal_position[LANES]);
       normal_position_ok = 1'b0;
     end else if (normal_issue[0]) begin
-      normal_carry_out = normal_last_next;
-      normal_position_ok = |(normal_last_hot & normal_end_hit);
+      normal_carry_out = normal_next[normal_last_position];
+      normal_position_ok = normal_end_hit[normal_last_position];
     end
   end
 
@@ -354,51 +299,50 @@ module window_tokenizer
   // One chain is formed for every lane that could descend, from its value
   // offset in the kept window, while the table is read. The table output then
   // picks a chain and supplies the nested state for the lanes still inside.
-  logic [WINDOW_BYTES-1:0] replay_hot [LANES][LANES];
-  logic                    replay_issue [LANES][LANES];
-  logic                    replay_in_nested [LANES][LANES];
-  logic [7:0]              replay_state [LANES][LANES];  // state of a lane that has left the nested group
-  logic [COUNTS-1:0]       replay_count [LANES][LANES];
-  logic [7:0]              replay_hash0 [LANES][LANES];
-  logic [7:0]              replay_hash1 [LANES][LANES];
-  logic [WINDOW_BYTES-1:0] replay_last_hot [LANES];
-  logic [WINDOW_BYTES-1:0] replay_end_hot [LANES];
-  logic [LANES-1:0]        replay_further;
-  logic [LANES-1:0]        replay_any;
-  logic [LANES-1:0]        replay_stop;
-  logic [LANES-1:0]        replay_in_nested_out;
-  logic [LANES-1:0]        replay_stack_clear;
-  logic [LANES-1:0]        replay_position_ok;
-  logic [7:0]              replay_state_out [LANES];
-  logic [COUNTS-1:0]       replay_count_out [LANES];
-  logic                    push_full [LANES];
-  logic                    push_merge [LANES];
-  logic [24:0]             push_end [LANES];
-  logic [4:0]              push_depth [LANES];
+  logic [4:0]        replay_position [LANES][LANES + 1];
+  logic              replay_issue [LANES][LANES];
+  logic              replay_in_nested [LANES][LANES];
+  logic [7:0]        replay_state [LANES][LANES];    // state of a lane that has left the nested group
+  logic [COUNTS-1:0] replay_count [LANES][LANES];
+  logic [7:0]        replay_hash0 [LANES][LANES];
+  logic [7:0]        replay_hash1 [LANES][LANES];
+  logic [LANES-1:0]  replay_further;
+  logic [LANES-1:0]  replay_any;
+  logic [LANES-1:0]  replay_stop;
+  logic [LANES-1:0]  replay_in_nested_out;
+  logic [LANES-1:0]  replay_stack_clear;
+  logic [LANES-1:0]  replay_position_ok;
+  logic [4:0]        replay_last_position [LANES];
+  logic [7:0]        replay_state_out [LANES];
+  logic [COUNTS-1:0] replay_count_out [LANES];
+  logic              push_full [LANES];
+  logic              push_merge [LANES];
+  logic [24:0]       push_end [LANES];
+  logic [4:0]        push_depth [LANES];
 
   for (genvar j = 0; j < LANES; j++) begin : g_replay
     // Groups from the descending lane's top down, read once for the chain
-    logic [WINDOW_BYTES-1:0] view_hot [LANES + 1];
-    logic [7:0]              view_parent [LANES + 1];
-    logic [24:0]             top_end;
-    logic [4:0]              depth;
+    logic              view_live [LANES + 1];
+    logic [4:0]        view_low [LANES + 1];
+    logic [7:0]        view_parent [LANES + 1];
+    logic [24:0]       top_end;
+    logic [4:0]        depth;
 
     for (genvar k = 0; k <= LANES; k++) begin : g_view
       logic [GROUPS-1:0] pick;
-      logic [4:0]        low;
 
       assign pick = GROUPS'(lane_count[j] >> (k + 1));
 
       always_comb begin
-        low = '0;
+        view_low[k] = '0;
         view_parent[k] = '0;
         for (int g = 0; g < GROUPS; g++) begin
-          low = low | ({5{pick[g]}} & group_end[g][4:0]);
+          view_low[k] = view_low[k] | ({5{pick[g]}} & group_end[g][4:0]);
           view_parent[k] = view_parent[k] | ({8{pick[g]}} & group_parent[g]);
         end
       end
 
-      assign view_hot[k] = (|(pick & group_in_kept)) ? position_bit(low) : '0;
+      assign view_live[k] = |(pick & group_in_kept);
     end
 
     always_comb begin
@@ -411,13 +355,14 @@ module window_tokenizer
     end
 
     // Restore of the descending lane
-    logic [7:0]              parent;
-    logic [COUNTS-1:0]       below;    // group count once the nested group has ended
-    logic [WINDOW_BYTES-1:0] below_hot [LANES];
-    logic [7:0]              below_parent [LANES];
-    logic [WINDOW_BYTES-1:0] nested_hot;
-    logic                    nested_at_end;
-    logic                    start_in;
+    logic [7:0]        parent;
+    logic [COUNTS-1:0] below;          // group count once the nested group has ended
+    logic              below_live [LANES];
+    logic [4:0]        below_low [LANES];
+    logic [7:0]        below_parent [LANES];
+    logic              nested_in;
+    logic              nested_at_end;
+    logic              start_in;
 
     assign push_depth[j] = depth;
     assign push_full[j] = depth[4];
@@ -425,39 +370,28 @@ module window_tokenizer
     assign push_merge[j] = ~lane_count[j][0] & (top_end == push_end[j]);
     assign parent = push_merge[j] ? view_parent[0] : lane_state[j];
     assign below = push_merge[j] ? lane_count[j] >> 1 : lane_count[j];
-    assign nested_hot = (lane_next[j][24:5] == '0) ? position_bit(lane_next[j][4:0]) : '0;
+    assign nested_in = lane_next[j][24:5] == '0;
     assign nested_at_end = lane_next[j] == 25'(kept_bytes);
-    assign start_in = ~lane_value_offset[j][5] & ~push_full[j] & (~kept_last | ({1'b0, lane_value_offset[j][4:0]} < kept_bytes));
+    assign start_in = ~lane_value_offset[j][5];
 
     for (genvar k = 0; k < LANES; k++) begin : g_below
-      assign below_hot[k] = push_merge[j] ? view_hot[k + 1] : view_hot[k];
+      assign below_live[k] = push_merge[j] ? view_live[k + 1] : view_live[k];
+      assign below_low[k] = push_merge[j] ? view_low[k + 1] : view_low[k];
       assign below_parent[k] = push_merge[j] ? view_parent[k + 1] : view_parent[k];
     end
 
     // Chain through the kept window
-    logic [WINDOW_BYTES-1:0] hot [LANES + 1];
-    logic [LANES:0]          reach;
-    logic [LANES:0]          in_nested;
-    logic [LANES:0]          popped [LANES + 1];
-    logic [7:0]              alternate [LANES + 1];
-    logic [COUNTS-1:0]       count [LANES + 1];
-    logic [LANES:0]          issue;
-    logic [LANES-1:0]        fault;
+    logic [4:0]        chain [LANES + 1];
+    logic              reach [LANES + 1];
+    logic              in_nested [LANES + 1];
+    logic [LANES:0]    popped [LANES + 1];
+    logic [7:0]        alternate [LANES + 1];
+    logic [COUNTS-1:0] count [LANES + 1];
+    logic [LANES:0]    issue;
+    logic [LANES-1:0]  fault;
 
-    assign reach[0] = start_in;
-
-    always_comb begin
-      logic [WINDOW_BYTES-1:0] here;
-      here = start_in ? position_bit(lane_value_offset[j][4:0]) : '0;
-      for (int r = 0; r < LANES; r++) begin
-        hot[r] = here;
-        here = '0;
-        for (int o = 0; o < WINDOW_BYTES; o++) begin
-          here = here | ({WINDOW_BYTES{hot[r][o]}} & kept_step[o]);
-        end
-      end
-      hot[LANES] = here;
-    end
+    assign chain[0] = lane_value_offset[j][4:0];
+    assign reach[0] = start_in & ~push_full[j] & (~kept_last | ({1'b0, lane_value_offset[j][4:0]} < kept_bytes));
     assign in_nested[0] = 1'b1;
     assign popped[0] = (LANES + 1)'(1);
     assign alternate[0] = parent;
@@ -465,18 +399,21 @@ module window_tokenizer
     assign issue[LANES] = 1'b0;
 
     for (genvar r = 0; r < LANES; r++) begin : g_lane
-      logic [LANES-1:0]        ends_here;
-      logic                    pop_nested;
-      logic                    pop_group;
-      logic [7:0]              hash0;
-      logic [7:0]              hash1;
+      logic [LANES-1:0] ends_here;
+      logic             nested_ends;
+      logic             pop_nested;
+      logic             pop_group;
+      logic [4:0]       position;
+
+      assign position = chain[r];
 
       for (genvar k = 0; k < LANES; k++) begin : g_view
-        assign ends_here[k] = popped[r][k] & (|(hot[r] & below_hot[k]));
+        assign ends_here[k] = popped[r][k] & below_live[k] & (below_low[k] == position);
       end
 
-      assign pop_nested = in_nested[r] & (|(hot[r] & nested_hot));
-      assign pop_group = ~in_nested[r] & (|ends_here);
+      assign nested_ends = nested_in & (lane_next[j][4:0] == position);
+      assign pop_nested = reach[r] & in_nested[r] & nested_ends;
+      assign pop_group = reach[r] & ~in_nested[r] & (|ends_here);
       assign in_nested[r + 1] = in_nested[r] & ~pop_nested;
       assign popped[r + 1] = pop_group ? popped[r] << 1 : popped[r];
 
@@ -491,32 +428,27 @@ module window_tokenizer
         end
       end
 
-      always_comb begin
-        hash0 = '0;
-        hash1 = '0;
-        for (int o = 0; o < WINDOW_BYTES; o++) begin
-          hash0 = hash0 | ({8{hot[r][o]}} & kept_hash0[o]);
-          hash1 = hash1 | ({8{hot[r][o]}} & kept_hash1[o]);
-        end
-      end
+      assign issue[r] = reach[r] & kept_ok[position];
+      assign fault[r] = reach[r] & ~kept_ok[position];
+      assign reach[r + 1] = issue[r] & kept_is_start[position];
+      assign chain[r + 1] = kept_next[position][4:0];
 
-      assign reach[r + 1] = |(hot[r] & kept_follows);
-      assign issue[r] = |(hot[r] & kept_good);
-      assign fault[r] = |(hot[r] & ~kept_good);
-
-      assign replay_hot[j][r] = hot[r];
       assign replay_issue[j][r] = issue[r];
       assign replay_in_nested[j][r] = in_nested[r + 1];
       assign replay_state[j][r] = alternate[r + 1];
       assign replay_count[j][r] = in_nested[r + 1] ? below << 1 : count[r + 1];
-      assign replay_hash0[j][r] = hash0;
-      assign replay_hash1[j][r] = hash1;
+      assign replay_hash0[j][r] = kept_hash0[position];
+      assign replay_hash1[j][r] = kept_hash1[position];
+    end
+
+    for (genvar r = 0; r <= LANES; r++) begin : g_position
+      assign replay_position[j][r] = chain[r];
     end
 
     always_comb begin
-      replay_last_hot[j] = '0;
+      replay_last_position[j] = '0;
       for (int r = 0; r < LANES; r++) begin
-        replay_last_hot[j] = replay_last_hot[j] | ({WINDOW_BYTES{issue[r] & ~issue[r + 1]}} & hot[r]);
+        replay_last_position[j] = replay_last_position[j] | ({5{issue[r] & ~issue[r + 1]}} & chain[r]);
       end
     end
 
@@ -525,11 +457,10 @@ module window_tokenizer
       if (reach[LANES]) begin
         replay_position_ok[j] = 1'b0;
       end else if (issue[0]) begin
-        replay_position_ok[j] = |(replay_last_hot[j] & kept_end_hit);
+        replay_position_ok[j] = kept_end_hit[replay_last_position[j]];
       end
     end
 
-    assign replay_end_hot[j] = hot[LANES];
     assign replay_further[j] = reach[LANES];
     assign replay_any[j] = issue[0];
     assign replay_stop[j] = push_full[j] | (|fault);
@@ -540,28 +471,27 @@ module window_tokenizer
   end
 
   // SELECTED REPLAY
-  logic                    selected_further;
-  logic                    selected_any;
-  logic                    selected_stop;
-  logic                    selected_in_nested;
-  logic                    selected_stack_clear;
-  logic                    selected_position_ok;
-  logic                    selected_full;
-  logic                    selected_merge;
-  logic [WINDOW_BYTES-1:0] selected_last_hot;
-  logic [WINDOW_BYTES-1:0] selected_end_hot;
-  logic [5:0]              selected_value_offset;
-  logic [7:0]              selected_next_state;
-  logic [7:0]              selected_state_out;
-  logic [7:0]              selected_lane_state;
-  logic [COUNTS-1:0]       selected_count_out;
-  logic [COUNTS-1:0]       selected_lane_count;
-  logic [24:0]             selected_push_end;
-  logic [4:0]              selected_push_depth;
-  logic [24:0]             selected_last_next;
-  logic [24:0]             replay_carry_out;
-  logic                    replay_end;
-  logic                    replay_malformed;
+  logic              selected_further;
+  logic              selected_any;
+  logic              selected_stop;
+  logic              selected_in_nested;
+  logic              selected_stack_clear;
+  logic              selected_position_ok;
+  logic              selected_full;
+  logic              selected_merge;
+  logic [4:0]        selected_last_position;
+  logic [4:0]        selected_end_position;
+  logic [5:0]        selected_value_offset;
+  logic [7:0]        selected_next_state;
+  logic [7:0]        selected_state_out;
+  logic [7:0]        selected_lane_state;
+  logic [COUNTS-1:0] selected_count_out;
+  logic [COUNTS-1:0] selected_lane_count;
+  logic [24:0]       selected_push_end;
+  logic [4:0]        selected_push_depth;
+  logic [24:0]       replay_carry_out;
+  logic              replay_end;
+  logic              replay_malformed;
 
   always_comb begin
     selected_further = 1'b0;
@@ -572,8 +502,8 @@ module window_tokenizer
     selected_position_ok = 1'b0;
     selected_full = 1'b0;
     selected_merge = 1'b0;
-    selected_last_hot = '0;
-    selected_end_hot = '0;
+    selected_last_position = '0;
+    selected_end_position = '0;
     selected_value_offset = '0;
     selected_next_state = '0;
     selected_state_out = '0;
@@ -591,8 +521,8 @@ module window_tokenizer
       selected_position_ok = selected_position_ok | (first_descend[j] & replay_position_ok[j]);
       selected_full = selected_full | (first_descend[j] & push_full[j]);
       selected_merge = selected_merge | (first_descend[j] & push_merge[j]);
-      selected_last_hot = selected_last_hot | ({WINDOW_BYTES{first_descend[j]}} & replay_last_hot[j]);
-      selected_end_hot = selected_end_hot | ({WINDOW_BYTES{first_descend[j]}} & replay_end_hot[j]);
+      selected_last_position = selected_last_position | ({5{first_descend[j]}} & replay_last_position[j]);
+      selected_end_position = selected_end_position | ({5{first_descend[j]}} & replay_position[j][LANES]);
       selected_value_offset = selected_value_offset | ({6{first_descend[j]}} & lane_value_offset[j]);
       selected_next_state = selected_next_state | ({8{first_descend[j]}} & lane_next_state[j]);
       selected_state_out = selected_state_out | ({8{first_descend[j]}} & replay_state_out[j]);
@@ -602,18 +532,14 @@ module window_tokenizer
       selected_push_end = selected_push_end | ({25{first_descend[j]}} & push_end[j]);
       selected_push_depth = selected_push_depth | ({5{first_descend[j]}} & push_depth[j]);
     end
-    selected_last_next = '0;
-    for (int o = 0; o < WINDOW_BYTES; o++) begin
-      selected_last_next = selected_last_next | ({25{selected_last_hot[o]}} & kept_next[o]);
-    end
   end
 
   always_comb begin
     replay_carry_out = 25'(selected_value_offset);
     if (selected_further) begin
-      replay_carry_out = 25'(position_number(selected_end_hot));
+      replay_carry_out = 25'(selected_end_position);
     end else if (selected_any) begin
-      replay_carry_out = selected_last_next;
+      replay_carry_out = kept_next[selected_last_position];
     end
   end
 
@@ -623,14 +549,14 @@ module window_tokenizer
   // ISSUE
   // The automaton loop closes on the table index. Only the XOR of the nested
   // state into a chain's field parts and the chain select follow the table.
-  logic                    use_kept;
-  logic [28:0]             source_field [WINDOW_BYTES];
-  logic [1:0]              source_wire [WINDOW_BYTES];
-  logic [5:0]              source_value_offset [WINDOW_BYTES];
-  logic [24:0]             source_next [WINDOW_BYTES];
-  logic [WINDOW_BYTES-1:0] issue_hot [LANES];
-  logic [24:0]             issue_next [LANES];
-  logic [COUNTS-1:0]       issue_count [LANES];
+  logic        use_kept;
+  logic [28:0] source_field [WINDOW_BYTES];
+  logic [1:0]  source_wire [WINDOW_BYTES];
+  logic [5:0]  source_value_offset [WINDOW_BYTES];
+  logic [24:0] source_next [WINDOW_BYTES];
+  logic [4:0]  issue_position [LANES];
+  logic [24:0] issue_next [LANES];
+  logic [COUNTS-1:0] issue_count [LANES];
 
   assign use_kept = replay | kept_more;
 
@@ -642,19 +568,19 @@ module window_tokenizer
   end
 
   for (genvar r = 0; r < LANES; r++) begin : g_issue
-    logic                    replay_valid;
-    logic [7:0]              replay_state_selected;
-    logic [7:0]              replay_index0;
-    logic [7:0]              replay_index1;
-    logic [WINDOW_BYTES-1:0] replay_hot_selected;
-    logic [COUNTS-1:0]       replay_count_selected;
+    logic       replay_valid;
+    logic [7:0] replay_state_selected;
+    logic [7:0] replay_index0;
+    logic [7:0] replay_index1;
+    logic [4:0] replay_position_selected;
+    logic [COUNTS-1:0] replay_count_selected;
 
     always_comb begin
       replay_valid = 1'b0;
       replay_state_selected = '0;
       replay_index0 = '0;
       replay_index1 = '0;
-      replay_hot_selected = '0;
+      replay_position_selected = '0;
       replay_count_selected = '0;
       for (int j = 0; j < LANES; j++) begin
         logic [7:0] lane_state_here;
@@ -663,7 +589,7 @@ module window_tokenizer
         replay_state_selected = replay_state_selected | ({8{first_descend[j]}} & lane_state_here);
         replay_index0 = replay_index0 | ({8{first_descend[j]}} & (state_part0(lane_state_here) ^ replay_hash0[j][r]));
         replay_index1 = replay_index1 | ({8{first_descend[j]}} & (state_part1(lane_state_here) ^ replay_hash1[j][r]));
-        replay_hot_selected = replay_hot_selected | ({WINDOW_BYTES{first_descend[j]}} & replay_hot[j][r]);
+        replay_position_selected = replay_position_selected | ({5{first_descend[j]}} & replay_position[j][r]);
         replay_count_selected = replay_count_selected | ({COUNTS{first_descend[j]}} & replay_count[j][r]);
       end
     end
@@ -672,22 +598,13 @@ module window_tokenizer
     assign issue_state[r] = replay ? replay_state_selected : normal_state[r + 1];
     assign issue_index0[r] = replay ? replay_index0 : normal_index0[r];
     assign issue_index1[r] = replay ? replay_index1 : normal_index1[r];
-    assign issue_hot[r] = replay ? replay_hot_selected : normal_hot[r];
+    assign issue_position[r] = replay ? replay_position_selected : normal_position[r];
     assign issue_count[r] = replay ? replay_count_selected : normal_count[r + 1];
 
-    always_comb begin
-      issue_field[r] = '0;
-      issue_wire[r] = '0;
-      issue_value_offset[r] = '0;
-      issue_next[r] = '0;
-      for (int o = 0; o < WINDOW_BYTES; o++) begin
-        issue_field[r] = issue_field[r] | ({29{issue_hot[r][o]}} & source_field[o]);
-        issue_wire[r] = issue_wire[r] | ({2{issue_hot[r][o]}} & source_wire[o]);
-        issue_value_offset[r] = issue_value_offset[r] | ({6{issue_hot[r][o]}} & source_value_offset[o]);
-        issue_next[r] = issue_next[r] | ({25{issue_hot[r][o]}} & source_next[o]);
-      end
-    end
-
+    assign issue_field[r] = source_field[issue_position[r]];
+    assign issue_wire[r] = source_wire[issue_position[r]];
+    assign issue_value_offset[r] = source_value_offset[issue_position[r]];
+    assign issue_next[r] = source_next[issue_position[r]];
     assign issue_length[r] = issue_next[r][23:0] - 24'(issue_value_offset[r]);
   end
 
