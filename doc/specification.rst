@@ -16,6 +16,28 @@ where S is the number of register stages added in closure (0 or 1), P the extra 
 
 The output runs at 1.0 GHz with 32 bytes per flit (32 GB/s). Every extracted field gives one 8-byte value, so with fields of 8 bytes or more the values never exceed the input bytes. A batch of 32 rows adds a head and a tail flit. For 32 one-window records with four extracted fields, the batch is 32 body flits and 2 more, 34 ns of output against 37.6 ns of input.
 
+Sizes and margins
+-----------------
+
+Outline
+  The outline is a 3:2 rectangle with its long side east-west. The floorplan script sizes the core from the synthesized cell area and the macro area at a starting utilization of 40%, because scan, the clock trees and timing repair add 15 to 25% of cell area before the design is routed, and 46% is judged on the routed design. With 19,215 um2 of cells and 7,865 um2 of macros from the flat synthesis, the core is 318.5 x 210.9 um and the die 322.8 x 215.2 um. The plan assumed 9,500 um2 of routed cells, and the synthesized design is about twice that, so the die is larger than the plan's 239 x 159 um. The outline is fixed at RTL freeze from the first routed run.
+
+Macro channels
+  Each pair of table SRAMs (16.72 x 42.0 um) and each pair of staging banks (8.36 x 33.6 um) faces its pins across an 18 um channel. A channel that wide keeps whole rows of standard cells with taps between the macros, and holds the lane's lookup logic close to the SRAM pins.
+
+Tokenizer loop
+  The carried offset, the stack and the state go through LANES chained 32-to-1 selects of the next start, the pops against the stack top and the hash XOR, into the next pass's registers and the table address. The budget is 1,176 ps less 35 ps of uncertainty, the register's clock-to-output and setup, about 1,050 ps of logic and wire. ECO 2 adds a compare and one flop to this loop, so it keeps 60 ps of slack at SS.
+
+Automaton loop
+  The table SRAM's clock-to-output is 218 ps and its setup 50 ps, 240 and 55 ps with the 10% derate of its typical-only view. With 35 ps of uncertainty, 846 ps remain for the tag compare of both ways, the first descending lane, the next-state select, the hash XOR, the replay address select and the wire between the lanes' channels and the tokenizer.
+
+Output bandwidth
+  32 bytes a fabric cycle, 32 GB/s, against 27.2 GB/s of input at one window a core cycle. A batch of 32 rows of four values takes 34 fabric cycles, 34 ns, against 37.6 ns of input.
+
+IR budget
+  3% of 0.7 V is 21 mV per rail. The macros take 8 x 2.0 mW and 8 x 1.2 mW, 25.6 mW. The cells' power is taken from the sustained workload's activity on the final netlist. The grid is fed from a VDD and a VSS bump array of 50 um pitch on the M9 straps, as the integration notes describe.
+
+
 Pipeline
 --------
 

@@ -1,0 +1,28 @@
+source flow/settings.tcl
+set route_dir $::env(ROUTE_DIR)
+
+read_db $route_dir/13_global_route.odb
+
+# FILL
+# Decap and filler cells of both Vt flavours go in ahead of routing, each gap taking its neighbours' implant. The
+# decaps carry M1 shapes, and placed after routing they can break spacing to the wires already there.
+set fill_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fill_cells [$master getName]
+    }
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# DETAILED ROUTE
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route -output_drc $route_dir/14_route_drc.rpt -verbose 1
+
+# ANTENNAS
+check_antennas -report_file $route_dir/14_antennas.rpt
+
+write_db $route_dir/14_detail_route.odb

@@ -1,0 +1,30 @@
+source flow/settings.tcl
+read_db $build_dir/6_scan_swap.odb
+source flow/libraries.tcl
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $dont_use
+
+# BUFFERS
+# Synthesis buffers were sized without wires, so they are taken out and the nets buffered again after placement.
+# scan_en is freed only while ports and nets are buffered, so that it gets a buffer tree like any other net. Its timing
+# against both clocks means nothing in functional mode, so it is held at 0 for placement and the reports.
+remove_buffers
+unset_case_analysis [get_ports scan_en]
+buffer_ports
+set_case_analysis 0 [get_ports scan_en]
+
+# PLACEMENT
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement
+
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $build_dir/7_global_place.odb

@@ -1,0 +1,54 @@
+source flow/settings.tcl
+set route_dir $::env(ROUTE_DIR)
+
+read_db $route_dir/12_scan_hold.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# ROUTING RESOURCES
+# Signals stay on M2 to M7 and the tree on M4 to M7. M8 and M9 carry the power grid alone.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_report_file $route_dir/13_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR ON ROUTED WIRES
+# scan_en is freed while slew and load are repaired, because under case analysis its buffer tree is left alone and
+# its routed wires then break the slew limit at the scan enables.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $route_dir/13_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+set hold_margin 10
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $route_dir/13_congestion_repair.rpt
+check_placement
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules and the library no diode, so antennas are only checked after
+# detailed routing.
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+write_db $route_dir/13_global_route.odb

@@ -1,0 +1,36 @@
+source flow/settings.tcl
+set route_dir $::env(ROUTE_DIR)
+
+read_db $route_dir/10_clock_tree.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# SETUP
+repair_timing -setup -repair_tns 100 -verbose
+
+# HOLD
+# Hold is repaired to a margin at both corners, which covers the step from estimated to extracted wires and the few
+# picoseconds that flat timing at the top reads worse than the block alone.
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# LEGALIZE
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $route_dir/11_repair.odb

@@ -1,0 +1,61 @@
+ROUTE_DIR ?= build/route
+PLACED_DB ?= $(BUILD)/8_scan_stitch.odb
+ROUTE_LOGS = $(ROUTE_DIR)/logs
+# The thread count is fixed, so that a rerun on another machine repeats the same result.
+ROUTE_THREADS := 6
+
+# Arguments: script, log name, environment. A stage stops the build on any Tcl error, and on an SDC name that
+# matches nothing.
+define route_stage
+	@mkdir -p $(ROUTE_LOGS)
+	@start=$$(date +%s); \
+	env ROUTE_DIR=$(ROUTE_DIR) PLACED_DB=$(PLACED_DB) $(3) \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(1) > $(ROUTE_LOGS)/$(2).log 2>&1 \
+	  || { tail -40 $(ROUTE_LOGS)/$(2).log; echo "$(1) failed, see $(ROUTE_LOGS)/$(2).log"; exit 1; }; \
+	if grep -E '^\[(WARNING|ERROR) STA-[0-9]+\] .*not found' $(ROUTE_LOGS)/$(2).log; then \
+	  echo "$(1): a constraint matches nothing"; exit 1; fi; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(ROUTE_LOGS)/$(2).time
+endef
+
+TREE_INPUTS := flow/settings.tcl flow/corners.tcl constraints/func.sdc
+
+.PHONY: cts route
+
+# CLOCK TREE
+cts: $(ROUTE_DIR)/12_scan_hold.odb
+
+$(ROUTE_DIR)/10_clock_tree.odb: $(PLACED_DB) flow/cts.tcl scripts/clock_report.tcl $(TREE_INPUTS)
+	$(call route_stage,flow/cts.tcl,10_clock_tree)
+
+$(ROUTE_DIR)/11_repair.odb: $(ROUTE_DIR)/10_clock_tree.odb flow/repair.tcl $(TREE_INPUTS)
+	$(call route_stage,flow/repair.tcl,11_repair)
+
+$(ROUTE_DIR)/12_scan_hold.odb: $(ROUTE_DIR)/11_repair.odb flow/scan_hold.tcl constraints/scan.sdc $(TREE_INPUTS)
+	$(call route_stage,flow/scan_hold.tcl,12_scan_hold)
+
+# ROUTING
+route: $(ROUTE_DIR)/summary.txt $(ROUTE_DIR)/final.gds
+
+$(ROUTE_DIR)/13_global_route.odb: $(ROUTE_DIR)/12_scan_hold.odb flow/global_route.tcl $(TREE_INPUTS)
+	$(call route_stage,flow/global_route.tcl,13_global_route)
+
+$(ROUTE_DIR)/14_detail_route.odb: $(ROUTE_DIR)/13_global_route.odb flow/detail_route.tcl flow/settings.tcl
+	$(call route_stage,flow/detail_route.tcl,14_detail_route)
+
+# FINAL VIEWS AND REPORTS
+$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/14_detail_route.odb flow/final.tcl flow/settings.tcl
+	$(call route_stage,flow/final.tcl,15_final)
+
+$(ROUTE_DIR)/final_timing_%.txt: $(ROUTE_DIR)/final.odb flow/final_timing.tcl scripts/clock_report.tcl constraints/%.sdc \
+                                  $(TREE_INPUTS)
+	$(call route_stage,flow/final_timing.tcl,16_timing_$*,TIMING_MODE=$*)
+
+$(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.odb flow/gds.py
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) flow/gds.py $(ROUTE_DIR)/final.def $@ $(ROUTE_DIR)/final.png > $(ROUTE_LOGS)/17_gds.log 2>&1 \
+	  || { tail -20 $(ROUTE_LOGS)/17_gds.log; exit 1; }; \
+	echo "17_gds $$(( $$(date +%s) - start )) s" | tee $(ROUTE_LOGS)/17_gds.time
+
+$(ROUTE_DIR)/summary.txt: $(ROUTE_DIR)/final_timing_func.txt $(ROUTE_DIR)/final_timing_scan.txt
+	cat $(ROUTE_DIR)/final_design.txt $^ $(ROUTE_DIR)/final_clocks_func.txt $(ROUTE_LOGS)/*.time > $@
+	cat $@

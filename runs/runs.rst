@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is in ps at SS with OCV; hold, overflow and DRC are given once the design is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS core / fabric
+     - TNS core / fabric
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - trial synthesis
+     - afternoon integration, LANES 4 and 5
+     - synthesis, hierarchical
+     -
+     -
+     -
+     -
+     -
+     - 27,497 um2 (LANES 4), 32,142 um2 (LANES 5)
+     - trial_synthesis.rst
+   * - one-hot tokenizer
+     - e8b911e
+     - synthesis stopped after 70 min in ABC
+     -
+     -
+     -
+     -
+     -
+     -
+     - trial_synthesis.rst
+   * - first full placement
+     - 0ffac19
+     - global placement, scan stitched
+     - -636.9 / -73.0
+     - -1,485,716 / -3,499
+     - not timed
+     - 0.10% of tiles in placement
+     - not routed
+     - 29,592 um2, 44%
+     - placement_full_design.rst
