@@ -12,6 +12,10 @@ CASE ?= commit_discard
 
 export TMPDIR := /tmp
 
+# Tool locations of the build machine, where the environment does not give them
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python3
+
 # SYNTHESIS
 # DFFHQx4 joins the platform's don't-use list here, because the platform sets the variable with '=' and a setting in config.mk is lost.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*

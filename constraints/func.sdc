@@ -84,5 +84,7 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}] -to $reset_pins
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_write_pointer_sync.stage1*/D}]
 # The same bound holds for the read pointer and the clear flag going back to the core.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_pins {u_read_pointer_sync.stage1*/D u_framer_clean_sync.stage1*/D}]
-# The synchronizers' first stages have no hold relation to the launching clock.
-set_false_path -hold -to [get_pins {u_write_pointer_sync.stage1*/D u_read_pointer_sync.stage1*/D u_framer_clean_sync.stage1*/D}]
+# The synchronizers' first stages have no hold relation to the other domain's clock. Their own domain's reset path keeps its hold check.
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_write_pointer_sync.stage1*/D}]
+# Likewise for the read pointer and the clear flag going back to the core.
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_pins {u_read_pointer_sync.stage1*/D u_framer_clean_sync.stage1*/D}]

@@ -107,7 +107,7 @@ Second review
      - serious
      - After a core reset, a framer stalled by the router keeps its old read pointer, and new rows are overwritten and sent twice.
      - s_axis_tready waits for the framer's clear flag after a core reset.
-     - case=reset_core
+     - case=reset_core, with the router stopped up to the reset point and a packet cut by it. A router stall that outlasts the clear walk is not run yet.
    * - S3
      - serious
      - A malformed record cannot be identified, and one discarded by a predicate loses its error.
@@ -122,7 +122,7 @@ Second review
      - serious
      - Sparse columns meet on one bank and slow the framer below the input rate.
      - The framer reads ahead 16 values across columns and banks.
-     - case=random, and the framer's unit throughput figure
+     - case=commit_discard (batches whose values share one bank), and the framer's unit bench, 36 fabric cycles for the failing case's batch. The top-level bench measures output rate only through the full-batch check of case=sustained.
    * - S6
      - moderate
      - A core reset mid-record leaves the decompressor out of step with the block.

@@ -1,25 +1,24 @@
 Trial synthesis
 ===============
 
-We synthesized the full RTL with the flow's settings (ASAP7 LVT and SLVT at SS, ABC mapping for 1176 ps) and kept the hierarchy once, so that every unit could be counted. The run used the RTL of the afternoon of the first integration, with the tokenizer of commit 468cfea's line (binary chains), at LANES = 4 and LANES = 5.
+We synthesized the full RTL of commit 0ffac19 with the flow's settings (ASAP7 LVT and SLVT at SS, ABC mapping for 1176 ps) and kept the hierarchy, so that every unit could be counted, at LANES = 4 and, in a build folder of its own, LANES = 5 (make unit-stat LANES=N).
 
-Cells per unit
---------------
+Cells and flops per unit
+------------------------
 
-============================ ============ ============ ===========
-Unit                         LANES = 4    LANES = 5    Plan
-============================ ============ ============ ===========
-window_tokenizer             76,968       102,411      4,000
-output_framer                20,191       20,163       5,000
-predicate_unit               15,365       19,226       8,000
-window_decoder (32 decoders) 14,721       14,721       15,000
-config_unit                  6,523        6,546        2,000
-input_stage                  3,048        3,048        1,000
-lane, each                   2,517        2,517        3,500
-column_writer                2,339        2,592        4,000
-whole design                 174,894      206,986      53,000
-area with macros             27,497 um2   32,142 um2
-============================ ============ ============ ===========
+================================ ========== ========== ========= ========= ================
+Unit                             Cells, 4   Cells, 5   Flops, 4  Flops, 5  Plan, cells/flops
+================================ ========== ========== ========= ========= ================
+window_tokenizer                 80,111     103,323    3,996     4,053     4,000 / 800
+window_decoder, 32 decoders      39,179     38,861     3,333     3,333     15,000 / 5,300
+output_framer                    20,149     20,280     2,454     2,454     5,000 / 1,000
+predicate_unit                   15,524     19,646     23        23        8,000 / 1,100
+lanes, all                       11,412     14,265     880       1,100     14,000 / 1,800
+config_unit                      6,555      6,578      1,565     1,565     2,000 / 300
+input_stage                      3,048      3,048      562       562       1,000 / 600
+column_writer                    2,370      2,648      25        25        4,000 / 500
+whole design                     178,472    208,773    12,880    13,157    53,000 / 11,400
+================================ ========== ========== ========= ========= ================
 
 LANES = 4 is the nearer to the planned size and is kept. Three lanes cannot carry four 8-byte fields per window, so no smaller choice meets the throughput.
 

@@ -20,7 +20,7 @@ The design is not signed off. It is placed but not yet routed, and setup at SS m
 | Utilization, routed | 46% within one point | 44.1% at placement, before tree and repair | own target check, first full placement |
 | Keep-out clear of placement | no cell | none | own target check, first full placement |
 | Static IR drop | at most 3% per rail | not yet measured | |
-| Cells | about 50,000 planned, 100,000 locked | 168,680 synthesized | trial synthesis |
+| Cells | about 50,000 planned, 100,000 locked | 168,680 synthesized flat (178,472 hierarchical) | trial synthesis |
 
 The tokenizer makes up most of the excess size and both one-cycle loops miss; the placement record says which RTL changes are meant to close them. The design is flat, so flat timing across a hierarchy does not apply.
 
