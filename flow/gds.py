@@ -61,7 +61,7 @@ for cell in merged.each_cell():
     if cell.name != top_name and cell.parent_cells() == 0:
         errors.append(f"cell {cell.name} is not placed in {top_name}")
 if vias == 0:
-    errors.append("the routing has no vias, so the LEF files were not found")
+    errors.append("the layout has no vias")
 for error in errors:
     print(f"Error: {error}")
 if errors:

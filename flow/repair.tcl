@@ -15,6 +15,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# TIE CELLS
+# The netlist has a single TIEHI, which the reset synchronizers at both ends of the die share, and its wire breaks
+# the slew limit by several nanoseconds. Each load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+
 # SETUP
 repair_timing -setup -repair_tns 100 -verbose
 
