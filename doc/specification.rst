@@ -73,7 +73,7 @@ The decoder holds window k and decodes it when beat k+1 of the same record is at
 - the field parts of both hashes, fold(f) and fold1(f);
 - ok, which is false when a varint is unterminated within its limit or the available bytes, the wire type is illegal, the field number is 0 or the length is 2^24 or more.
 
-A header and value take at most 20 bytes, so every field that starts in window k has its header and value within the 64 bytes. The decoder outputs are registered with the two beats' bytes and the window's first, last, byte count, packing error and stamp.
+A header and value take at most 20 bytes, so every field that starts in window k has its header and value within the 64 bytes. Each offset also gets two flags against the window's byte count, whether its next start lies inside both the window and the record, and whether it equals the record's end, so the tokenizer chain reads a flag instead of comparing. The decoder outputs are registered with the two beats' bytes and the window's first, last, byte count, packing error and stamp. The wide registers of C0 to C2 (beat and window bytes, decode results, the kept copy) have no reset and load through clock gates, since a valid flag qualifies each of them.
 
 C2 tokenize
 ~~~~~~~~~~~

@@ -156,6 +156,12 @@ module column_writer
   end
 
   // COMMIT AND ROW POINTER
+  // The increment is formed from the register alone, so the late commit
+  // decision only selects it.
+  logic [7:0] write_pointer_next;
+
+  assign write_pointer_next = write_pointer + 8'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -163,7 +169,7 @@ module column_writer
       presence_seen <= '0;
       record_open <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 8'(commit);
+      write_pointer <= commit ? write_pointer_next : write_pointer;
       write_pointer_gray <= write_pointer ^ (write_pointer >> 1);
       if (record_end) begin
         presence_seen <= '0;

@@ -267,6 +267,31 @@ module config_unit
   logic [31:0] window_count;
   logic [31:0] pass_count;
 
+  // The events arrive late in their cycle (the commit decision, the replay), so
+  // they are registered before they enable the counters. A counter is read
+  // only once the pipeline has emptied, which takes more than that cycle.
+  logic committed_seen;
+  logic discarded_seen;
+  logic malformed_seen;
+  logic window_seen;
+  logic pass_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      committed_seen <= 1'b0;
+      discarded_seen <= 1'b0;
+      malformed_seen <= 1'b0;
+      window_seen <= 1'b0;
+      pass_seen <= 1'b0;
+    end else begin
+      committed_seen <= event_committed;
+      discarded_seen <= event_discarded;
+      malformed_seen <= event_malformed;
+      window_seen <= event_window;
+      pass_seen <= event_pass;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       committed_count <= '0;
@@ -275,19 +300,19 @@ module config_unit
       window_count <= '0;
       pass_count <= '0;
     end else begin
-      if (event_committed) begin
+      if (committed_seen) begin
         committed_count <= committed_count + 32'd1;
       end
-      if (event_discarded) begin
+      if (discarded_seen) begin
         discarded_count <= discarded_count + 32'd1;
       end
-      if (event_malformed) begin
+      if (malformed_seen) begin
         malformed_count <= malformed_count + 32'd1;
       end
-      if (event_window) begin
+      if (window_seen) begin
         window_count <= window_count + 32'd1;
       end
-      if (event_pass) begin
+      if (pass_seen) begin
         pass_count <= pass_count + 32'd1;
       end
     end

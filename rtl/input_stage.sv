@@ -4,6 +4,7 @@ module input_stage
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         flush_n,
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
@@ -149,20 +150,31 @@ module input_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head <= '0;
-    end else if (head_enable) begin
-      head <= spare_valid ? spare : incoming;
-    end
+  // The entries are read only while their valid flags are set, so they take
+  // no reset and load through clock gates.
+  logic head_clk;
+  logic spare_clk;
+
+  clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_enable),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk        (clk),
+    .enable     (spare_enable),
+    .test_enable(scan_en),
+    .gated_clk  (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= spare_valid ? spare : incoming;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spare <= '0;
-    end else if (spare_enable) begin
-      spare <= incoming;
-    end
+  always_ff @(posedge spare_clk) begin
+    spare <= incoming;
   end
 
   // TREADY

@@ -12,7 +12,7 @@ module lane
   input  logic [7:0]   issue_index0,
   input  logic [7:0]   issue_index1,
   input  logic [5:0]   issue_value_offset,
-  input  logic [23:0]  issue_length,
+  input  logic [23:0]  issue_end,
   input  logic [511:0] lookup_data,
   output logic         descend,
   output logic [7:0]   next_state,
@@ -82,24 +82,23 @@ module lane
   logic [1:0]  lookup_wire;
   logic [7:0]  lookup_state;
   logic [5:0]  lookup_value_offset;
-  logic [23:0] lookup_length;
+  logic [23:0] lookup_end;           // next start, from the window start
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
-      lookup_field <= '0;
-      lookup_wire <= '0;
-      lookup_state <= '0;
-      lookup_value_offset <= '0;
-      lookup_length <= '0;
     end else begin
       lookup_valid <= issue_valid;
-      lookup_field <= issue_field;
-      lookup_wire <= issue_wire;
-      lookup_state <= issue_state;
-      lookup_value_offset <= issue_value_offset;
-      lookup_length <= issue_length;
     end
+  end
+
+  // Qualified by lookup_valid, so no reset
+  always_ff @(posedge clk) begin
+    lookup_field <= issue_field;
+    lookup_wire <= issue_wire;
+    lookup_state <= issue_state;
+    lookup_value_offset <= issue_value_offset;
+    lookup_end <= issue_end;
   end
 
   // C3 TAG COMPARE
@@ -148,7 +147,12 @@ module lane
   assign shift2 = lookup_value_offset[1] ? shift4[96:16] : shift4[80:0];
 
   // A length-delimited field carries its length in the low three bytes
-  // instead of its body, which C4 never needs.
+  // instead of its body, which C4 never needs. The subtract is made here
+  // rather than in C2, where it would follow the replay decision.
+  logic [23:0] lookup_length;
+
+  assign lookup_length = lookup_end - 24'(lookup_value_offset);
+
   always_comb begin
     lookup_bytes = lookup_value_offset[0] ? shift2[80:8] : shift2[72:0];
     if (length_field) begin

@@ -33,56 +33,65 @@ module predicate_unit
 
   assign present_columns = {1'b0, column_present};
 
-  // LANE COMPARES
-  // Every lane is compared with every slot, and the later lane's result is
-  // selected afterwards. Selecting the value first would put a 64-bit mux
-  // ahead of the comparator on the path into the commit decision.
-  logic lane_match [LANES][SLOTS];
-  logic lane_result [LANES][SLOTS];
+  // LAST LANE OF EACH COLUMN
+  logic [LANES-1:0] lane_last;
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int l = 0; l < LANES; l++) begin
-        logic [63:0] value_key;
-        logic [63:0] constant_key;
-        logic        equal;
-        logic        less;
-
-        value_key = {value_data[l][63] ^ slot_signed[s], value_data[l][62:0]};
-        constant_key = {slot_constant[s][63] ^ slot_signed[s], slot_constant[s][62:0]};
-        equal = value_data[l] == slot_constant[s];
-        less = value_key < constant_key;
-
-        case (slot_operation[s])
-          OPERATION_EQUAL: lane_result[l][s] = equal;
-          OPERATION_AT_LEAST: lane_result[l][s] = ~less;
-          OPERATION_AT_MOST: lane_result[l][s] = less | equal;
-          default: lane_result[l][s] = 1'b0;
-        endcase
-
-        lane_match[l][s] = value_valid[l] & (value_column[l] == slot_column[s]);
-      end
-    end
-  end
-
-  // SLOT RESULTS
-  logic [SLOTS-1:0] slot_hit;
-  logic [SLOTS-1:0] slot_result;
-  logic [SLOTS-1:0] slot_pass_now;
-  logic [SLOTS-1:0] slot_ok;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_hit[s] = 1'b0;
-      slot_result[s] = 1'b0;
-      for (int l = 0; l < LANES; l++) begin
-        if (lane_match[l][s]) begin
-          slot_hit[s] = 1'b1;
-          slot_result[s] = lane_result[l][s];
+    for (int l = 0; l < LANES; l++) begin
+      lane_last[l] = value_valid[l];
+      for (int later = l + 1; later < LANES; later++) begin
+        if (value_valid[later] && value_column[later] == value_column[l]) begin
+          lane_last[l] = 1'b0;
         end
       end
     end
   end
+
+  // SLOT VALUE SELECT
+  // Keep this select a single AND-OR. The compare behind it reaches the commit
+  // decision at the end of the same cycle.
+  logic [LANES-1:0] lane_select [SLOTS];
+  logic [SLOTS-1:0] slot_hit;
+  logic [63:0]      slot_value [SLOTS];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_value[s] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        lane_select[s][l] = lane_last[l] & (value_column[l] == slot_column[s]);
+        slot_value[s] = slot_value[s] | ({64{lane_select[s][l]}} & value_data[l]);
+      end
+      slot_hit[s] = |lane_select[s];
+    end
+  end
+
+  // SLOT COMPARES
+  logic [SLOTS-1:0] slot_result;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [63:0] value_key;
+      logic [63:0] constant_key;
+      logic        equal;
+      logic        less;
+
+      value_key = {slot_value[s][63] ^ slot_signed[s], slot_value[s][62:0]};
+      constant_key = {slot_constant[s][63] ^ slot_signed[s], slot_constant[s][62:0]};
+      equal = slot_value[s] == slot_constant[s];
+      less = value_key < constant_key;
+
+      case (slot_operation[s])
+        OPERATION_EQUAL: slot_result[s] = equal;
+        OPERATION_AT_LEAST: slot_result[s] = ~less;
+        OPERATION_AT_MOST: slot_result[s] = less | equal;
+        default: slot_result[s] = 1'b0;
+      endcase
+    end
+  end
+
+  // SLOT RESULTS
+  logic [SLOTS-1:0] slot_pass_now;
+  logic [SLOTS-1:0] slot_ok;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin

@@ -81,6 +81,7 @@ module projector
   input_stage u_input (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .flush_n      (fabric_in_core_n),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
@@ -115,28 +116,33 @@ module projector
   logic [7:0]     window_stamp;
   logic [511:0]   window_data;
   offset_decode_t window_decode [WINDOW_BYTES];
+  logic [31:0]    window_start_in;
+  logic [31:0]    window_end_hit;
   logic           decoder_busy;
 
   window_decoder u_decoder (
-    .clk          (core_clk),
-    .rst_n        (pipe_reset_n),
-    .beat_valid   (beat_valid),
-    .beat_ready   (beat_ready),
-    .beat_data    (beat_data),
-    .beat_bytes   (beat_bytes),
-    .beat_last    (beat_last),
-    .beat_error   (beat_error),
-    .beat_stamp   (beat_stamp),
-    .window_valid (window_valid),
-    .window_ready (window_ready),
-    .window_first (window_first),
-    .window_last  (window_last),
-    .window_bytes (window_bytes),
-    .window_error (window_error),
-    .window_stamp (window_stamp),
-    .window_data  (window_data),
-    .window_decode(window_decode),
-    .busy         (decoder_busy)
+    .clk            (core_clk),
+    .rst_n          (pipe_reset_n),
+    .scan_en        (scan_en),
+    .beat_valid     (beat_valid),
+    .beat_ready     (beat_ready),
+    .beat_data      (beat_data),
+    .beat_bytes     (beat_bytes),
+    .beat_last      (beat_last),
+    .beat_error     (beat_error),
+    .beat_stamp     (beat_stamp),
+    .window_valid   (window_valid),
+    .window_ready   (window_ready),
+    .window_first   (window_first),
+    .window_last    (window_last),
+    .window_bytes   (window_bytes),
+    .window_error   (window_error),
+    .window_stamp   (window_stamp),
+    .window_data    (window_data),
+    .window_decode  (window_decode),
+    .window_start_in(window_start_in),
+    .window_end_hit (window_end_hit),
+    .busy           (decoder_busy)
   );
 
   // C2 TOKENIZER AND C3 TO C5 WINDOW SIDEBAND
@@ -147,7 +153,7 @@ module projector
   logic [7:0]        issue_index0 [LANES];
   logic [7:0]        issue_index1 [LANES];
   logic [5:0]        issue_value_offset [LANES];
-  logic [23:0]       issue_length [LANES];
+  logic [23:0]       issue_end [LANES];
   logic [511:0]      lookup_data;
   logic              lane_descend [LANES];
   logic [7:0]        lane_next_state [LANES];
@@ -165,6 +171,7 @@ module projector
   ) u_tokenizer (
     .clk               (core_clk),
     .rst_n             (pipe_reset_n),
+    .scan_en           (scan_en),
     .window_valid      (window_valid),
     .window_ready      (window_ready),
     .window_first      (window_first),
@@ -174,6 +181,8 @@ module projector
     .window_stamp      (window_stamp),
     .window_data       (window_data),
     .window_decode     (window_decode),
+    .window_start_in   (window_start_in),
+    .window_end_hit    (window_end_hit),
     .issue_valid       (issue_valid),
     .issue_field       (issue_field),
     .issue_wire        (issue_wire),
@@ -181,7 +190,7 @@ module projector
     .issue_index0      (issue_index0),
     .issue_index1      (issue_index1),
     .issue_value_offset(issue_value_offset),
-    .issue_length      (issue_length),
+    .issue_end         (issue_end),
     .lookup_data       (lookup_data),
     .lane_descend      (lane_descend),
     .lane_next_state   (lane_next_state),
@@ -222,7 +231,7 @@ module projector
       .issue_index0      (issue_index0[lane_index]),
       .issue_index1      (issue_index1[lane_index]),
       .issue_value_offset(issue_value_offset[lane_index]),
-      .issue_length      (issue_length[lane_index]),
+      .issue_end         (issue_end[lane_index]),
       .lookup_data       (lookup_data),
       .descend           (lane_descend[lane_index]),
       .next_state        (lane_next_state[lane_index]),

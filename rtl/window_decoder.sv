@@ -4,6 +4,7 @@ module window_decoder
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           beat_valid,
   output logic           beat_ready,
   input  logic [255:0]   beat_data,
@@ -20,6 +21,8 @@ module window_decoder
   output logic [7:0]     window_stamp,
   output logic [511:0]   window_data,
   output offset_decode_t window_decode [WINDOW_BYTES],
+  output logic [31:0]    window_start_in,
+  output logic [31:0]    window_end_hit,
   output logic           busy
 );
 
@@ -64,20 +67,33 @@ module window_decoder
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_data <= '0;
       held_bytes <= '0;
       held_last <= 1'b0;
       held_error <= 1'b0;
       held_stamp <= '0;
       held_first <= 1'b0;
     end else if (take_beat) begin
-      held_data <= beat_data;
       held_bytes <= beat_bytes;
       held_last <= beat_last;
       held_error <= beat_error;
       held_stamp <= beat_stamp;
       held_first <= ~record_open;
     end
+  end
+
+  // Wide data registers take no reset, since held_valid and window_valid
+  // qualify them, and load through a clock gate instead of a select per bit.
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (take_beat),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= beat_data;
   end
 
   // WINDOW PAIR
@@ -121,6 +137,17 @@ module window_decoder
     );
   end
 
+  // FIELD ENDS AGAINST THE RECORD
+  // Each offset's next start is judged here against the window's length, so
+  // the tokenizer chain reads one flag instead of two compares.
+  logic [WINDOW_BYTES-1:0] start_in;   // next start lies inside the window and the record
+  logic [WINDOW_BYTES-1:0] end_hit;    // field ends exactly at the record end
+
+  for (genvar offset = 0; offset < WINDOW_BYTES; offset++) begin : g_end
+    assign start_in[offset] = (decode[offset].next[24:5] == '0) & (~held_last | ({1'b0, decode[offset].next[4:0]} < held_bytes));
+    assign end_hit[offset] = decode[offset].next == 25'(held_bytes);
+  end
+
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,20 +168,30 @@ module window_decoder
       window_bytes <= '0;
       window_error <= 1'b0;
       window_stamp <= '0;
-      window_data <= '0;
-      for (int o = 0; o < WINDOW_BYTES; o++) begin
-        window_decode[o] <= '0;
-      end
     end else if (decode_fire) begin
       window_first <= held_first;
       window_last <= held_last;
       window_bytes <= held_bytes;
       window_error <= held_error;
       window_stamp <= held_stamp;
-      window_data <= pair;
-      for (int o = 0; o < WINDOW_BYTES; o++) begin
-        window_decode[o] <= decode[o];
-      end
+    end
+  end
+
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (decode_fire),
+    .test_enable(scan_en),
+    .gated_clk  (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_data <= pair;
+    window_start_in <= start_in;
+    window_end_hit <= end_hit;
+    for (int o = 0; o < WINDOW_BYTES; o++) begin
+      window_decode[o] <= decode[o];
     end
   end
 

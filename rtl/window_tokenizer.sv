@@ -6,6 +6,7 @@ module window_tokenizer
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           window_valid,
   output logic           window_ready,
   input  logic           window_first,
@@ -15,6 +16,8 @@ module window_tokenizer
   input  logic [7:0]     window_stamp,
   input  logic [511:0]   window_data,
   input  offset_decode_t window_decode [WINDOW_BYTES],
+  input  logic [31:0]    window_start_in,
+  input  logic [31:0]    window_end_hit,
   output logic           issue_valid [LANES],
   output logic [28:0]    issue_field [LANES],
   output logic [1:0]     issue_wire [LANES],
@@ -22,7 +25,7 @@ module window_tokenizer
   output logic [7:0]     issue_index0 [LANES],
   output logic [7:0]     issue_index1 [LANES],
   output logic [5:0]     issue_value_offset [LANES],
-  output logic [23:0]    issue_length [LANES],
+  output logic [23:0]    issue_end [LANES],
   output logic [511:0]   lookup_data,
   input  logic           lane_descend [LANES],
   input  logic [7:0]     lane_next_state [LANES],
@@ -51,8 +54,8 @@ module window_tokenizer
   logic           kept_ok [WINDOW_BYTES];
   logic [7:0]     kept_hash0 [WINDOW_BYTES];
   logic [7:0]     kept_hash1 [WINDOW_BYTES];
-  logic           kept_is_start [WINDOW_BYTES];  // the next field starts inside the record and window
-  logic           kept_end_hit [WINDOW_BYTES];   // the field ends exactly at the record end
+  logic [31:0]    kept_is_start;       // the next field starts inside the record and window
+  logic [31:0]    kept_end_hit;        // the field ends exactly at the record end
 
   // PASS CONTEXT
   logic [24:0]       carry;            // next start, from the kept window's first byte
@@ -131,15 +134,13 @@ module window_tokenizer
     assign kept_ok[o] = kept_decode[o].ok;
     assign kept_hash0[o] = kept_decode[o].hash0;
     assign kept_hash1[o] = kept_decode[o].hash1;
-    assign kept_is_start[o] = (kept_next[o][24:5] == '0) & (~kept_last | ({1'b0, kept_next[o][4:0]} < kept_bytes));
-    assign kept_end_hit[o] = kept_next[o] == 25'(kept_bytes);
 
     assign normal_next[o] = kept_more ? kept_next[o] : window_decode[o].next;
     assign normal_ok[o] = kept_more ? kept_ok[o] : window_decode[o].ok;
     assign normal_hash0[o] = kept_more ? kept_hash0[o] : window_decode[o].hash0;
     assign normal_hash1[o] = kept_more ? kept_hash1[o] : window_decode[o].hash1;
-    assign normal_is_start[o] = (normal_next[o][24:5] == '0) & (~normal_last | ({1'b0, normal_next[o][4:0]} < normal_bytes));
-    assign normal_end_hit[o] = normal_next[o] == 25'(normal_bytes);
+    assign normal_is_start[o] = kept_more ? kept_is_start[o] : window_start_in[o];
+    assign normal_end_hit[o] = kept_more ? kept_end_hit[o] : window_end_hit[o];
   end
 
   // NORMAL PASS START
@@ -605,7 +606,7 @@ module window_tokenizer
     assign issue_wire[r] = source_wire[issue_position[r]];
     assign issue_value_offset[r] = source_value_offset[issue_position[r]];
     assign issue_next[r] = source_next[issue_position[r]];
-    assign issue_length[r] = issue_next[r][23:0] - 24'(issue_value_offset[r]);
+    assign issue_end[r] = issue_next[r][23:0];
   end
 
   always_ff @(posedge clk) begin
@@ -638,24 +639,36 @@ module window_tokenizer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int o = 0; o < WINDOW_BYTES; o++) begin
-        kept_decode[o] <= '0;
-      end
-      kept_data <= '0;
       kept_window <= '0;
       kept_last <= 1'b0;
       kept_bytes <= '0;
       kept_stamp <= '0;
     end else if (window_taken) begin
-      for (int o = 0; o < WINDOW_BYTES; o++) begin
-        kept_decode[o] <= window_decode[o];
-      end
-      kept_data <= window_data;
       kept_window <= normal_window;
       kept_last <= window_last;
       kept_bytes <= window_bytes;
       kept_stamp <= window_stamp;
     end
+  end
+
+  // The kept copy is read only by passes that kept_more or a replay allow,
+  // so it takes no reset and loads through a clock gate.
+  logic kept_clk;
+
+  clock_gate u_kept_gate (
+    .clk        (clk),
+    .enable     (window_taken),
+    .test_enable(scan_en),
+    .gated_clk  (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    for (int o = 0; o < WINDOW_BYTES; o++) begin
+      kept_decode[o] <= window_decode[o];
+    end
+    kept_data <= window_data;
+    kept_is_start <= window_start_in;
+    kept_end_hit <= window_end_hit;
   end
 
   // CONTEXT UPDATE
