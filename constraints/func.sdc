@@ -68,12 +68,14 @@ set_input_delay {*}$fabric_outside -max 400 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
 # RESETS
-set_input_delay {*}$core_outside -max 470 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_outside -max 400 [get_ports fabric_rst_n]
-set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
+# The reset ports are asynchronous, so their outside budget counts from the clock source and not from the registers'
+# mean arrival. Moved to the arrival, it would also take the tree's latency out of the bound below.
+set_input_delay -clock core_clk -max 470 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 400 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 0 [get_ports fabric_rst_n]
 
-# Each reset port is asynchronous and reaches only its two synchronizers, which assert at once and release on the clock. Its arrival, the budget outside included, is bounded to one fabric period instead of being timed against either clock.
+# Each reset port reaches only its two synchronizers, which assert at once and release on the clock. Its arrival, the budget outside included, is bounded to one fabric period instead of being timed against either clock.
 set reset_pins [get_pins {u_core_reset.u_first/RESETN u_core_reset.u_second/SETN u_core_reset_fabric.u_first/RESETN u_core_reset_fabric.u_second/SETN u_fabric_reset.u_first/RESETN u_fabric_reset.u_second/SETN u_fabric_reset_core.u_first/RESETN u_fabric_reset_core.u_second/SETN}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] -to $reset_pins
 # Removal at the synchronizers is no hazard, because the release is sampled again by their second stage.

@@ -57,10 +57,11 @@ set_input_delay {*}$fabric_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
 # RESETS
-set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_outside -max 4000 [get_ports fabric_rst_n]
-set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
+# As in function mode, the asynchronous reset ports count their outside budget from the clock source.
+set_input_delay -clock core_clk -max 4000 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 4000 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 0 [get_ports fabric_rst_n]
 
 # Each reset port is asynchronous and reaches only its two synchronizers, which assert at once and release on the clock. Its arrival, the budget outside included, is bounded to the port budget and one fabric period instead of being timed against either clock.
 set reset_pins [get_pins {u_core_reset.u_first/RESETN u_core_reset.u_second/SETN u_core_reset_fabric.u_first/RESETN u_core_reset_fabric.u_second/SETN u_fabric_reset.u_first/RESETN u_fabric_reset.u_second/SETN u_fabric_reset_core.u_first/RESETN u_fabric_reset_core.u_second/SETN}]
