@@ -26,7 +26,7 @@ ORFS_RESULTS = results/asap7/projector/base
 
 # Each stage reruns when the hash of its inputs changes, whatever their dates.
 define hash
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(dir $@)
 	@{ echo "$(2)"; sha256sum $(filter-out FORCE,$(1)); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef

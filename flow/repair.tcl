@@ -22,7 +22,9 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 
 # SETUP
-repair_timing -setup -repair_tns 100 -verbose
+# Repair is bounded in passes, because the misses of several hundred picoseconds that the RTL leaves are not
+# closed by sizing and buffering, and an open-ended run spends hours on them.
+repair_timing -setup -repair_tns 50 -max_passes 20 -skip_last_gasp -verbose
 
 # HOLD
 # Hold is repaired to a margin at both corners, which covers the step from estimated to extracted wires and the few

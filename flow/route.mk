@@ -1,6 +1,7 @@
 ROUTE_DIR ?= build/route
 PLACED_DB ?= $(BUILD)/8_scan_stitch.odb
 ROUTE_LOGS = $(ROUTE_DIR)/logs
+ROUTE_STAMPS = $(ROUTE_DIR)/stamps
 # The thread count is fixed, so that a rerun on another machine repeats the same result.
 ROUTE_THREADS := 6
 
@@ -20,37 +21,61 @@ endef
 TREE_INPUTS := flow/settings.tcl flow/corners.tcl constraints/func.sdc
 
 .PHONY: cts route
+.PRECIOUS: $(ROUTE_STAMPS)/%.hash $(ROUTE_DIR)/final_timing_%.txt
 
 # CLOCK TREE
 cts: $(ROUTE_DIR)/12_scan_hold.odb
 
-$(ROUTE_DIR)/10_clock_tree.odb: $(PLACED_DB) flow/cts.tcl scripts/clock_report.tcl $(TREE_INPUTS)
+$(ROUTE_STAMPS)/clock_tree.hash: $(PLACED_DB) FORCE
+	$(call hash,$^ flow/cts.tcl scripts/clock_report.tcl $(TREE_INPUTS),)
+
+$(ROUTE_DIR)/10_clock_tree.odb: $(ROUTE_STAMPS)/clock_tree.hash
 	$(call route_stage,flow/cts.tcl,10_clock_tree)
 
-$(ROUTE_DIR)/11_repair.odb: $(ROUTE_DIR)/10_clock_tree.odb flow/repair.tcl $(TREE_INPUTS)
+$(ROUTE_STAMPS)/repair.hash: $(ROUTE_DIR)/10_clock_tree.odb FORCE
+	$(call hash,$^ flow/repair.tcl $(TREE_INPUTS),)
+
+$(ROUTE_DIR)/11_repair.odb: $(ROUTE_STAMPS)/repair.hash
 	$(call route_stage,flow/repair.tcl,11_repair)
 
-$(ROUTE_DIR)/12_scan_hold.odb: $(ROUTE_DIR)/11_repair.odb flow/scan_hold.tcl constraints/scan.sdc $(TREE_INPUTS)
+$(ROUTE_STAMPS)/scan_hold.hash: $(ROUTE_DIR)/11_repair.odb FORCE
+	$(call hash,$^ flow/scan_hold.tcl constraints/scan.sdc $(TREE_INPUTS),)
+
+$(ROUTE_DIR)/12_scan_hold.odb: $(ROUTE_STAMPS)/scan_hold.hash
 	$(call route_stage,flow/scan_hold.tcl,12_scan_hold)
 
 # ROUTING
 route: $(ROUTE_DIR)/summary.txt $(ROUTE_DIR)/final.gds
 
-$(ROUTE_DIR)/13_global_route.odb: $(ROUTE_DIR)/12_scan_hold.odb flow/global_route.tcl $(TREE_INPUTS)
+$(ROUTE_STAMPS)/global_route.hash: $(ROUTE_DIR)/12_scan_hold.odb FORCE
+	$(call hash,$^ flow/global_route.tcl $(TREE_INPUTS),)
+
+$(ROUTE_DIR)/13_global_route.odb: $(ROUTE_STAMPS)/global_route.hash
 	$(call route_stage,flow/global_route.tcl,13_global_route)
 
-$(ROUTE_DIR)/14_detail_route.odb: $(ROUTE_DIR)/13_global_route.odb flow/detail_route.tcl flow/settings.tcl
+$(ROUTE_STAMPS)/detail_route.hash: $(ROUTE_DIR)/13_global_route.odb FORCE
+	$(call hash,$^ flow/detail_route.tcl flow/settings.tcl,)
+
+$(ROUTE_DIR)/14_detail_route.odb: $(ROUTE_STAMPS)/detail_route.hash
 	$(call route_stage,flow/detail_route.tcl,14_detail_route)
 
 # FINAL VIEWS AND REPORTS
-$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/14_detail_route.odb flow/final.tcl flow/settings.tcl
+$(ROUTE_STAMPS)/final.hash: $(ROUTE_DIR)/14_detail_route.odb FORCE
+	$(call hash,$^ flow/final.tcl flow/settings.tcl,)
+
+$(ROUTE_DIR)/final.odb: $(ROUTE_STAMPS)/final.hash
 	$(call route_stage,flow/final.tcl,15_final)
 
-$(ROUTE_DIR)/final_timing_%.txt: $(ROUTE_DIR)/final.odb flow/final_timing.tcl scripts/clock_report.tcl constraints/%.sdc \
-                                  $(TREE_INPUTS)
+$(ROUTE_STAMPS)/final_timing_%.hash: $(ROUTE_DIR)/final.odb FORCE
+	$(call hash,$^ flow/final_timing.tcl scripts/clock_report.tcl constraints/$*.sdc $(TREE_INPUTS),)
+
+$(ROUTE_DIR)/final_timing_%.txt: $(ROUTE_STAMPS)/final_timing_%.hash
 	$(call route_stage,flow/final_timing.tcl,16_timing_$*,TIMING_MODE=$*)
 
-$(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.odb flow/gds.py
+$(ROUTE_STAMPS)/gds.hash: $(ROUTE_DIR)/final.odb FORCE
+	$(call hash,$^ flow/gds.py,)
+
+$(ROUTE_DIR)/final.gds: $(ROUTE_STAMPS)/gds.hash
 	@start=$$(date +%s); \
 	$(PYTHON_EXE) flow/gds.py $(ROUTE_DIR)/final.def $@ $(ROUTE_DIR)/final.png > $(ROUTE_LOGS)/17_gds.log 2>&1 \
 	  || { tail -20 $(ROUTE_LOGS)/17_gds.log; exit 1; }; \
