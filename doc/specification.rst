@@ -102,7 +102,7 @@ Each lane holds two table_sram ways. In C3 it compares both ways' entries with i
 C5 stage
 ~~~~~~~~
 
-The predicate unit keeps, for the record in progress, the last value's pass result and a seen bit for every slot, and presence for every column. The record's pass is formed in the cycle of its last values, so it includes them. The column writer sends each lane's value to bank (c + r) mod 8 at address r, where r is the record's row, after lanes with a later field win a shared column. On the record's end it writes the descriptor into bank (7 + r) mod 8 and decides commit or discard. A commit advances the row pointer at the end of the same cycle.
+The predicate unit keeps, for the record in progress, the last value's pass result for every slot and presence for every column. Each slot compares one value, the one of the last lane in lane order that carries the slot's column in that cycle. The record's pass is formed in the cycle of its last values, so it includes them. The column writer sends each lane's value to bank (c + r) mod 8 at address r, where r is the record's row, after lanes with a later field win a shared column. On the record's end it writes the descriptor into bank (7 + r) mod 8 and decides commit or discard. A commit advances the row pointer at the end of the same cycle.
 
 Staging and crossing
 --------------------
