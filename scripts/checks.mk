@@ -2,7 +2,7 @@
 CHECKS_DIR := build/checks
 SCAN_DB ?= build/flow/8_scan_stitch.odb
 SCAN_CHAINS ?= build/flow/scan_chains.txt
-DB ?= build/flow/6_final.odb
+DB ?= build/route/final.odb
 
 .PHONY: scan-test xcheck check-targets own-checks
 
