@@ -16,7 +16,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 4.0
-add_pdn_connect -grid core -layers {M1 M2}
+# The follow-pin rails overlap along their whole length, and the default array puts a V1 cut every 36 nm, 6 million
+# in all, which the detailed router copies into every worker and which doubled its memory. One cut a row pitch
+# (0.54 um) still joins every cell's rail within a few microns.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}

@@ -3,7 +3,7 @@ PLACED_DB ?= $(BUILD)/8_scan_stitch.odb
 ROUTE_LOGS = $(ROUTE_DIR)/logs
 ROUTE_STAMPS = $(ROUTE_DIR)/stamps
 # The thread count is fixed, so that a rerun on another machine repeats the same result.
-ROUTE_THREADS := 6
+ROUTE_THREADS := 8
 
 # Arguments: script, log name, environment. A stage stops the build on any Tcl error, and on an SDC name that
 # matches nothing.
