@@ -34,4 +34,4 @@ core_clk enters on the west edge and fabric_clk on the east edge. They are async
 Power
 -----
 
-The block's grid runs to M9, with M8 and M9 straps carrying power only. For the static IR check we take the chip's bumps over the block as one VDD and one VSS array, each on a 50 um pitch, and feed the grid at those points on the M9 straps. The drop limit of 3% of 0.7 V per rail is the block's whole share. The chip's own grid above the bumps is outside this budget.
+The block's grid runs to M9, with M8 and M9 straps carrying power only. For the static IR check we take the chip's bumps over the block as one VDD and one VSS array, each on a 50 um pitch with 16 um pads, and feed the grid at those points on the M9 straps. The VSS bumps are taken at multiples of 50 um from the die's lower left corner and the VDD bumps 25 um further in x and y, and every M9 strap of a pad's net under the pad is fed along the pad's width (scripts/power_sources.py writes these points for the die). The chip must confirm the bump positions, since the drop depends on them. The drop limit of 3% of 0.7 V per rail is the block's whole share. The chip's own grid above the bumps is outside this budget.

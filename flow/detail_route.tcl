@@ -20,7 +20,11 @@ check_placement
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $route_dir/14_route_drc.rpt -verbose 1
+# The last router iteration is set by DETAIL_ROUTE_ITERATIONS (1 runs iterations 0 and 1). At this size each of the
+# first iterations takes half an hour on 14 threads and holds about 42 GB, so the first full pass stopped there and
+# left the remaining violations to sign-off's routing check.
+set iterations [expr {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] ? $::env(DETAIL_ROUTE_ITERATIONS) : 64}]
+detailed_route -output_drc $route_dir/14_route_drc.rpt -droute_end_iter $iterations -verbose 1
 
 # ANTENNAS
 check_antennas -report_file $route_dir/14_antennas.rpt

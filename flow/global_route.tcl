@@ -33,7 +33,10 @@ global_route -end_incremental -congestion_report_file $route_dir/13_congestion_r
 
 estimate_parasitics -global_routing
 set hold_margin 10
-repair_timing -setup -repair_tns 20 -max_passes 10 -skip_last_gasp -verbose
+# Setup is repaired here only when REPAIR_SETUP is set, as after the clock tree.
+if {[info exists ::env(REPAIR_SETUP)] && $::env(REPAIR_SETUP)} {
+  repair_timing -setup -repair_tns 50 -skip_last_gasp -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement

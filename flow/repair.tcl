@@ -20,11 +20,16 @@ report_tns
 # the slew limit by several nanoseconds. Each load gets a tie cell of its own beside it.
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+estimate_parasitics -placement
 
 # SETUP
-# Repair is bounded in passes, because the misses of several hundred picoseconds that the RTL leaves are not
-# closed by sizing and buffering, and an open-ended run spends hours on them.
-repair_timing -setup -repair_tns 50 -max_passes 20 -skip_last_gasp -verbose
+# Setup is not repaired in this pass. The misses of several hundred picoseconds come from the tokenizer's structure,
+# and repair on the worst 2% or the worst half of the failing endpoints moved the worst slack by 19 ps in 30 minutes
+# (-490.5 to -471.9 ps), while a bound on its iterations aborted it (commitEco).
+set repair_setup [expr {[info exists ::env(REPAIR_SETUP)] && $::env(REPAIR_SETUP)}]
+if {$repair_setup} {
+  repair_timing -setup -repair_tns 50 -skip_last_gasp -verbose
+}
 
 # HOLD
 # Hold is repaired to a margin at both corners, which covers the step from estimated to extracted wires and the few

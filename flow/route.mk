@@ -3,7 +3,9 @@ PLACED_DB ?= $(BUILD)/8_scan_stitch.odb
 ROUTE_LOGS = $(ROUTE_DIR)/logs
 ROUTE_STAMPS = $(ROUTE_DIR)/stamps
 # The thread count is fixed, so that a rerun on another machine repeats the same result.
-ROUTE_THREADS := 8
+ROUTE_THREADS := 14
+# Last router iteration; the first full pass used 1 (make route DETAIL_ROUTE_ITERATIONS=1)
+DETAIL_ROUTE_ITERATIONS ?= 64
 
 # Arguments: script, log name, environment. A stage stops the build on any Tcl error, and on an SDC name that
 # matches nothing.
@@ -54,10 +56,10 @@ $(ROUTE_DIR)/13_global_route.odb: $(ROUTE_STAMPS)/global_route.hash
 	$(call route_stage,flow/global_route.tcl,13_global_route)
 
 $(ROUTE_STAMPS)/detail_route.hash: $(ROUTE_DIR)/13_global_route.odb FORCE
-	$(call hash,$^ flow/detail_route.tcl flow/settings.tcl,)
+	$(call hash,$^ flow/detail_route.tcl flow/settings.tcl,iterations=$(DETAIL_ROUTE_ITERATIONS))
 
 $(ROUTE_DIR)/14_detail_route.odb: $(ROUTE_STAMPS)/detail_route.hash
-	$(call route_stage,flow/detail_route.tcl,14_detail_route)
+	$(call route_stage,flow/detail_route.tcl,14_detail_route,DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS))
 
 # FINAL VIEWS AND REPORTS
 $(ROUTE_STAMPS)/final.hash: $(ROUTE_DIR)/14_detail_route.odb FORCE
