@@ -20,7 +20,7 @@ Sizes and margins
 -----------------
 
 Outline
-  The outline is a 3:2 rectangle with its long side east-west. The floorplan script sizes the core from the synthesized cell area and the macro area at a starting utilization of 40%, because scan, the clock trees and timing repair add 15 to 25% of cell area before the design is routed, and 46% is judged on the routed design. With 19,215 um2 of cells and 7,865 um2 of macros from the flat synthesis, the core is 318.5 x 210.9 um and the die 322.8 x 215.2 um. The plan assumed 9,500 um2 of routed cells, and the synthesized design is about twice that, so the die is larger than the plan's 239 x 159 um. The outline is fixed at RTL freeze from the first routed run.
+  The outline is a 3:2 rectangle with its long side east-west, fixed at RTL freeze: a core of 305.532 x 202.23 um (5,658 sites by 749 rows) inside a die of 309.852 x 206.55 um. The first routed run sized its core from the synthesized cells (17,095 um2) and macros (7,865 um2) at a starting utilization of 40%, since scan, the clock trees and repair add 15 to 25% of cell area, and its routed design then filled 46.1% of this core, against the 46% that is judged on the routed design. The plan assumed 9,500 um2 of routed cells, and the synthesized design is about twice that, so the die is larger than the plan's 239 x 159 um.
 
 Macro channels
   Each pair of table SRAMs (16.72 x 42.0 um) and each pair of staging banks (8.36 x 33.6 um) faces its pins across an 18 um channel. A channel that wide keeps whole rows of standard cells with taps between the macros, and holds the lane's lookup logic close to the SRAM pins.
@@ -147,3 +147,8 @@ Test
 ----
 
 Every flop except the reset and pointer synchronizers is a scan flop. Chains 0 to 6 hold the core_clk flops and chain 7 the fabric_clk flops. Clock gates take scan_en as their test enable.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f87d02c, after the first full pass to GDS (the run record "First full pass to GDS"), with the outline above. From here on, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.

@@ -30,18 +30,13 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 
-# The core holds the synthesized cells and the macros at the starting utilization, and the die around it has the
-# given aspect: (aspect * (height + 2 margin) - 2 margin) * height = core area.
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-set linear [expr {2 * $core_margin * ($die_aspect - 1)}]
-set core_height [expr {(sqrt($linear ** 2 + 4 * $die_aspect * $core_target) - $linear) / (2 * $die_aspect)}]
-
-# Take a row count of 8n + 5. Macros then stay on the row grid with their M4 pins on track (every 8 rows) and still
-# reach the north edge within 0.39 um (SRAM) and 0.15 um (register file).
-set rows [expr {8 * round(($core_height / $row_height - 5) / 8.0) + 5}]
+# The outline was fixed at RTL freeze from the first routed run, whose design reached 46% of this core. The row count
+# is 8n + 5, so the macros stay on the row grid with their M4 pins on track (every 8 rows) and still reach the north
+# edge within 0.39 um (SRAM) and 0.15 um (register file).
+set rows $core_rows
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set sites [expr {round(($die_aspect * $die_height - 2 * $core_margin) / $site_width)}]
+set sites $core_sites
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 

@@ -12,8 +12,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set build_dir build/flow
 
 # FLOORPLAN
-set start_utilization 0.40       ;# cells and macros over the core, before scan, tree and repair
 set die_aspect 1.5
+set core_rows 749                ;# 202.23 um
+set core_sites 5658              ;# 305.532 um, a die of 309.852 x 206.55 um
 set core_margin 2.16             ;# 8 rows and 40 sites
 set macro_halo 2.0
 set channel_width 18.2           ;# between the two macros of a pair, leaving rows of 14 um inside the halos

@@ -46,3 +46,43 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - not routed
      - 29,592 um2, 44%
      - placement_full_design.rst
+   * - route attempt, earlier placement
+     - afternoon integration
+     - global route; detailed route stopped at 35 GB
+     - -883 / -303 (global route estimate)
+     -
+     - -36.9 ps after repair
+     - none
+     - not routed
+     -
+     - route_attempt_early_placement.rst
+   * - router memory probes
+     - quarter of the route attempt's database
+     - first router iteration, stopped early
+     -
+     -
+     -
+     -
+     -
+     -
+     - detail_route_memory.rst
+   * - placement after size changes
+     - f87d02c
+     - global placement, scan stitched
+     - -526.8 / -60.9
+     - -342,574 / -3,117
+     - not timed
+     - 0.19 in placement
+     - not routed
+     - 27,206 um2, 44%
+     - rtl_size_and_paths.rst
+   * - first full pass
+     - f87d02c
+     - GDS, sign-off run
+     - @@WNS@@
+     - @@TNS@@
+     - @@HOLD@@
+     - none in global route
+     - @@DRC@@
+     - @@AREA@@
+     - first_full_pass.rst

@@ -2,39 +2,44 @@
 
 The projector is the schema-path field projector of the storage offload chip, one of four on the die. It takes records in a length-prefixed tagged binary format from the decompressor on a 256-bit AXI4-Stream at 850 MHz, walks each record's fields against a configured path automaton held in eight 256x64 SRAMs, tests the extracted values against 16 predicates, stages the selected fields of passing records in eight 128x64 two-clock register files, and sends them as column chunks to a router of the on-die network at 1.0 GHz. It is built flat in ASAP7, from SystemVerilog through OpenROAD-flow-scripts synthesis and our own OpenROAD stages.
 
-![Placed design](doc/images/placed.png)
+![Routed design](doc/images/routed.png)
 
 ## Targets and results
 
-The design is not signed off. It is placed but not yet routed, and setup at SS misses at placement. Each figure names the run that gave it; runs/ has their records.
+The design is not signed off. The first full pass reached GDS with setup missed at SS and with the router stopped after its first iteration, and the sign-off run lists every class of miss in signoff/pending. Each figure names the run that gave it; runs/ has their records. The RTL is frozen at commit f87d02c (see the specification).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, one-window records | at least 1000 windows per 1000 cycles | 1000 | bench, case=sustained |
+| Throughput, one-window records | at least 1000 windows per 1000 cycles | 1000 | bench, case=sustained (sign-off function run) |
 | Clustered fields | reported | 799.8 windows per 1000 cycles | bench, case=clustered |
 | Latency, acceptance to staging write | at most 10 cycles | 6 alone, 7 behind five starts or one descent | bench, case=latency |
-| Setup, core_clk at SS | slack 0 or more | -636.9 ps at placement, ideal clocks | first full placement |
-| Setup, fabric_clk at SS | slack 0 or more | -73.0 ps at placement, ideal clocks | first full placement |
-| Hold at SS and FF | slack 0 or more | not yet measured (no clock tree) | |
-| SLVT share | at most 28% of cells | 8.95% at placement | own target check, first full placement |
-| Utilization, routed | 46% within one point | 44.1% at placement, before tree and repair | own target check, first full placement |
-| Keep-out clear of placement | no cell | none | own target check, first full placement |
+| Setup, core_clk at SS | slack 0 or more | -680.3 ps, 1,486 failing endpoints | first full pass, extracted, own timing report |
+| Setup, fabric_clk at SS | slack 0 or more | -96.6 ps, 207 failing endpoints | first full pass, extracted, own timing report |
+| Hold at SS and FF | slack 0 or more | -14.2 ps at SS (1 endpoint), -5.8 ps at FF (11) | first full pass, extracted, own timing report |
+| Scan mode (100 MHz) | slack 0 or more | setup +2,704 ps, hold as in function mode | first full pass, own timing report |
+| Clock insertion, core_clk at SS | reported | 406 / 506 / 598 ps (min, mean, max), skew 192 ps | first full pass, scripts/clock_report.tcl |
+| SLVT share | at most 28% of cells | 7.1% | first full pass, final report |
+| Utilization, routed | 46% within one point | 46.14% | first full pass, scripts/check_targets.tcl |
+| Detailed routing | no violation | 79,109 left after the router's first iteration | first full pass |
+| Keep-out clear, signals on M2 to M7 | no cell or M1 to M3 wire in it, no signal on M8 or M9 | none found | first full pass, scripts/check_targets.tcl |
 | Static IR drop | at most 3% per rail | not yet measured | |
-| Cells | about 50,000 planned, 100,000 locked | 168,680 synthesized flat (178,472 hierarchical) | trial synthesis |
+| Cells | about 50,000 planned, 100,000 locked | 148,124 synthesized (sign-off size check passed), 169,526 routed | first full pass |
 
-The tokenizer makes up most of the excess size and both one-cycle loops miss; the placement record says which RTL changes are meant to close them. The design is flat, so flat timing across a hierarchy does not apply.
+The tokenizer's structure sets both one-cycle loops and the replay paths; the run record "First full pass to GDS" lists the classes of miss and the changes meant to close them. The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Use
 
-The tools the project needs are installed on the build machine: `signoff` (the project's sign-off command, and the only judge of sign-off), Verilator, Yosys with read_slang, OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
+The tools the project needs are installed on the build machine: `signoff` (the project's sign-off command, and the only judge of sign-off), Verilator, Icarus Verilog, Yosys with read_slang, OpenROAD and OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout and Python 3.
 
 The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/projector.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check. It takes about an hour, most of it synthesis and placement.
+It runs `signoff run signoff/projector.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan and scan check. It takes about 45 minutes, most of it synthesis and placement.
 
-Other targets: `make cases` regenerates the test cases from the reference model, `make sim CASE=name` runs one bench case, `make place` builds through placement, `make own-checks` runs the scan shift simulation, the four-state reset check and the target check, and `make cts` and `make route` continue from the placed design.
+`make signoff` rebuilds the design from a clean checkout to GDS and the hand-off views, then runs `signoff run signoff/projector.toml` and our own checks (scan shift simulation of every chain on the routed netlist, the four-state reset check, and the target check of utilization, SLVT share, keep-out and routing layers). It takes about five hours and needs about 42 GB of memory in detailed routing. It passes only when the sign-off command says SIGNOFF PASS and every own check passes.
+
+Other targets: `make cases` regenerates the test cases from the reference model, `make sim CASE=name` runs one bench case, `make place` builds through placement, `make route` continues to the routed database and GDS (`DETAIL_ROUTE_ITERATIONS=1` repeats the first full pass), `make views` writes the hand-off views (abstract LEF, Liberty at three corners, netlist, SPEF, SDC), `make unit-stat` counts cells per unit, and `make own-checks` runs our own checks on a database given as `DB=`.
 
 ## Layout of the repository
 
@@ -45,8 +50,8 @@ Other targets: `make cases` regenerates the test cases from the reference model,
 | model/ | Reference model of the specification and the case generator |
 | sim/ | Behavioural models of the register file and cells, for local simulation |
 | constraints/ | SDC by mode (func, scan) |
-| flow/ | Synthesis settings and OpenROAD stages |
-| scripts/ | Project checks that sign-off does not make |
-| signoff/ | Sign-off configuration, locked limits and open items |
+| flow/ | Synthesis settings, OpenROAD stages, hand-off views and the sign-off target |
+| scripts/ | Project checks that sign-off does not make, and the bump feed-point generator |
+| signoff/ | Sign-off configuration, locked limits, feed points and open items |
 | doc/ | Specification, interface, integration notes, design review |
 | runs/ | Table of runs and their records |
