@@ -79,10 +79,10 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
    * - first full pass
      - f87d02c
      - GDS, sign-off run
-     - @@WNS@@
-     - @@TNS@@
-     - @@HOLD@@
+     - -680.3 / -96.6 (extracted)
+     - -484,653 / -8,343
+     - -14.2 ps at SS, -5.8 ps at FF
      - none in global route
-     - @@DRC@@
-     - @@AREA@@
+     - 79,109 router violations
+     - 28,510 um2, 46.14%
      - first_full_pass.rst
