@@ -6,23 +6,23 @@ The projector is the schema-path field projector of the storage offload chip, on
 
 ## Targets and results
 
-The design is not signed off. The first full pass reached GDS with setup missed at SS and with the router stopped after its first iteration, and the sign-off run lists every class of miss in signoff/pending. Each figure names the run that gave it; runs/ has their records. The RTL is frozen at commit f87d02c (see the specification).
+The design is not signed off. The first full pass reached GDS with setup missed at SS and with the router stopped after its first iteration. Sign-off was run on it group by group; equivalence, crossings, structure, size, gate-level simulation, placement, grid, macros and power passed, and slack, slew, static drop and LVS failed, each listed in signoff/pending. A single run of every check has not been made yet. Each figure names the run that gave it; runs/ has their records. The RTL is frozen at commit f87d02c (see the specification).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, one-window records | at least 1000 windows per 1000 cycles | 1000 | bench, case=sustained (sign-off function run) |
 | Clustered fields | reported | 799.8 windows per 1000 cycles | bench, case=clustered |
 | Latency, acceptance to staging write | at most 10 cycles | 6 alone, 7 behind five starts or one descent | bench, case=latency |
-| Setup, core_clk at SS | slack 0 or more | -680.3 ps, 1,486 failing endpoints | first full pass, extracted, own timing report |
+| Setup, core_clk at SS | slack 0 or more | -680.3 ps, 1,693 endpoints miss | first full pass, sign-off slack |
 | Setup, fabric_clk at SS | slack 0 or more | -96.6 ps, 207 failing endpoints | first full pass, extracted, own timing report |
-| Hold at SS and FF | slack 0 or more | -14.2 ps at SS (1 endpoint), -5.8 ps at FF (11) | first full pass, extracted, own timing report |
+| Hold at SS and FF | slack 0 or more | -12.7 ps at SS (1 endpoint), -5.9 ps at FF (11), on scan inputs | first full pass, sign-off slack |
 | Scan mode (100 MHz) | slack 0 or more | setup +2,704 ps, hold as in function mode | first full pass, own timing report |
 | Clock insertion, core_clk at SS | reported | 406 / 506 / 598 ps (min, mean, max), skew 192 ps | first full pass, scripts/clock_report.tcl |
 | SLVT share | at most 28% of cells | 7.1% | first full pass, final report |
 | Utilization, routed | 46% within one point | 46.14% | first full pass, scripts/check_targets.tcl |
 | Detailed routing | no violation | 79,109 left after the router's first iteration | first full pass |
 | Keep-out clear, signals on M2 to M7 | no cell or M1 to M3 wire in it, no signal on M8 or M9 | none found | first full pass, scripts/check_targets.tcl |
-| Static IR drop | at most 3% per rail | not yet measured | |
+| Static IR drop | at most 3% per rail | 8.0% VDD, 10.8% VSS, at the north-east staging banks | first full pass, sign-off ir |
 | Cells | about 50,000 planned, 100,000 locked | 148,124 synthesized (sign-off size check passed), 169,526 routed | first full pass |
 
 The tokenizer's structure sets both one-cycle loops and the replay paths; the run record "First full pass to GDS" lists the classes of miss and the changes meant to close them. The design is flat, so flat timing across a hierarchy does not apply.
