@@ -24,15 +24,17 @@ report_tns
 # REPAIR ON ROUTED WIRES
 # scan_en is freed while slew and load are repaired, because under case analysis its buffer tree is left alone and
 # its routed wires then break the slew limit at the scan enables.
+# The margins cover routed wires that come out longer than the global route: without them the first full pass left
+# 113 pins up to 11% over the slew limit.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/13_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-set hold_margin 10
+set hold_margin 25
 # Setup is repaired here only when REPAIR_SETUP is set, as after the clock tree.
 if {[info exists ::env(REPAIR_SETUP)] && $::env(REPAIR_SETUP)} {
   repair_timing -setup -repair_tns 50 -skip_last_gasp -verbose

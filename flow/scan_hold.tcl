@@ -16,7 +16,7 @@ report_worst_slack -min
 # SHIFT HOLD
 # Scan mode leaves scan_en free, so the shift paths into each flop's scan input are timed. Their hold is repaired to
 # the same margin as the functional paths.
-set hold_margin 10
+set hold_margin 25
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # LEGALIZE
