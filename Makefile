@@ -149,7 +149,10 @@ signoff-function:
 signoff-early: $(BUILD)/8_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/8_scan_stitch.odb -j $(SIGNOFF_CORES)
 
-ci: signoff-function place signoff-early check-floorplan
+# The function checks need no netlist, so they run beside synthesis and placement.
+ci:
+	$(MAKE) --no-print-directory -j 2 signoff-function place
+	$(MAKE) --no-print-directory signoff-early check-floorplan
 
 # MODEL AND SIMULATION
 cases:

@@ -9,6 +9,8 @@ VIEWS_MODELS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/projector_%.lib)
 SIGNOFF_OUT := build/signoff/projector
 # The crossings and timing sessions take up to 17 GB each at this size, so the full run keeps two at a time.
 SIGNOFF_FULL_CORES := 2
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a run that is to be committed as the record.
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -49,7 +51,7 @@ $(VIEWS_DIR)/projector_%.lib: $(VIEWS_DIR)/projector.spef $(VIEWS_DB) $(VIEWS_IN
 signoff: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/summary.txt views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/summary.txt
-	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_FULL_CORES) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
+	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
 	  verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' $(SIGNOFF_LOGS)/signoff.log | tail -1); \
 	  case "$$verdict" in "SIGNOFF PASS"*) result=PASS;; *) result=FAIL;; esac; \
 	  echo "signoff $$result  $${verdict:-no verdict line}" >> $(SIGNOFF_LOGS)/summary.txt
