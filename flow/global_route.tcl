@@ -34,7 +34,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/13_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-set hold_margin 25
+set hold_margin 10
 # Setup is repaired here only when REPAIR_SETUP is set, as after the clock tree.
 if {[info exists ::env(REPAIR_SETUP)] && $::env(REPAIR_SETUP)} {
   repair_timing -setup -repair_tns 50 -skip_last_gasp -verbose

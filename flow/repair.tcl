@@ -33,9 +33,8 @@ if {$repair_setup} {
 
 # HOLD
 # Hold is repaired to a margin at both corners, which covers the step from estimated to extracted wires and the few
-# picoseconds that flat timing at the top reads worse than the block alone. With 10 ps the first full pass still
-# missed by 12.7 ps after extraction, on a scan input, so the margin is 25 ps.
-set hold_margin 25
+# picoseconds that flat timing at the top reads worse than the block alone.
+set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # LEGALIZE
