@@ -18,7 +18,7 @@ report_worst_slack -min
 # the same margin as the functional paths.
 # The paths from the scan input ports lost 23 ps between this estimate and extraction in the first full pass, and a
 # margin of 25 ps on every path put a buffer on each of the 13,000 chain links. For this repair only, those ports
-# arrive 15 ps earlier than the SDC says, which gives them alone a margin of 25 ps.
+# arrive 15 ps before the mean clock arrival on the estimated wires, which gives them alone a margin of 25 ps or more.
 source /opt/signoff/sdc.tcl
 set scan_inputs_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min -15 $scan_inputs_core
