@@ -86,3 +86,13 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - 79,109 router violations
      - 28,510 um2, 46.14%
      - first_full_pass.rst
+   * - power grid estimate
+     - f87d02c
+     - grid rebuilt on the first pass's database after the tree, static drop only
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_grid_drop.rst
