@@ -732,6 +732,20 @@ def malformed():
                     if count % 4 == 0:
                         good()
 
+    # whole values from the beat before that end at every byte of the last beat within the decoders' reach
+    key = varint_field(3, 4242)
+    crossing_fields = (lambda: fixed64_field(4, rng.getrandbits(64)),
+                       lambda: varint_field(1, rng.getrandbits(63), size=10),
+                       lambda: tag(1, VARINT, size=5) + varint(rng.getrandbits(63), 10))
+    for kept in range(1, 15):
+        for make in crossing_fields:
+            field = make()
+            start = WINDOW_BYTES + kept - len(field)
+            if start >= WINDOW_BYTES or start < len(key) + 2:
+                continue
+            result = case.record(key + filler_field(start - len(key)) + field)
+            assert not result.malformed
+
     case.config(counter_reads())
     return case
 
