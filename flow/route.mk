@@ -4,7 +4,7 @@ ROUTE_LOGS = $(ROUTE_DIR)/logs
 ROUTE_STAMPS = $(ROUTE_DIR)/stamps
 # The thread count is fixed, so that a rerun on another machine repeats the same result.
 ROUTE_THREADS := 14
-# Last router iteration; the first full pass used 1 (make route DETAIL_ROUTE_ITERATIONS=1)
+# Last router iteration, counted from 0. The first full pass stopped after iteration 0 and the second after iteration 1.
 DETAIL_ROUTE_ITERATIONS ?= 64
 
 # Arguments: script, log name, environment. A stage stops the build on any Tcl error, and on an SDC name that
