@@ -1,0 +1,63 @@
+Second full pass to GDS
+=======================
+
+The frozen RTL (commit f87d02c) went through every stage again with the flow changes that the first pass called for: the denser power grid (the record "Power grid and static drop"), a slew and capacitance margin of 20% at global routing, and a 25 ps hold margin on the scan inputs alone in the scan-mode repair. The design was rebuilt from a clean checkout on a new build machine (15 threads of a 2.0 GHz Xeon, 47 GB and 32 GB of swap), and every stage repeated the figures of the interrupted attempt before it exactly, up to detailed routing. The router ran two iterations (DETAIL_ROUTE_ITERATIONS=1), because all of them would have taken most of a working day at this machine's speed, and the whole sign-off run was then made on the result.
+
+Stages
+------
+
+======================= ============ ==================================================================================
+Stage                   Time         Result
+======================= ============ ==================================================================================
+synthesis               1,302 s      same netlist as the first pass
+floorplan to placement  1,098 s      27,206 um2 placed (44%), setup -516.3 ps at placement
+clock trees             351 s        core_clk registers 409.9 / 512.9 / 599.1 ps at SS (min, mean, max), skew 189.2 ps; fabric_clk 232.4 / 247.2 / 263.1 ps
+hold repair, func       1,732 s      110 hold buffers, worst hold -49.95 ps left (RSZ-0064)
+hold repair, scan       523 s        487 hold buffers, scan-mode hold +9.99 ps
+global route            2,296 s      no overflow (31.9% of resources), 1.92 m of wire; 61 slew and 4 capacitance misses mended with 109 buffers, 659 hold buffers; setup -654.25 ps, hold +9.88 ps
+detailed route          11,004 s     iterations 0 and 1 on 14 threads (75 and 98 minutes), peak 47.7 GB; 20,024 violations left
+final and GDS           328 s        169,423 cells, 46.1% utilization, SLVT 7.1%, GDS streamed
+======================= ============ ==================================================================================
+
+The synthesized netlist, the placement and every figure up to global routing equal those of the attempt that the machine change interrupted, which shows that the stages repeat at a fixed thread count. Setup at placement (-516.3 ps) is 10 ps better than the first pass's, and hold at global routing is +9.88 ps where the first pass had +9.7 ps, with the 25 ps margin held only on the scan inputs.
+
+Detailed routing
+----------------
+
+The first iteration left 86,052 violations, 7,000 more than in the first pass. The new kind is CutSpcTbl, cut spacing on V3 to V6 (1,374), next to the four times as many M5 to M8 via stacks of the denser grid. The second iteration brought the total to 20,024:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 20024.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    Corner Spacing       0      1      0      0      0      1      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    386      0    125      0     12      0      2
+    EOL                  0   1880      0    361      0    255      0      9      0      3      0
+    Metal Spacing      173    457      0   2470      0    322      0     26      0     77      0
+    Recheck              8    310      0    244      0     35      0      4      0      1      0
+    Short                0   1438     34    577      1    415      1      5      0     13      0
+    eolKeepOut           0   7963      0   1214      0   1129      0     66      0      6      0
+    [INFO DRT-0267] cpu time = 18:25:18, elapsed time = 01:38:04, memory = 40658.64 (MB), peak = 47733.92 (MB)
+
+M2 holds 12,049 of them, two thirds of those end-of-line keep-out, where the pin access of the dense standard-cell rows crowds the first routing layer. The router was stopped after this iteration for time: at this machine's pace each of the early iterations takes over an hour, and the later ones would have taken several more.
+
+Routed timing
+-------------
+
+flow/final_timing.tcl on the extracted database, with the mode's SDC and the tree propagated:
+
+::
+
+    func  slow  setup  core_clk     WNS   -721.2 ps  TNS  -484076.3 ps  failing 1495
+    func  slow  setup  fabric_clk   WNS    -99.4 ps  TNS    -8209.6 ps  failing 207
+    func  slow  hold   core_clk     WNS     10.1 ps  TNS        0.0 ps  failing 0
+    func  fast  setup  core_clk     WNS    -15.8 ps  TNS      -33.2 ps  failing 4
+    func  fast  hold   core_clk     WNS      0.9 ps  TNS        0.0 ps  failing 0
+    func  fast  hold   fabric_clk   WNS      7.0 ps  TNS        0.0 ps  failing 0
+    scan  slow  setup  fabric_clk   WNS   2646.6 ps  TNS        0.0 ps  failing 0
+    scan  fast  hold   core_clk     WNS      0.9 ps  TNS        0.0 ps  failing 0
+
+    core_clk     slow   register   10493    406.7    507.7    603.4    196.8
+    fabric_clk   slow   register    2474    227.0    243.7    260.3     33.3
+
+Hold is met in both modes at both corners in this report, where the first pass missed by up to 14.2 ps. Setup at SS is 41 ps worse than the first pass's on core_clk, and the register clock spread on core_clk grew from 192 to 197 ps. The worst paths of the two passes were not compared one by one.
