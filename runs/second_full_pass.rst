@@ -61,3 +61,20 @@ flow/final_timing.tcl on the extracted database, with the mode's SDC and the tre
     fabric_clk   slow   register    2474    227.0    243.7    260.3     33.3
 
 Hold is met in both modes at both corners in this report, where the first pass missed by up to 14.2 ps. Setup at SS is 41 ps worse than the first pass's on core_clk, and the register clock spread on core_clk grew from 192 to 197 ps. The worst paths of the two passes were not compared one by one.
+
+Project checks
+--------------
+
+The checks that `make signoff` runs beside the sign-off command were run on the routed database and the frozen RTL with the same commands, while the sign-off run went on:
+
+::
+
+    PASS  utilization 46.15% (cells 20647 um2, macros 7865 um2, core 61788 um2), target 46% within one point
+    PASS  SLVT share 7.06% (11958 of 169423 cells), limit 28%
+    PASS  no instance in the keep-out and its halo, 18 x 18 um at (123.94, 113.60) (0 found: )
+    PASS  no signal wire or via on M1 to M3 over the 14 x 14 um keep-out (0 nets: )
+    PASS  no signal net on M8 or M9 (0 nets: )
+    SCAN PASS  8 chains shifted 2533 cycles, every flop probed 16 times
+    XCHECK PASS 725 core_clk and 854 fabric_clk edges checked, 5 flits sent
+
+The scan shift simulation, which the first pass could not run, shifts every chain of the routed netlist with its chain list from this build's stitching step.
