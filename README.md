@@ -6,24 +6,26 @@ The projector is the schema-path field projector of the storage offload chip, on
 
 ## Targets and results
 
-The design is not signed off. The first full pass reached GDS with setup missed at SS and with the router stopped after its first iteration. Sign-off was run on it group by group; equivalence, crossings, structure, size, gate-level simulation, placement, grid, macros and power passed, and slack, slew, static drop and LVS failed, each listed in signoff/pending. A single run of every check has not been made yet. Each figure names the run that gave it; runs/ has their records. The RTL is frozen at commit f87d02c (see the specification).
+The design is not signed off. The second full pass reached GDS with setup missed at SS and with the router stopped after its second iteration, and the whole sign-off run was made on it (the run record "Second full pass to GDS"). Function, equivalence, crossings, structure, size, placement, grid, macros, power, static drop, corners and parasitics passed, and hold is met in both modes at every corner. Slack (setup), slew, LVS and the checks of the unfinished routing fail, each listed in signoff/pending. Each figure names the run that gave it; runs/ has their records. The RTL is frozen at commit f87d02c (see the specification).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, one-window records | at least 1000 windows per 1000 cycles | 1000 | bench, case=sustained (sign-off function run) |
+| Throughput, one-window records | at least 1000 windows per 1000 cycles | 1000 | bench, case=sustained (second full pass, sign-off run) |
 | Clustered fields | reported | 799.8 windows per 1000 cycles | bench, case=clustered |
 | Latency, acceptance to staging write | at most 10 cycles | 6 alone, 7 behind five starts or one descent | bench, case=latency |
-| Setup, core_clk at SS | slack 0 or more | -680.3 ps, 1,693 endpoints miss | first full pass, sign-off slack |
-| Setup, fabric_clk at SS | slack 0 or more | -96.6 ps, 207 failing endpoints | first full pass, extracted, own timing report |
-| Hold at SS and FF | slack 0 or more | -12.7 ps at SS (1 endpoint), -5.9 ps at FF (11), on scan inputs | first full pass, sign-off slack |
-| Scan mode (100 MHz) | slack 0 or more | setup +2,704 ps, hold as in function mode | first full pass, own timing report |
-| Clock insertion, core_clk at SS | reported | 406 / 506 / 598 ps (min, mean, max), skew 192 ps | first full pass, scripts/clock_report.tcl |
-| SLVT share | at most 28% of cells | 7.1% | first full pass, final report |
-| Utilization, routed | 46% within one point | 46.14% | first full pass, scripts/check_targets.tcl |
-| Detailed routing | no violation | 79,109 left after the router's first iteration | first full pass |
-| Keep-out clear, signals on M2 to M7 | no cell or M1 to M3 wire in it, no signal on M8 or M9 | none found | first full pass, scripts/check_targets.tcl |
-| Static IR drop | at most 3% per rail | 8.0% VDD, 10.8% VSS, at the north-east staging banks | first full pass, sign-off ir |
-| Cells | about 50,000 planned, 100,000 locked | 148,124 synthesized (sign-off size check passed), 169,526 routed | first full pass |
+| Setup, core_clk at SS | slack 0 or more | -721.2 ps, 1,702 endpoints miss | second full pass, sign-off slack |
+| Setup, fabric_clk at SS | slack 0 or more | -99.4 ps, 207 failing endpoints | second full pass, extracted, own timing report |
+| Hold at SS and FF | slack 0 or more | met in both modes at every corner; +10.1 ps at SS, +0.9 ps at FF in our report | second full pass, sign-off slack |
+| Scan mode (100 MHz) | slack 0 or more | setup +2,646.6 ps, hold as in function mode | second full pass, own timing report |
+| Clock insertion, core_clk at SS | reported | 406.7 / 507.7 / 603.4 ps (min, mean, max), skew 196.8 ps | second full pass, scripts/clock_report.tcl |
+| Slew at SS | at most 0.32 ns | 17 pins over, worst 0.348 ns | second full pass, sign-off electrical |
+| SLVT share | at most 28% of cells | 7.06% | second full pass, scripts/check_targets.tcl |
+| Utilization, routed | 46% within one point | 46.15% | second full pass, scripts/check_targets.tcl |
+| Detailed routing | no violation | 20,024 left after the router's second iteration | second full pass |
+| Keep-out clear, signals on M2 to M7 | no cell or M1 to M3 wire in it, no signal on M8 or M9 | none found | second full pass, scripts/check_targets.tcl |
+| Static IR drop | at most 3% per rail | 2.26% VDD, 2.37% VSS | second full pass, sign-off ir |
+| Scan shift through every chain | every flop shifts | 8 chains, 2,533 cycles, every flop probed | second full pass, scripts/scan_shift_test.py |
+| Cells | about 50,000 planned, 100,000 locked | 148,124 synthesized (sign-off size check passed), 169,423 routed | second full pass |
 
 The tokenizer's structure sets both one-cycle loops and the replay paths; the run record "First full pass to GDS" lists the classes of miss and the changes meant to close them. The design is flat, so flat timing across a hierarchy does not apply.
 
