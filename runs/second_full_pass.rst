@@ -78,3 +78,25 @@ The checks that `make signoff` runs beside the sign-off command were run on the 
     XCHECK PASS 725 core_clk and 854 fabric_clk edges checked, 5 flits sent
 
 The scan shift simulation, which the first pass could not run, shifts every chain of the routed netlist with its chain list from this build's stitching step.
+
+Sign-off
+--------
+
+The whole run, ``signoff run signoff/projector.toml -j 3 --record``, was made on the routed database and GDS of this pass (signoff 1.6d). Its lines for the checks that failed:
+
+::
+
+    OPEN  lvs          6 of 7 items passed, 1060 s
+            fail shorts: 1231 shorts: VDD to VSS to _000633_ to _000636_, net35869 to net43422, ...
+    FAIL  ir           2 of 3 items passed, 3196 s
+            fail pending/*: nothing fails under the pending row projector:ir: remove the row
+    OPEN  electrical   7 of 13 items passed, 3341 s
+            fail slew/func/SS: 17 pins over; worst place51129/A 0.3481 ns (at most 0.32), place51125/A 0.3444 ns (at most 0.32)
+            fail slew/func/TT: 6 pins over; worst place51129/A 0.3267 ns (at most 0.32), place51125/A 0.3228 ns (at most 0.32)
+            fail slew/func/FF: 7 pins over; worst _256879_/A1 0.3239 ns (at most 0.32), _257140_/A1 0.3239 ns (at most 0.32)
+    OPEN  slack        39 of 42 items passed, 3372 s
+            fail setup/func/SS: -0.72116 ns (at least 0), u_tokenizer.kept_decode[1][1044]$_DFF_P_/QN to g_lane[3].u_lane.lookup_end[21]$_DFF_P_/D; 1702 of 27184 endpoints miss, by 492.3 ns in all
+            fail setup/func/TT: -0.2425 ns (at least 0), u_tokenizer.kept_more$_SDFFE_PN0P_/QN to g_lane[3].u_lane.lookup_end[21]$_DFF_P_/D; 500 of 27184 endpoints miss, by 55.98 ns in all
+            fail setup/func/FF: -0.015781 ns (at least 0), g_lane[1].u_lane.u_way0.u_ram/rd_out[61] to g_lane[0].u_lane.lookup_field[23]$_DFF_P_/D; 4 of 27184 endpoints miss, by 0.03323 ns in all
+
+The slew lines repeat in scan mode with the same pins. The ir check measured 2.26% on VDD (15.8 mV) and 2.37% on VSS (16.6 mV) at the 480 and 520 bump feed points, under the 3% limit, so its only failing item is the first pass's pending row, which has since been removed. The drop is within 0.1 point of estimate D in the record "Power grid and static drop". Passed: lock, design, size, structure, grid, bench, placement, coverage, equiv, crossings, power, macros, parasitics and corners. Not applicable: frozen and rebuilt (nothing listed) and antenna (the kit has no antenna rules).
