@@ -100,3 +100,19 @@ The whole run, ``signoff run signoff/projector.toml -j 3 --record``, was made on
             fail setup/func/FF: -0.015781 ns (at least 0), g_lane[1].u_lane.u_way0.u_ram/rd_out[61] to g_lane[0].u_lane.lookup_field[23]$_DFF_P_/D; 4 of 27184 endpoints miss, by 0.03323 ns in all
 
 The slew lines repeat in scan mode with the same pins. The ir check measured 2.26% on VDD (15.8 mV) and 2.37% on VSS (16.6 mV) at the 480 and 520 bump feed points, under the 3% limit, so its only failing item is the first pass's pending row, which has since been removed. The drop is within 0.1 point of estimate D in the record "Power grid and static drop". Passed: lock, design, size, structure, grid, bench, placement, coverage, equiv, crossings, power, macros, parasitics and corners. Not applicable: frozen and rebuilt (nothing listed) and antenna (the kit has no antenna rules).
+
+Before and after
+----------------
+
+======================================= ============================== ==============================
+Figure                                  First full pass                Second full pass
+======================================= ============================== ==============================
+Router iterations, violations left      1, 79,109                      2, 20,024
+LVS shorts                              4,560                          1,231
+Setup at SS, core_clk (sign-off)        -680.3 ps, 1,693 endpoints     -721.2 ps, 1,702 endpoints
+Hold, worst over modes and corners      -12.7 ps on scan inputs        met
+Slew over 0.32 ns at SS                 113 pins, worst 0.356 ns       17 pins, worst 0.348 ns
+Static drop, VDD / VSS                  8.0% / 10.8%                   2.26% / 2.37%
+Utilization, routed                     46.14%                         46.15%
+Scan shift simulation                   not run                        passed, 8 chains
+======================================= ============================== ==============================
