@@ -96,3 +96,13 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      -
      -
      - power_grid_drop.rst
+   * - second full pass
+     - f87d02c
+     - GDS, whole sign-off run
+     - -721.2 / -99.4 (extracted)
+     - -484,076 / -8,210
+     - met; +10.1 ps at SS, +0.9 ps at FF
+     - none in global route
+     - 20,024 router violations
+     - 28,512 um2, 46.15%
+     - second_full_pass.rst
