@@ -98,8 +98,12 @@ The whole run, ``signoff run signoff/projector.toml -j 3 --record``, was made on
             fail setup/func/SS: -0.72116 ns (at least 0), u_tokenizer.kept_decode[1][1044]$_DFF_P_/QN to g_lane[3].u_lane.lookup_end[21]$_DFF_P_/D; 1702 of 27184 endpoints miss, by 492.3 ns in all
             fail setup/func/TT: -0.2425 ns (at least 0), u_tokenizer.kept_more$_SDFFE_PN0P_/QN to g_lane[3].u_lane.lookup_end[21]$_DFF_P_/D; 500 of 27184 endpoints miss, by 55.98 ns in all
             fail setup/func/FF: -0.015781 ns (at least 0), g_lane[1].u_lane.u_way0.u_ram/rd_out[61] to g_lane[0].u_lane.lookup_field[23]$_DFF_P_/D; 4 of 27184 endpoints miss, by 0.03323 ns in all
+    FAIL  clocks       12 of 16 items passed, 6702 s
+            fail port_skew/func/SS/core_clk: 0.094489 ns (at most 0.0588), u_input.head[9]$_DFF_P_/CLK at 0.3818, mean 0.4763; 1 of 551 port registers over
+            fail slew/func/TT: 96.365 ps (at most 60), g_lane[0].u_lane.extract_column[1]$_SDFF_PN0_/CLK; 12 of 12967 pins over
+            fail port_skew/func/TT/core_clk: 0.069535 ns (at most 0.0588), u_input.head[9]$_DFF_P_/CLK at 0.2915, mean 0.361; 1 of 551 port registers over
 
-The slew lines repeat in scan mode with the same pins. The ir check measured 2.26% on VDD (15.8 mV) and 2.37% on VSS (16.6 mV) at the 480 and 520 bump feed points, under the 3% limit, so its only failing item is the first pass's pending row, which has since been removed. The drop is within 0.1 point of estimate D in the record "Power grid and static drop". Passed: lock, design, size, structure, grid, bench, placement, coverage, equiv, crossings, power, macros, parasitics and corners. Not applicable: frozen and rebuilt (nothing listed) and antenna (the kit has no antenna rules).
+The slew lines repeat in scan mode with the same pins, and so does the clock slew line. The ir check measured 2.26% on VDD (15.8 mV) and 2.37% on VSS (16.6 mV) at the 480 and 520 bump feed points, under the 3% limit, so its only failing item is the first pass's pending row, which has since been removed. The drop is within 0.1 point of estimate D in the record "Power grid and static drop". Passed: lock, design, size, structure, grid, bench, placement, coverage, equiv, crossings, power, macros, parasitics, corners, gatesim, constrained and sdc. Not applicable: frozen and rebuilt (nothing listed) and antenna (the kit has no antenna rules).
 
 Before and after
 ----------------
