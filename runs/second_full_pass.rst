@@ -127,3 +127,4 @@ What follows
 - Setup: the worst paths still run from the tokenizer's kept decode copy into a lane's lookup registers, as in the first pass. Closing them needs the tokenizer changes that the record "First full pass to GDS" lists, which are RTL changes with this run's slack report as their reason.
 - Routing: the remaining 20,024 violations need the router's later iterations, about five more hours on this machine, or less crowding on M2, where the cells' pin access leaves two thirds of the violations. The cut spacing markers on V3 to V6 are new with the denser grid's via stacks.
 - Slew: the two worst of the 17 pins over the limit are inputs of buffers from the placement repair (place51125, place51129). A slew repair on the routed database, as a scripted stage, can take them.
+- Clocks: the one port register clocked early (the skid buffer's head[9]) and the 12 slow clock pins behind lane 0's gated registers both come from the clock-gate subtrees. Splitting the large gates by region, or balancing their subtrees by hand, is the change that the first pass's record named for the 190 ps spread, and it answers these two items as well.
