@@ -102,8 +102,28 @@ The whole run, ``signoff run signoff/projector.toml -j 3 --record``, was made on
             fail port_skew/func/SS/core_clk: 0.094489 ns (at most 0.0588), u_input.head[9]$_DFF_P_/CLK at 0.3818, mean 0.4763; 1 of 551 port registers over
             fail slew/func/TT: 96.365 ps (at most 60), g_lane[0].u_lane.extract_column[1]$_SDFF_PN0_/CLK; 12 of 12967 pins over
             fail port_skew/func/TT/core_clk: 0.069535 ns (at most 0.0588), u_input.head[9]$_DFF_P_/CLK at 0.2915, mean 0.361; 1 of 551 port registers over
+    OPEN  drc          3 of 16 items passed, 6981 s
+            fail rule/M3.W.1: 4 of 'Min. width of M3 : 18nm' at (218.61, 160.12) in projector, ...
+            fail rule/M4.AUX.3: 212 of 'M4 may not bend' at (116.00, 139.06) in projector, ...
+            fail rule/M4.S.1: 166 of 'Min. vertical spacing between M4 : 24nm' at (116.05, 140.16) in projector, ...
+            fail rule/M4.S.2: 189 of 'Min. horizontal spacing between M4 : 40nm' at (118.75, 146.22) in projector, ...
+            fail rule/M5.S.2: 12 of 'Min. vertical spacing between M5 : 40nm' at (116.36, 139.89) in projector, ...
+            fail rule/M6.AUX.3: 10 of 'M6 may not bend' at (110.62, 60.93) in projector, ...
+            fail rule/M6.S.1: 2 of 'Min. vertical spacing between M6 : 32nm' at (83.65, 50.93) in projector, ...
+            fail rule/M6.S.2: 2 of 'Min. horizontal spacing between M6 : 40nm' at (168.32, 157.20) in projector, ...
+            fail rule/M6.W.2: 302 of 'Max. vertical width of M6 : 640nm' at (110.65, 140.16) in projector, ...
+            fail rule/V3.S.1: 2 of 'Min. spacing between V3 instances on parallel M4 tracks, if they are not aligned ...' at (294.21, 59.14) in projector, ...
+            fail rule/V3.S.2: 7 of 'Min. corner-to-corner spacing between two V3 instances ...' at (218.61, 160.12) in projector, ...
+            fail rule/V4.S.1-2-3: 20 of 'Min. spacing between V4 : 33nm' at (117.25, 142.52) in projector, ...
+    FAIL  rtl          4 of 6 items passed, 7174 s
+            fail registers: 7499 of 9741 registers' next states differ from the RTL: u_framer.g_slot[0].value[0], ...
+            fail macros: 124 of 1768 macro inputs differ from the RTL: g_lane[3].u_lane.u_way1.u_ram/addr_in[0], ...
 
-The slew lines repeat in scan mode with the same pins, and so does the clock slew line. The ir check measured 2.26% on VDD (15.8 mV) and 2.37% on VSS (16.6 mV) at the 480 and 520 bump feed points, under the 3% limit, so its only failing item is the first pass's pending row, which has since been removed. The drop is within 0.1 point of estimate D in the record "Power grid and static drop". Passed: lock, design, size, structure, grid, bench, placement, coverage, equiv, crossings, power, macros, parasitics, corners, gatesim, constrained and sdc. Not applicable: frozen and rebuilt (nothing listed) and antenna (the kit has no antenna rules).
+The slew lines repeat in scan mode with the same pins, and so does the clock slew line.
+
+The rtl check is the odd one. A second run, ``signoff run signoff/projector.toml --only routing,rtl,mutants,clocks,sdc,constrained,exceptions``, was started beside the whole run to have those figures sooner, and its rtl check passed 6 of 6 items on the same final netlist and RTL, while the whole run's failed with most registers differing. The equivalence check (final netlist against the synthesized one) and the gate-level bench passed in the whole run. The cause of the difference was not found, and the rtl row stays in signoff/pending with both results.
+
+The whole run had not ended when this pass was recorded: its routing check was still working through its tiles, and levels, goals, faults and record had not run, so it gave no verdict line and did not write runs/signoff.csv. Mutants passed in the second run (2 of 2 items, 1,589 s). Its routing check had not ended either. The ir check measured 2.26% on VDD (15.8 mV) and 2.37% on VSS (16.6 mV) at the 480 and 520 bump feed points, under the 3% limit, so its only failing item is the first pass's pending row, which has since been removed. The drop is within 0.1 point of estimate D in the record "Power grid and static drop". Passed: lock, design, size, structure, grid, bench, placement, coverage, equiv, crossings, power, macros, parasitics, corners, gatesim, constrained and sdc. Not applicable: frozen and rebuilt (nothing listed) and antenna (the kit has no antenna rules).
 
 Before and after
 ----------------
