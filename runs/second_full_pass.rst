@@ -1,7 +1,7 @@
 Second full pass to GDS
 =======================
 
-The frozen RTL (commit f87d02c) went through every stage again with the flow changes that the first pass called for: the denser power grid (the record "Power grid and static drop"), a slew and capacitance margin of 20% at global routing, and a 25 ps hold margin on the scan inputs alone in the scan-mode repair. The design was rebuilt from a clean checkout on a new build machine (15 threads of a 2.0 GHz Xeon, 47 GB and 32 GB of swap), and every stage repeated the figures of the interrupted attempt before it exactly, up to detailed routing. The router ran two iterations (DETAIL_ROUTE_ITERATIONS=1), because all of them would have taken most of a working day at this machine's speed, and the whole sign-off run was then made on the result.
+The frozen RTL (commit f87d02c) went through every stage again with the flow changes that the first pass called for: the denser power grid (the record "Power grid and static drop"), a slew and capacitance margin of 20% at global routing, and a 25 ps hold margin on the scan inputs alone in the scan-mode repair. The design was rebuilt from a clean checkout on a new build machine (15 threads of a 2.0 GHz Xeon, 47 GB and 32 GB of swap), and every stage repeated the figures of the interrupted attempt before it exactly, up to detailed routing. The router ran two iterations (DETAIL_ROUTE_ITERATIONS=1), because all of them would have taken most of a working day at this machine's speed, and the whole sign-off run was then started on the result. All but five of its checks reported before the pass was recorded.
 
 Stages
 ------
@@ -82,7 +82,7 @@ The scan shift simulation, which the first pass could not run, shifts every chai
 Sign-off
 --------
 
-The whole run, ``signoff run signoff/projector.toml -j 3 --record``, was made on the routed database and GDS of this pass (signoff 1.6d). Its lines for the checks that failed:
+The whole run, ``signoff run signoff/projector.toml -j 3 --record``, was started on the routed database and GDS of this pass (signoff 1.6d). Its lines for the checks that failed:
 
 ::
 
@@ -123,7 +123,7 @@ The slew lines repeat in scan mode with the same pins, and so does the clock sle
 
 The rtl check is the odd one. A second run, ``signoff run signoff/projector.toml --only routing,rtl,mutants,clocks,sdc,constrained,exceptions``, was started beside the whole run to have those figures sooner, and its rtl check passed 6 of 6 items on the same final netlist and RTL, while the whole run's failed with most registers differing. The equivalence check (final netlist against the synthesized one) and the gate-level bench passed in the whole run. The cause of the difference was not found, and the rtl row stays in signoff/pending with both results.
 
-The whole run had not ended when this pass was recorded: its routing check was still working through its tiles, and levels, goals, faults and record had not run, so it gave no verdict line and did not write runs/signoff.csv. Mutants passed in the second run (2 of 2 items, 1,589 s). Its routing check had not ended either. The ir check measured 2.26% on VDD (15.8 mV) and 2.37% on VSS (16.6 mV) at the 480 and 520 bump feed points, under the 3% limit, so its only failing item is the first pass's pending row, which has since been removed. The drop is within 0.1 point of estimate D in the record "Power grid and static drop". Passed: lock, design, size, structure, grid, bench, placement, coverage, equiv, crossings, power, macros, parasitics, corners, gatesim, constrained and sdc. Not applicable: frozen and rebuilt (nothing listed) and antenna (the kit has no antenna rules).
+The whole run had not ended when this pass was recorded: its routing check was still working through its tiles, and mutants, levels, goals, faults and record had not reported, so it gave no verdict line and did not write runs/signoff.csv. Mutants passed in the second run (2 of 2 items, 1,589 s). Its routing check had not ended either. The ir check measured 2.26% on VDD (15.8 mV) and 2.37% on VSS (16.6 mV) at the 480 and 520 bump feed points, under the 3% limit, so its only failing item is the first pass's pending row, which has since been removed. The drop is within 0.1 point of estimate D in the record "Power grid and static drop". Passed: lock, design, size, structure, grid, bench, placement, coverage, equiv, crossings, power, macros, parasitics, corners, gatesim, constrained, sdc and exceptions. Not applicable: frozen and rebuilt (nothing listed) and antenna (the kit has no antenna rules).
 
 Before and after
 ----------------

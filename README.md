@@ -6,7 +6,7 @@ The projector is the schema-path field projector of the storage offload chip, on
 
 ## Targets and results
 
-The design is not signed off. The second full pass reached GDS with setup missed at SS and with the router stopped after its second iteration, and the whole sign-off run was made on it (the run record "Second full pass to GDS"). Function, equivalence, crossings, structure, size, placement, grid, macros, power, static drop, corners and parasitics passed, and hold is met in both modes at every corner. Slack (setup), slew, LVS and the checks of the unfinished routing fail, each listed in signoff/pending. Each figure names the run that gave it; runs/ has their records. The RTL is frozen at commit f87d02c (see the specification).
+The design is not signed off. The second full pass reached GDS with setup missed at SS and with the router stopped after its second iteration, and the whole sign-off run was started on it (the run record "Second full pass to GDS"). Before the pass was recorded, function, gate-level simulation, equivalence, crossings, structure, size, placement, grid, macros, power, static drop, corners, parasitics and the constraint checks had passed, and hold is met in both modes at every corner. Slack (setup), slew, clocks, LVS, DRC and the rtl check failed, each listed in signoff/pending. The run's routing check and its project checks had not reported, so it has no verdict yet. Each figure names the run that gave it; runs/ has their records. The RTL is frozen at commit f87d02c (see the specification).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
