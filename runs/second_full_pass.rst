@@ -1,7 +1,7 @@
 Second full pass to GDS
 =======================
 
-The frozen RTL (commit f87d02c) went through every stage again with the flow changes that the first pass called for: the denser power grid (the record "Power grid and static drop"), a slew and capacitance margin of 20% at global routing, and a 25 ps hold margin on the scan inputs alone in the scan-mode repair. The design was rebuilt from a clean checkout on a new build machine (15 threads of a 2.0 GHz Xeon, 47 GB and 32 GB of swap), and every stage repeated the figures of the interrupted attempt before it exactly, up to detailed routing. The router ran two iterations (DETAIL_ROUTE_ITERATIONS=1), because all of them would have taken most of a working day at this machine's speed, and the whole sign-off run was then started on the result. All but five of its checks reported before the pass was recorded.
+The frozen RTL (commit f87d02c) went through every stage again with the flow changes that the first pass called for: the denser power grid (the record "Power grid and static drop"), a slew and capacitance margin of 20% at global routing, and a 25 ps hold margin on the scan inputs alone in the scan-mode repair. The design was rebuilt from a clean checkout on a new build machine (15 threads of a 2.0 GHz Xeon, 47 GB and 32 GB of swap), and every stage repeated the figures of the interrupted attempt before it exactly, up to detailed routing. The router ran two iterations (DETAIL_ROUTE_ITERATIONS=1), because all of them would have taken most of a working day at this machine's speed, and the whole sign-off run was then started on the result. All but six of its checks reported before the pass was recorded.
 
 Stages
 ------
