@@ -115,6 +115,8 @@ The whole run, ``signoff run signoff/projector.toml -j 3 --record``, was started
             fail rule/V3.S.1: 2 of 'Min. spacing between V3 instances on parallel M4 tracks, if they are not aligned ...' at (294.21, 59.14) in projector, ...
             fail rule/V3.S.2: 7 of 'Min. corner-to-corner spacing between two V3 instances ...' at (218.61, 160.12) in projector, ...
             fail rule/V4.S.1-2-3: 20 of 'Min. spacing between V4 : 33nm' at (117.25, 142.52) in projector, ...
+            note: the deck ran on 131 of the die's 651 windows; --seed draws others
+            note: 63908 markers lie in 18 rules that stock blocks break too, and are not judged
     FAIL  rtl          4 of 6 items passed, 7174 s
             fail registers: 7499 of 9741 registers' next states differ from the RTL: u_framer.g_slot[0].value[0], ...
             fail macros: 124 of 1768 macro inputs differ from the RTL: g_lane[3].u_lane.u_way1.u_ram/addr_in[0], ...
