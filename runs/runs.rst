@@ -236,3 +236,23 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - not routed
      - 28,486 um2, 46% placed
      - integration_tree_c1b.rst
+   * - landed design rebuilt through the tree and setup repair
+     - bd81487 (RTL of 6da7843)
+     - clock tree, then setup repair with SLVT, from an empty build folder
+     - -473.6 after the tree, -161.1 after repair (best -137.6), worst on C0 to C2 clock-gate enables
+     - -278,825 after the tree, -106,655 after repair
+     - not repaired in this run
+     - not routed
+     - not routed
+     - 3,070 cells moved to SLVT, 75 buffers
+     - window_slots_trial.rst
+   * - two window slots in the tokenizer, trial
+     - bd81487 with the trial's RTL (not merged)
+     - synthesis and global placement, 6 threads
+     - -265.6 / -15.5 (loops: tokenizer -162.1, automaton -158.6)
+     - -210,011 / -25.6
+     - not timed
+     - not routed
+     - not routed
+     - 27,897 um2 synthesized, 31,333 um2 placed, 51%; check-floorplan fails on utilization
+     - window_slots_trial.rst
