@@ -248,8 +248,8 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - window_slots_trial.rst
    * - two window slots in the tokenizer, trial
      - bd81487 with the trial's RTL (not merged)
-     - synthesis and global placement, 6 threads
-     - -265.6 / -15.5 (loops: tokenizer -162.1, automaton -158.6)
+     - synthesis and global placement (6 threads), clock tree (8 threads)
+     - -265.6 / -15.5 at placement (loops: tokenizer -162.1, automaton -158.6); -288.2 after the tree
      - -210,011 / -25.6
      - not timed
      - not routed

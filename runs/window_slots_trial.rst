@@ -55,11 +55,14 @@ Placement TNS, core_clk    -90,961 ps         -210,011 ps
 Placement WNS, fabric_clk  -67.0 ps           -15.5 ps
 Tokenizer loop             -63.4 ps           -162.1 ps
 Automaton loop             -128.8 ps          -158.6 ps
+After the tree, worst      -473.6 ps          -288.2 ps
+After the tree, TNS        -278,825 ps        -255,418 ps
+core_clk register skew, SS 75.9 ps            76.3 ps
 ========================== ================== ==================
 
 The placement figures of bd81487 are those of its clean-clone landing check (the run record "Spread placement, gate clones and scan order on the re-timed RTL"), at 8 threads, and the trial was placed at 6, in the same outline. Placement times with ideal clocks, so the handshake enables, which miss only once the tree clocks their gates early, do not show there in either column.
 
-The slots cost 2,144 um2 of synthesized area (8.3%) and 2,847 um2 placed, most of it the 3,755 new flops and the two selects in front of every slot bit. The placed design fills 51% of the core, and check-floorplan fails on utilization. At 46% in a 3:2 outline it needs a die of about 69,400 um2 before the tree and repair add to it, against the goal of at most 68,000 um2. Both loops also lost slack in the larger placement: the tokenizer carry now crosses a wider west third, and the lanes' group_end push moves with it. The change was therefore not merged.
+The slots cost 2,144 um2 of synthesized area (8.3%) and 2,847 um2 placed, most of it the 3,755 new flops and the two selects in front of every slot bit. The placed design fills 51% of the core, and check-floorplan fails on utilization. At 46% in a 3:2 outline it needs a die of about 69,400 um2 before the tree and repair add to it, against the goal of at most 68,000 um2. The trial was also taken through the clock tree (make build/route/10_clock_tree.odb, 8 threads), where the worst slack is 185 ps better than the landed design's although its placement figures are worse, since no enable waits for the replay decision any more. Its endpoints after the tree were not grouped, and setup repair was not run on it. Both loops also lost slack in the larger placement: the tokenizer carry now crosses a wider west third, and the lanes' group_end push moves with it. The change was therefore not merged.
 
 What follows
 ------------

@@ -10,7 +10,7 @@ The picture shows the routed database of the second full pass, on the RTL of com
 
 The design is not signed off. The second full pass reached GDS with setup missed at SS and with the router stopped after its second iteration, and a whole sign-off run on it ended with `SIGNOFF FAIL projector (not signed off): 21 passed; failed: rtl; open: routing, drc, lvs, slack, clocks, electrical` (the run record "Second full pass to GDS"). Function, gate-level simulation, mutants, equivalence, the rtl comparison, crossings, structure, size, placement, grid, macros, power, static drop, corners, parasitics, the constraint checks and the throughput goal passed, and hold is met in both modes at every corner. The rtl check failed only on a pending row from an earlier run, which is now removed. Setup, slew, clocks, routing, LVS and DRC stay open, each listed in signoff/pending. The run wrote its figures to runs/signoff.csv, which `signoff run --record` generates. Each figure names the run that gave it; runs/ has their records. The RTL was frozen at commit f87d02c, which both full passes used. Since then the tokenizer has the C1B chain tables, which took setup at placement from -526.8 to -203.4 ps for 4% more cell area, and which no routed run has yet seen (see the specification's RTL freeze section).
 
-No routed run has seen the current RTL (the C1B chain tables, then the re-timed handshake of fa63ab4 and the refused-push fix of 6da7843). Its runs stop after the clock tree, where setup misses by 639 ps: the replay decision, late in every cycle, must reach the clock-gate enables of C0 to C2, and neither smaller gates, nor gates placed and clocked among their registers, nor setup repair brought those paths within reach (the run records "Handshake and kept-window flag re-timed" and "Spread placement, gate clones and scan order"). A rebuild of the landed design from an empty build folder ends the same way: -473.6 ps after the tree, and -161.1 ps after setup repair with SLVT, with the worst endpoints still on those enables. A ready from registers needs the tokenizer to hold three windows, and a trial with two window slots in place of the kept copy passed the bench with unchanged figures but added 8.3% of synthesized area and placed at 51% utilization, so it would need a die above the 68,000 um2 goal. It was not merged (the run record "Window slots for the replay handshake, trial"). The top-level bench now also checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, and three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending).
+No routed run has seen the current RTL (the C1B chain tables, then the re-timed handshake of fa63ab4 and the refused-push fix of 6da7843). Its runs stop after the clock tree, where setup misses by 639 ps: the replay decision, late in every cycle, must reach the clock-gate enables of C0 to C2, and neither smaller gates, nor gates placed and clocked among their registers, nor setup repair brought those paths within reach (the run records "Handshake and kept-window flag re-timed" and "Spread placement, gate clones and scan order"). A rebuild of the landed design from an empty build folder ends the same way: -473.6 ps after the tree, and -161.1 ps after setup repair with SLVT, with the worst endpoints still on those enables. A ready from registers needs the tokenizer to hold three windows, and a trial with two window slots in place of the kept copy passed the bench with unchanged figures but added 8.3% of synthesized area and placed at 51% utilization (-288.2 ps after the tree, against -473.6 ps), so it would need a die above the 68,000 um2 goal. It was not merged (the run record "Window slots for the replay handshake, trial"). The top-level bench now also checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, and three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
