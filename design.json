@@ -11,6 +11,7 @@
     "rtl/offset_decoder.sv",
     "rtl/window_decoder.sv",
     "rtl/chain_tables.sv",
+    "rtl/descend_map.sv",
     "rtl/window_tokenizer.sv",
     "rtl/value_extractor.sv",
     "rtl/lane.sv",

@@ -104,8 +104,8 @@ module chain_tables
   end
 
   // HANDSHAKE
-  // Ready and load are formed for both values of the late window_hold,
-  // which selects between them last.
+  // Ready and load are formed for both values of window_hold, which selects
+  // between them last.
   logic       decoded_ready;
   logic       load;
   logic [1:0] load_by_hold;

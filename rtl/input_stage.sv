@@ -139,8 +139,8 @@ module input_stage
   logic       spare_enable;
   logic       spare_valid_next;
 
-  // The enables are formed for both values of the late window_hold, which
-  // selects between them last.
+  // The enables are formed for both values of window_hold, which selects
+  // between them last.
   assign pop_by_hold = ({2{beat_valid}} & beat_ready_by_hold) | {2{config_valid & config_ready}};
   assign head_enable_by_hold = ({2{spare_valid}} & pop_by_hold) | ({2{store}} & (~{2{head_valid}} | pop_by_hold));
   assign spare_enable_by_hold = {2{store & head_valid}} & ~pop_by_hold;

@@ -64,7 +64,7 @@ module projector
   // INPUT STAGE
   logic         beat_valid;
   logic [1:0]   beat_ready_by_hold;
-  logic         window_hold;           // replay decision of the tokenizer, late in the cycle
+  logic         window_hold;           // a lane in C3 may descend
   logic [255:0] beat_data;
   logic [5:0]   beat_bytes;
   logic         beat_last;
@@ -268,6 +268,24 @@ module projector
   logic [7:0]  table_index;
   logic [63:0] table_write_data;
   logic [63:0] table_read_data [LANES];
+
+  // DESCENT PREDICTION
+  descend_map #(
+    .LANES(LANES)
+  ) u_descend_map (
+    .clk             (core_clk),
+    .rst_n           (pipe_reset_n),
+    .issue_valid     (issue_valid),
+    .issue_wire      (issue_wire),
+    .issue_index0    (issue_index0),
+    .issue_index1    (issue_index1),
+    .table_select    (table_select),
+    .table_write     (table_write),
+    .table_way       (table_way),
+    .table_index     (table_index),
+    .table_write_data(table_write_data),
+    .descend_possible(window_hold)
+  );
 
   // C3 TO C5 LANES
   logic        extract_valid [LANES];

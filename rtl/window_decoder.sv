@@ -43,8 +43,8 @@ module window_decoder
   // HANDSHAKE
   // A beat that is not its record's last waits for the next beat to be
   // offered, since its last fields may run into it.
-  // Each is formed for both values of the late window_hold, which selects
-  // between them last, as the clock-gate enables need.
+  // Each is formed for both values of window_hold, which selects between
+  // them last.
   logic [1:0] output_free_by_hold;
   logic [1:0] decode_fire_by_hold;
   logic [1:0] take_beat_by_hold;
