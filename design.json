@@ -11,7 +11,6 @@
     "rtl/offset_decoder.sv",
     "rtl/window_decoder.sv",
     "rtl/chain_tables.sv",
-    "rtl/descend_map.sv",
     "rtl/window_tokenizer.sv",
     "rtl/value_extractor.sv",
     "rtl/lane.sv",
@@ -59,7 +58,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=sustained +workload +drain=full +full_batches +figure=windows_per_kcycle",
-      "+case=clustered +drain=full +figure=clustered_windows_per_kcycle,sparse_windows_per_kcycle,sparse_one_bank_windows_per_kcycle,sparse_four_banks_windows_per_kcycle",
+      "+case=clustered +drain=full +figure=clustered_windows_per_kcycle,sparse_windows_per_kcycle,sparse_one_bank_windows_per_kcycle,sparse_four_banks_windows_per_kcycle,collision_windows_per_kcycle",
       "+case=nested",
       "+case=commit_discard",
       "+case=config +credit_hold=1",

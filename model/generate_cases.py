@@ -360,6 +360,66 @@ def clustered():
 
     # Columns (b - r) mod 8 for b = 0 to 3, so banks 0 to 3 serve one read each for every row.
     sparse(lambda index, row: [column for column in ((bank - row) % 8 for bank in range(4)) if column < COLUMNS])
+
+    # Bucket collisions. Fields 10 and 11 descend from state 0, one placed in each way, and each has a
+    # skipped string field whose index in that way is the descend entry's bucket. Every window with such
+    # a string is taken one cycle late. One record in eight takes a descent, half of them with a colliding
+    # string after the nested message.
+    case.sync()
+    inner_state = 0x3C
+    commands = []
+    for number, ways in ((10, (0, 1)), (11, (1, 0))):
+        commands += table.place(0, number, DESCEND, inner_state, ways=ways)
+    for number in range(1, 4):
+        commands += table.place(inner_state, number, EXTRACT, number + 3)
+    case.config(commands)
+
+    hashes = (hash0, hash1)
+    strings = {}
+    for descend in (10, 11):
+        way, index = table.keys[0, descend]
+        string = next(number for number in range(12, 1 << 11)
+                      if hashes[way](0, number) == index and (0, number) not in table.keys)
+        assert hashes[way](0, string) == table.keys[0, descend][1] and (0, string) not in table.keys
+        strings[descend] = string
+    assert {table.keys[0, descend][0] for descend in strings} == {0, 1}
+
+    def value_field(number):
+        if rng.random() < 0.5:
+            return fixed64_field(number, rng.getrandbits(64))
+        return varint_field(number, rng.randrange(1 << 42, 1 << 49))
+
+    def string_field(size):
+        number = strings[rng.choice((10, 11))]
+        return bytes_field(number, rng.randbytes(size - len(tag(number, LENGTH)) - 1))
+
+    for index in range(6400):
+        descend = rng.choice((10, 11))
+        if index % 16 == 0:
+            # Descent, then three values in the nested state
+            inner = (varint_field(1, rng.randrange(1 << 42, 1 << 49)) + varint_field(2, rng.randrange(1 << 42, 1 << 49))
+                     + varint_field(3, rng.randrange(1 << 21, 1 << 28)))
+            fields = [fixed64_field(rng.randint(1, 4), rng.getrandbits(64)), bytes_field(descend, inner)]
+            rng.shuffle(fields)
+            passes = [2]
+        elif index % 16 == 8:
+            # Descent, then a colliding string in the replay pass
+            inner = varint_field(rng.randint(1, 3), rng.randrange(1 << 42, 1 << 49))
+            fields = [fixed64_field(rng.randint(1, 4), rng.getrandbits(64)), bytes_field(descend, inner)]
+            rng.shuffle(fields)
+            fields.append(string_field(WINDOW_BYTES - sum(len(field) for field in fields)))
+            passes = [2]
+        else:
+            # Three values and a colliding string, in any lane order
+            fields = [value_field(number) for number in rng.sample(range(1, 8), 3)]
+            fields.append(string_field(WINDOW_BYTES - sum(len(field) for field in fields)))
+            rng.shuffle(fields)
+            passes = [1]
+        record = b"".join(fields)
+        assert len(record) == WINDOW_BYTES
+        result = case.record(record)
+        assert result.passes == passes and not result.malformed
+    case.config(counter_reads())
     return case
 
 

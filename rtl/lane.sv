@@ -15,6 +15,7 @@ module lane
   input  logic [23:0]  issue_end,
   input  logic [511:0] lookup_data,
   output logic         descend,
+  output logic         may_descend,         // early, from the entries' actions without the tag compare
   output logic [7:0]   next_state,
   input  logic         kill,
   input  logic         table_select,
@@ -118,6 +119,11 @@ module lane
   assign descend1 = hit1 & (way1_data.action == ACTION_DESCEND);
   assign descend = lookup_valid & length_field & (descend0 | (~hit0 & descend1));
   assign next_state = hit0 ? way0_data.target : way1_data.target;
+
+  // A bucket entry that descends, whatever its tag, may be this lane's. The
+  // stages ahead of C2 stop on this early flag, because the compare above
+  // ends too late in the cycle for their clock-gate enables.
+  assign may_descend = lookup_valid & length_field & ((way0_data.valid & (way0_data.action == ACTION_DESCEND)) | (way1_data.valid & (way1_data.action == ACTION_DESCEND)));
 
   // C3 EXTRACT DECISION
   logic       extract0;

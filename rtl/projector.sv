@@ -270,22 +270,14 @@ module projector
   logic [63:0] table_read_data [LANES];
 
   // DESCENT PREDICTION
-  descend_map #(
-    .LANES(LANES)
-  ) u_descend_map (
-    .clk             (core_clk),
-    .rst_n           (pipe_reset_n),
-    .issue_valid     (issue_valid),
-    .issue_wire      (issue_wire),
-    .issue_index0    (issue_index0),
-    .issue_index1    (issue_index1),
-    .table_select    (table_select),
-    .table_write     (table_write),
-    .table_way       (table_way),
-    .table_index     (table_index),
-    .table_write_data(table_write_data),
-    .descend_possible(window_hold)
-  );
+  logic lane_may_descend [LANES];
+
+  always_comb begin
+    window_hold = 1'b0;
+    for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+      window_hold = window_hold | lane_may_descend[lane_index];
+    end
+  end
 
   // C3 TO C5 LANES
   logic        extract_valid [LANES];
@@ -310,6 +302,7 @@ module projector
       .issue_end         (issue_end[lane_index]),
       .lookup_data       (lookup_data),
       .descend           (lane_descend[lane_index]),
+      .may_descend       (lane_may_descend[lane_index]),
       .next_state        (lane_next_state[lane_index]),
       .kill              (lane_kill[lane_index]),
       .table_select      (table_select),

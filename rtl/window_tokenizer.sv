@@ -9,7 +9,7 @@ module window_tokenizer
   input  logic           scan_en,
   input  logic           window_valid,
   output logic [1:0]     window_ready_by_hold,  // bit h: window_ready when window_hold is h
-  input  logic           window_hold,           // a lane in C3 may descend, from the bucket map
+  input  logic           window_hold,           // a lane in C3 may descend, from its entries' actions
   input  logic           window_first,
   input  logic           window_last,
   input  logic [5:0]     window_bytes,
@@ -766,9 +766,9 @@ module window_tokenizer
   // the kept copy, which is also the byte pair that the lanes see in C3.
   // The replay decision comes from the table compare late in the cycle, too
   // late for the clock-gate enables ahead. They take window_hold instead,
-  // which the bucket map raises early whenever a lane in C3 could descend, so
-  // a window is never taken in a cycle that replays. A raised window_hold
-  // without a replay costs one idle pass.
+  // which the lanes raise early whenever a table entry that they read
+  // descends, before the tag compare, so a window is never taken in a cycle
+  // that replays. A raised window_hold without a replay costs one idle pass.
   logic window_ready;
 
   assign window_ready_by_hold = {1'b0, ~kept_more};
@@ -970,7 +970,7 @@ module window_tokenizer
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((first_descend & (first_descend - 1'b1)) == '0) else $error("more than one replay in a cycle");
-      assert (!(replay && !window_hold)) else $error("replay that the bucket map did not predict");
+      assert (!(replay && !window_hold)) else $error("replay that the lanes did not predict");
       assert ((group_count != '0) && ((group_count & (group_count - 1'b1)) == '0)) else $error("group count is not one-hot");
       for (int g = 0; g < GROUPS; g++) begin
         assert (group_depth[g] <= 5'(STACK_DEPTH)) else $error("nesting depth above 16");

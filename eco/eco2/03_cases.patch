@@ -74,7 +74,7 @@ diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 index b654823..5b5edfb 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -62,7 +62,7 @@ clustered      19680   19680 20        20669 21000  Fields averaging more than 8
+@@ -62,7 +62,7 @@ clustered      26080   26080 25        27079 28200  Fields averaging more than 8
  nested         420     420   5         1317  4144   Descents at a window's first byte, 2 to 4 levels ending on one byte, replays from the next window, empty messages, descents from every lane into offsets 16 to 38, one-field messages entered from every lane at the record end, up to sixteen levels of several fields
  commit_discard 1570    1342  15        2668  2451   Back-to-back records alternating commit and discard on columns 2 and 6, every predicate operation at its edges, absent compared columns under each group's absent-field bit set and clear, null on a present but disabled column in every slot and from every lane, varints of every length and decode in every lane, values sharing one bank, headers of every size at offsets 20 to 31
  config         408     408   92        671   408    Remapping between records, reads with no column and with two columns enabled, reserved and unmapped addresses, the absent-field bits written and read back, unknown opcodes
