@@ -113,7 +113,7 @@ The tokenizer carries, from pass to pass: the start offset of the next field rel
 
 In one pass it forms up to LANES field starts. Lane 0 starts at the carried offset. Each further lane starts at the previous lane's next start while that lies inside the window. Before each start, every stack level whose end equals the start position is popped, the state returning to the level's parent state. The same-end flag pops every level ending there at once. Each lane's state is thus its own, after the pops ahead of it. Each lane issues its read of both ways at s ^ fold(f) and {s[3:0], s[7:4]} ^ fold1(f). A fifth start in the window means another pass on the same window, and the tokenizer does not take the next window.
 
-The tokenizer loop is one select of the chain tables by the carried offset, a select of each start's decode results, the pops against the stack top, and the hash XOR. It closes in one cycle. The flag that further starts remain in the kept window chooses, for every offset, between the kept copy and the new window, several thousand selects in all. It is registered once for each offset, and each copy drives only that offset's selects.
+The tokenizer loop is one select of the chain tables by the carried offset, a select of each start's decode results, the pops against the stack top, and the hash XOR. It closes in one cycle. The flag that further starts remain in the kept window chooses, for every offset, between the kept copy and the new window, several thousand selects in all. It is registered once for each offset, and each copy drives only that offset's selects. While a descent is predicted, every offset reads the kept copy, because a replay needs it and no new window is taken then, so the late replay decision drives none of these selects.
 
 A descent is found in C3, one cycle after its lane was issued. The pass then running in C2 (the next window or a further pass) is dropped, and in that same cycle the tokenizer replays the descending lane's window from the lane's value offset, which is the nested message's first byte. For this it keeps the decode results and bytes of the window last issued beside those of the next. It restores the depth and state that the descending lane saw, pushes (end, parent state, same-end flag), and takes the entry's next state, from the table output, into the hashes of the new lanes. Lanes after the descending one in the same window are killed in C3. Because the pops of a pass only move the depth pointer down and a push happens only in a replay, restoring the lane's depth restores the stack exactly.
 

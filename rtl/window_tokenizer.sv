@@ -682,8 +682,12 @@ module window_tokenizer
   logic [24:0] issue_next [LANES];
   logic [COUNTS-1:0] issue_count [LANES];
 
+  // Every offset reads the kept copy while window_hold is raised, in place of
+  // the late replay decision and its thousands of loads. A replay needs the
+  // kept copy and always has window_hold raised, and without a replay such a
+  // cycle issues from the kept copy or issues nothing.
   for (genvar o = 0; o < WINDOW_BYTES; o++) begin : g_source
-    assign use_kept[o] = replay | kept_more_at[o];
+    assign use_kept[o] = window_hold | kept_more_at[o];
     assign source_field[o] = use_kept[o] ? kept_decode[o].field : window_decode[o].field;
     assign source_wire[o] = use_kept[o] ? kept_decode[o].wire_type : window_decode[o].wire_type;
     assign source_value_offset[o] = use_kept[o] ? kept_decode[o].value_offset : window_decode[o].value_offset;
