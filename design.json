@@ -13,6 +13,7 @@
     "rtl/chain_tables.sv",
     "rtl/window_tokenizer.sv",
     "rtl/value_extractor.sv",
+    "rtl/descend_tags.sv",
     "rtl/lane.sv",
     "rtl/predicate_unit.sv",
     "rtl/column_writer.sv",

@@ -15,7 +15,11 @@ module lane
   input  logic [23:0]  issue_end,
   input  logic [511:0] lookup_data,
   output logic         descend,
-  output logic         may_descend,         // early, from the entries' actions without the tag compare
+  output logic         may_descend,         // early, from the descend tags instead of the table output
+  input  logic         tag_valid [DESCEND_TAGS],
+  input  logic [7:0]   tag_state [DESCEND_TAGS],
+  input  logic [28:0]  tag_field [DESCEND_TAGS],
+  input  logic         tag_overflow,
   output logic [7:0]   next_state,
   input  logic         kill,
   input  logic         table_select,
@@ -120,10 +124,19 @@ module lane
   assign descend = lookup_valid & length_field & (descend0 | (~hit0 & descend1));
   assign next_state = hit0 ? way0_data.target : way1_data.target;
 
-  // A bucket entry that descends, whatever its tag, may be this lane's. The
-  // stages ahead of C2 stop on this early flag, because the compare above
-  // ends too late in the cycle for their clock-gate enables.
-  assign may_descend = lookup_valid & length_field & ((way0_data.valid & (way0_data.action == ACTION_DESCEND)) | (way1_data.valid & (way1_data.action == ACTION_DESCEND)));
+  // The stages ahead of C2 stop on this early flag, because the compare above
+  // ends too late in the cycle for their clock-gate enables. It compares the
+  // registered state and field with copies of the descend entries, and holds
+  // for every length-delimited field once more entries than copies exist.
+  logic [DESCEND_TAGS-1:0] tag_match;
+
+  always_comb begin
+    for (int k = 0; k < DESCEND_TAGS; k++) begin
+      tag_match[k] = tag_valid[k] & (tag_state[k] == lookup_state) & (tag_field[k] == lookup_field);
+    end
+  end
+
+  assign may_descend = lookup_valid & length_field & (tag_overflow | (tag_match != '0));
 
   // C3 EXTRACT DECISION
   logic       extract0;

@@ -270,7 +270,25 @@ module projector
   logic [63:0] table_read_data [LANES];
 
   // DESCENT PREDICTION
-  logic lane_may_descend [LANES];
+  logic        lane_may_descend [LANES];
+  logic        tag_valid [DESCEND_TAGS];
+  logic [7:0]  tag_state [DESCEND_TAGS];
+  logic [28:0] tag_field [DESCEND_TAGS];
+  logic        tag_overflow;
+
+  descend_tags u_descend_tags (
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .table_select    (table_select),
+    .table_write     (table_write),
+    .table_way       (table_way),
+    .table_index     (table_index),
+    .table_write_data(table_write_data),
+    .tag_valid       (tag_valid),
+    .tag_state       (tag_state),
+    .tag_field       (tag_field),
+    .tag_overflow    (tag_overflow)
+  );
 
   always_comb begin
     window_hold = 1'b0;
@@ -303,6 +321,10 @@ module projector
       .lookup_data       (lookup_data),
       .descend           (lane_descend[lane_index]),
       .may_descend       (lane_may_descend[lane_index]),
+      .tag_valid         (tag_valid),
+      .tag_state         (tag_state),
+      .tag_field         (tag_field),
+      .tag_overflow      (tag_overflow),
       .next_state        (lane_next_state[lane_index]),
       .kill              (lane_kill[lane_index]),
       .table_select      (table_select),

@@ -12,6 +12,7 @@ package projector_pkg;
   localparam int BATCH_ROWS = 32;
   localparam int BATCH_TIMEOUT = 64;
   localparam int CLEAR_ENTRIES = 256;
+  localparam int DESCEND_TAGS = 8;        // descend entries that the prediction knows exactly
 
   // WIRE TYPES AS CARRIED
   localparam logic [1:0] WIRE_VARINT = 2'd0;
