@@ -128,11 +128,22 @@ module lane
   // ends too late in the cycle for their clock-gate enables. It compares the
   // registered state and field with copies of the descend entries, and holds
   // for every length-delimited field once more entries than copies exist.
+  // The compare reads copies of the state and field, so that the registers
+  // of the table compare and the value select carry no more load. The keep
+  // attribute stops synthesis from merging the copies back.
+  logic [7:0]              compare_state;
+  logic [28:0]             compare_field;
   logic [DESCEND_TAGS-1:0] tag_match;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    compare_state <= issue_state;
+    compare_field <= issue_field;
+  end
 
   always_comb begin
     for (int k = 0; k < DESCEND_TAGS; k++) begin
-      tag_match[k] = tag_valid[k] & (tag_state[k] == lookup_state) & (tag_field[k] == lookup_field);
+      tag_match[k] = tag_valid[k] & (tag_state[k] == compare_state) & (tag_field[k] == compare_field);
     end
   end
 
