@@ -59,7 +59,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=sustained +workload +drain=full +full_batches +figure=windows_per_kcycle",
-      "+case=clustered +drain=full +figure=clustered_windows_per_kcycle,sparse_windows_per_kcycle,sparse_one_bank_windows_per_kcycle,sparse_four_banks_windows_per_kcycle,collision_windows_per_kcycle",
+      "+case=clustered +drain=full +figure=clustered_windows_per_kcycle,sparse_windows_per_kcycle,sparse_one_bank_windows_per_kcycle,sparse_four_banks_windows_per_kcycle,collision_windows_per_kcycle,bucket_windows_per_kcycle,overflow_windows_per_kcycle",
       "+case=nested",
       "+case=commit_discard",
       "+case=config +credit_hold=1",

@@ -163,3 +163,48 @@ The C1B stage and the chain tables changed the pipeline after RTL freeze, and we
      - The tokenizer kept an unused start flag per offset, and the tables registered their constant first hop.
      - Both removed.
      - Synthesis of the revision.
+
+Review of the descent prediction
+--------------------------------
+
+The stages ahead of C2 used to stop on the replay decision, which comes from the table compare late in the cycle. They now stop on an early prediction of a descent. The first form of the prediction, a map of the table buckets holding a descend entry, was reviewed by cases worked through it, with extra bench cases built in a copy of the repository and a stand-alone synthesis of the map. The faults below led to the present form, eight copies of the descend entries compared with each lane's state and field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - One-window records of four 8-byte fields, one of them a string whose field reads the buckets of a descend entry of the same state (field 65536 against field 1, whose hash parts are equal in both ways), ran at 500 windows per kilocycle, because every such string held the stages ahead for a cycle.
+     - The prediction compares the lane's registered state and field with copies of up to eight descend entries, so it is raised only for a real descent. More descend entries fall back to a hold for every length-delimited field until the next core reset, which the interface states.
+     - case=clustered, the collision and bucket workloads (the bucket workload holds a goal of 1000).
+   * - P2
+     - serious
+     - A record alone with three extra passes and a colliding string in its first window reached LATENCY_MAX 11, above the limit of 10.
+     - As P1. With exact prediction no cycle is added, and the latency formula is unchanged.
+     - case=latency.
+   * - P3
+     - moderate
+     - The specification called such holds rare and avoidable by the host, while the hash functions make whole families of fields share both buckets.
+     - Text replaced by the rule of eight descend entries.
+     - Specification, throughput section.
+   * - P4
+     - moderate
+     - The map added 816 um2 (8,475 cells), which put placed utilization above 47%.
+     - The map is removed. The eight copies and their compares add 525 um2 in synthesis.
+     - Synthesis of each form (the record "Descent prediction").
+   * - P5
+     - serious
+     - The map's 256-to-1 reads brought the prediction to s_axis_tready's flop 129.7 ps late at placement with ideal clocks.
+     - Removed with the map. The present prediction is timed to that flop and to the clock-gate enables in each run.
+     - Placement timing of each form.
+   * - P6
+     - minor
+     - The text said that a prediction without a descent always leaves C2 idle, though further passes of the kept window still run.
+     - Corrected.
+     - Specification, C2 tokenize.

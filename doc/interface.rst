@@ -76,7 +76,7 @@ Bits  Field    Meaning
 13:0  reserved Written as 0, ignored
 ===== ======== ==============================================================
 
-With fold(f) = f[7:0] ^ f[15:8] ^ f[23:16] ^ {3'b0, f[28:24]} and fold1(f) = rev(f[7:0]) ^ f[15:8] ^ rev(f[23:16]) ^ {f[28:24], 3'b0}, where rev reverses the order of 8 bits, a field f in state s reads entry h0 = s ^ fold(f) of way 0 and entry h1 = {s[3:0], s[7:4]} ^ fold1(f) of way 1. An entry hits when it is valid and its state and field match. Way 0 wins when both hit. A field that hits neither way is skipped. Host software places each entry in one of its two places.
+With fold(f) = f[7:0] ^ f[15:8] ^ f[23:16] ^ {3'b0, f[28:24]} and fold1(f) = rev(f[7:0]) ^ f[15:8] ^ rev(f[23:16]) ^ {f[28:24], 3'b0}, where rev reverses the order of 8 bits, a field f in state s reads entry h0 = s ^ fold(f) of way 0 and entry h1 = {s[3:0], s[7:4]} ^ fold1(f) of way 1. An entry hits when it is valid and its state and field match. Way 0 wins when both hit. A field that hits neither way is skipped. Host software places each entry in one of its two places. The input rate holds with up to eight valid descend entries in the table. After a ninth is written, and until the next core reset, each window whose last fields include a length-delimited one takes one more core cycle (Projector specification, Throughput and latency).
 
 - Skip: the field's value is passed over.
 - Descend: only for wire type 2, otherwise skip. The nested message is entered in the target state, and the state before it returns when the message ends. Several levels that end on one byte all end there.

@@ -6,7 +6,7 @@ The projector is one of four field projectors of the storage offload chip. It ta
 Throughput and latency
 ----------------------
 
-The core handles one 32-byte window per core cycle (27.2 GB/s at 850 MHz) as long as no window holds more than LANES field starts. Fields of 8 bytes or more always satisfy this, since a 32-byte window then holds at most four starts. A window with more starts takes one more tokenizer pass for each further LANES starts, and each descent into a selected nested message takes one more cycle. When the last pass of a window has a length-delimited field that could descend, because the table bucket that its lookup reads in either way holds a descend entry, but no lane descends, the next window is taken one cycle later (C2 tokenize). With a few descend entries among the 512 buckets this is rare, and host software can avoid it for a known schema by placing descend entries in buckets that no other length-delimited field of the same message reads.
+The core handles one 32-byte window per core cycle (27.2 GB/s at 850 MHz) as long as no window holds more than LANES field starts. Fields of 8 bytes or more always satisfy this, since a 32-byte window then holds at most four starts. A window with more starts takes one more tokenizer pass for each further LANES starts, and each descent into a selected nested message takes one more cycle. A descent costs its cycle only when it happens. This holds while the table has at most eight descend entries, which the tokenizer's prediction knows exactly (C2 tokenize). Once a ninth has been written, and until the next core reset, a window whose last pass issues a length-delimited field is followed by one idle cycle, which also adds one cycle to the latency below.
 
 The latency from a beat's acceptance to the staging write of a value from it is
 
@@ -99,7 +99,7 @@ The decoder holds window k and decodes it when beat k+1 of the same record is at
 
 A header and value take at most 20 bytes, so every field that starts in window k has its header and value within the 64 bytes. Each offset also gets two flags against the window's byte count, whether its next start lies inside both the window and the record, and whether it equals the record's end, so the tokenizer chain reads a flag instead of comparing. The decoder outputs are registered with the two beats' bytes and the window's first, last, byte count, packing error and stamp. The wide registers of C0 to C2 (beat and window bytes, decode results, the kept copy) have no reset and load through clock gates, since a valid flag qualifies each of them. Each gate serves one offset's registers, or 64 bits of a beat, so that it is placed among them and its clock arrives close to theirs.
 
-These stages stall together when the tokenizer does not take a window. A descent found in C3 must stall them in the same cycle, but the replay decision comes late in the cycle, after the table read and the tag compare, and too late for the clock-gate enables. They stall instead on the tokenizer's early prediction of a descent (C2 tokenize), which is raised in every cycle that replays. Each stage forms its ready and its clock-gate enables for both values of the prediction, which selects between them last.
+These stages stall together when the tokenizer does not take a window. A descent found in C3 must stall them in the same cycle, but the replay decision comes late in the cycle, after the table read and the tag compare, and too late for the clock-gate enables. They stall instead on the lanes' early prediction of a descent (C2 tokenize), which is raised in every cycle that replays. Each stage forms its ready and its clock-gate enables for both values of the prediction, which selects between them last.
 
 C1B tables
 ~~~~~~~~~~
@@ -117,7 +117,7 @@ The tokenizer loop is one select of the chain tables by the carried offset, a se
 
 A descent is found in C3, one cycle after its lane was issued. The pass then running in C2 (the next window or a further pass) is dropped, and in that same cycle the tokenizer replays the descending lane's window from the lane's value offset, which is the nested message's first byte. For this it keeps the decode results and bytes of the window last issued beside those of the next. It restores the depth and state that the descending lane saw, pushes (end, parent state, same-end flag), and takes the entry's next state, from the table output, into the hashes of the new lanes. Lanes after the descending one in the same window are killed in C3. Because the pops of a pass only move the depth pointer down and a push happens only in a replay, restoring the lane's depth restores the stack exactly.
 
-The stages ahead take a new window only in a cycle in which no lane in C3 can descend. Each lane raises an early flag when it carries a length-delimited field and the entry that it reads in either way is valid with the descend action, whatever that entry's state and field. The flag needs only the entries' valid and action bits, not the tag compare, and the OR of the lanes' flags stops C0 to C1B. Every descent reads such an entry, so every replay is predicted (an assertion in the tokenizer checks this). A prediction without a descent leaves C2 idle for that cycle, since the new window was not taken, and no pass is counted for it.
+The stages ahead take a new window only in a cycle in which no lane in C3 can descend. The table's descend entries are copied into eight tags of state and field, each with the bucket (way and index) that it came from. A table write to a tag's bucket updates the tag when the new entry is valid with the descend action and frees it otherwise, a new descend entry takes the first free tag, and when no tag is free an overflow flag is set until the next core reset. The tags reset with the core, and the clear walk frees them again. In C3 each lane compares its registered state and field with the tags, in parallel with the table read, and raises an early flag when it carries a length-delimited field and a tag matches, or when the overflow flag is set. The OR of the lanes' flags stops C0 to C1B. Every descent reads a valid descend entry for its lane's state and field, so every replay is predicted (an assertion in the tokenizer checks this). A prediction without a descent happens only after an overflow, or for a descend entry placed at a bucket that its own hashes do not reach. It leaves C2 idle for that cycle when no further pass of the kept window is due, and no pass is counted for it.
 
 The automaton loop runs from the table output, through the tag compare of both ways and the first descending lane, to the next state in the hash and the table address. It closes in one cycle because the field parts of the hash come from C1 and the chains from each lane's value offset are formed in C2 beside the table read, with each chain's field number, wire type, value offset and next start already selected, so that the table output only picks one chain.
 

@@ -13,6 +13,7 @@ ROW = 0b01
 END_OF_LIST = 0b10
 RESET_POINT = 0b11
 SYNC_POINT = 0b00
+DESCEND_TAGS = 8
 
 # STIMULUS FLAGS
 FLAG_LAST = 1 << 0
@@ -152,6 +153,8 @@ class Case:
         self.records = 0
         self.pending_flags = 0
         self.marks = {}              # row line index -> header marks
+        self.tags = {}               # (way, index) -> (state, number) of each descend tag
+        self.tags_overflow = False
 
     def beat(self, data, keep, last, user, gap, timed=False):
         flags = last * FLAG_LAST | user * FLAG_USER | timed * FLAG_TIMED | self.pending_flags
@@ -205,6 +208,24 @@ class Case:
     def config(self, commands, gap=0, keep=KEEP_ALL):
         beats = [(beat, keep, i == len(commands) - 1, True) for i, beat in enumerate(commands)]
         self.emit(beats, [gap] * len(beats))
+        for beat in commands:
+            if beat[0] == TABLE_WRITE:
+                self.follow_tags(beat[3] & 1, beat[2], int.from_bytes(beat[8:16], "little"))
+
+    def follow_tags(self, way, index, entry):
+        # The design copies descend entries into DESCEND_TAGS tags by bucket. Once a descend entry finds
+        # no free tag, every length-delimited field costs a cycle until the next core reset, and the timed
+        # workloads depend on that.
+        descends = entry >> 63 and entry >> 24 & 3 == DESCEND
+        if (way, index) in self.tags:
+            if descends:
+                self.tags[way, index] = (entry >> 55 & 0xFF, entry >> 26 & FIELD_MASK)
+            else:
+                del self.tags[way, index]
+        elif descends and len(self.tags) < DESCEND_TAGS:
+            self.tags[way, index] = (entry >> 55 & 0xFF, entry >> 26 & FIELD_MASK)
+        elif descends:
+            self.tags_overflow = True
 
     def reset(self, kind, stall=False):
         self.close_segment()
@@ -212,6 +233,8 @@ class Case:
         self.pending_flags |= FLAG_RESET | stall * FLAG_STALL
         if kind == "core":
             self.model.core_reset()
+            self.tags = {}
+            self.tags_overflow = False
         else:
             self.model.fabric_reset()
 
@@ -362,9 +385,9 @@ def clustered():
     sparse(lambda index, row: [column for column in ((bank - row) % 8 for bank in range(4)) if column < COLUMNS])
 
     # Bucket collisions. Fields 10 and 11 descend from state 0, one placed in each way, and each has a
-    # skipped string field whose index in that way is the descend entry's bucket. Every window with such
-    # a string is taken one cycle late. One record in eight takes a descent, half of them with a colliding
-    # string after the nested message.
+    # skipped string field whose index in that way is the descend entry's bucket. Such a string costs no
+    # cycle, because it matches no descend entry's state and field. One record in eight takes a descent,
+    # half of them with a colliding string after the nested message.
     case.sync()
     inner_state = 0x3C
     commands = []
@@ -419,6 +442,48 @@ def clustered():
         assert len(record) == WINDOW_BYTES
         result = case.record(record)
         assert result.passes == passes and not result.malformed
+    case.config(counter_reads())
+
+    # Strings that share both buckets of a descend entry. Field 12 descends from state 0 and never appears.
+    # Field 12 ^ 0x10001 differs from it by a value whose fold and fold1 are 0, so it reads the same index
+    # in both ways, but it is not in the table and its string is skipped. Only a descent holds the stages
+    # ahead, so each of these windows takes one cycle.
+    case.sync()
+    descend = 12
+    string = descend ^ (1 | 1 << 16)
+    assert fold0(string ^ descend) == 0 and fold1(string ^ descend) == 0
+    case.config(table.place(0, descend, DESCEND, inner_state))
+    way, index = table.keys[0, descend]
+    assert (hash0(0, string), hash1(0, string)) == (hash0(0, descend), hash1(0, descend))
+    assert hashes[way](0, string) == index and (0, string) not in table.keys
+    assert case.tags[way, index] == (0, descend) and not case.tags_overflow
+
+    # Columns 0 to 2 in every row, so that the output keeps up and only the input side is measured
+    def bucket_record():
+        fields = [varint_field(number, rng.randrange(1 << 42, 1 << 49)) for number in (1, 2, 3)]
+        fields.append(bytes_field(string, rng.randbytes(WINDOW_BYTES // 4 - len(tag(string, LENGTH)) - 1)))
+        rng.shuffle(fields)
+        record = b"".join(fields)
+        assert len(record) == WINDOW_BYTES
+        return record
+
+    for _ in range(3200):
+        result = case.record(bucket_record())
+        assert result.passes == [1] and not result.malformed
+    case.config(counter_reads())
+
+    # Six more descend entries make nine, one more than the tags hold. From here to the end of the case
+    # every window whose last pass issues a length-delimited field is followed by an idle cycle, so this
+    # workload must stay the last.
+    case.sync()
+    commands = []
+    for number in range(20, 26):
+        commands += table.place(0, number, DESCEND, inner_state)
+    case.config(commands)
+    assert case.tags_overflow
+    for _ in range(3200):
+        result = case.record(bucket_record())
+        assert result.passes == [1] and not result.malformed
     case.config(counter_reads())
     return case
 
@@ -992,8 +1057,100 @@ def reset_case(kind):
 
 
 # 9 RANDOM
+def descend_tag_walk(case, rng):
+    table = Table()
+    states = (0, 0x5A, 0xA3, 0xE6)
+    schema = {}                  # (state, number) -> (action, target)
+
+    def write(state, number, action, target):
+        schema[state, number] = (action, target)
+        if (state, number) in table.keys:
+            return table.replace(state, number, action, target)
+        return table.place(state, number, action, target)
+
+    # Fields 3, 5 and 7 are also sent where they have no entry, so that a descend entry that was replaced or
+    # deleted meets its old field as a skipped string.
+    def message(state, depth, used):
+        fields = []
+        known = sorted(number for owner, number in schema if owner == state)
+        descends = [number for number in known if schema[state, number][0] == DESCEND]
+        for _ in range(rng.randint(1, 4 if depth < 2 else 2)):
+            if descends and rng.random() < 0.5:
+                number = rng.choice(descends)
+            else:
+                number = rng.choice(known + [3, 5, 7, 8, 9, 10, 11])
+            action, target = schema.get((state, number), (SKIP, 0))
+            if action == DESCEND:
+                used.add((state, number))
+                fields.append(bytes_field(number, message(target, depth + 1, used) if depth < 5 else b""))
+            elif action == EXTRACT:
+                fields.append(varint_field(number, rng.getrandbits(rng.choice((7, 30, 64)))))
+            else:
+                fields.append(bytes_field(number, rng.randbytes(rng.randrange(20))))
+        return b"".join(fields)
+
+    # At least 24 records back to back, and more until every descend entry in the table has been taken
+    def check():
+        descends = {key for key, (action, target) in schema.items() if action == DESCEND}
+        assert set(case.tags.values()) == descends and not case.tags_overflow
+        used = set()
+        for count in range(200):
+            result = case.record(message(0, 0, used))
+            assert not result.malformed
+            if count >= 23 and used >= descends:
+                break
+        assert used >= descends
+
+    # Eight descend entries, every tag in use
+    commands = [reg_write(COLUMN_ENABLE, 0x7F), reg_write(ROUTE, route(5, 50))]
+    for origin, number, destination in ((0, 2, 1), (0, 3, 2), (1, 2, 2), (1, 5, 3), (2, 2, 3), (2, 7, 1), (3, 2, 1),
+                                        (3, 4, 0)):
+        commands += write(states[origin], number, DESCEND, states[destination])
+    for position, state in enumerate(states):
+        commands += write(state, 1, EXTRACT, position)
+        commands += write(state, 6, EXTRACT, (position + 4) % COLUMNS)
+    case.config(commands)
+    check()
+
+    # A descend entry turned into an extract entry frees its tag.
+    case.config(write(states[1], 5, EXTRACT, 3))
+    check()
+
+    # Another state's descend entry in the same bucket takes over the tag.
+    way, index = table.keys.pop((states[2], 7))
+    del schema[states[2], 7]
+    hashes = (hash0, hash1)
+    number = next(number for number in range(12, 1 << 16) if hashes[way](states[3], number) == index)
+    assert (states[3], number) not in table.keys
+    schema[states[3], number] = (DESCEND, states[2])
+    case.config([table.put(way, (states[3], number, table_entry(states[3], number, DESCEND, states[2])))])
+    assert case.tags[way, index] == (states[3], number)
+    check()
+
+    # A deleted descend entry frees its tag, and two new ones fill all eight again.
+    del schema[0, 3]
+    case.config(table.remove(0, 3))
+    check()
+    case.config(write(0, 8, DESCEND, states[3]) + write(states[2], 9, DESCEND, 0))
+    check()
+
+    # Every entry deleted before the random table
+    commands = []
+    for state, number in list(table.keys):
+        commands += table.remove(state, number)
+    case.config(commands)
+    assert not case.tags and not case.tags_overflow
+
+
 def random_case():
     case = Case("random", 20)
+
+    # The walk draws from a generator of its own, so that the random records after it do not depend on it.
+    body_random = case.random
+    case.random = random.Random(21)
+    descend_tag_walk(case, case.random)
+    case.random = body_random
+
     rng = case.random
     table = Table()
     states = 6
@@ -1015,6 +1172,9 @@ def random_case():
             commands += table.place(state, number, *entry, ways=rng.choice(((0, 1), (1, 0))))
     commands += [reg_write(COLUMN_ENABLE, rng.randrange(1, 128)), reg_write(ROUTE, rng.randrange(4096))]
     case.config(commands)
+
+    # More descend entries than tags, so the rest of the case runs with the overflow flag set
+    assert case.tags_overflow
 
     def value(wire):
         roll = rng.random()

@@ -75,3 +75,9 @@ min = 1000
 [[goal]]
 figure = "bench_sparse_four_banks_windows_per_kcycle"
 min = 1000
+
+# THROUGHPUT OF STRINGS IN DESCEND BUCKETS
+# A string that reads both buckets of a descend entry costs no cycle while the table holds at most eight descend entries.
+[[goal]]
+figure = "bench_bucket_windows_per_kcycle"
+min = 1000

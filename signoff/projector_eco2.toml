@@ -93,3 +93,8 @@ min = 1000
 [[goal]]
 figure = "bench_sparse_four_banks_windows_per_kcycle"
 min = 1000
+
+# THROUGHPUT OF STRINGS IN DESCEND BUCKETS
+[[goal]]
+figure = "bench_bucket_windows_per_kcycle"
+min = 1000

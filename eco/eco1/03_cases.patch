@@ -64,7 +64,7 @@ index dc0c6d2..257a15a 100644
 +++ b/tests/README.rst
 @@ -77,7 +77,7 @@ Run
  ``+case=sustained +workload +drain=full +full_batches +figure=windows_per_kcycle`` One window per cycle with four columns, full 32-row batches, and the activity for power
- ``+case=clustered +drain=full +figure=...``                                        Windows of five to seven starts, then three sparse-column workloads and a bucket-collision workload, and the throughput figure of each
+ ``+case=clustered +drain=full +figure=...``                                        Windows of five to seven starts, then three sparse-column workloads, a bucket-collision workload and two workloads of strings in a descend entry's buckets, before and after a tag overflow, and the throughput figure of each
  ``+case=nested``                                                                   Descents from every lane into late offsets and the next window, sixteen levels of several fields, PASSES exact
 -``+case=commit_discard``                                                           Commit and discard on shared banks, every predicate operation, null in every slot, varints of every length
 +``+case=commit_discard``                                                           Commit and discard on shared banks, every predicate operation, the absent-field rule, null in every slot, varints of every length
@@ -77,7 +77,7 @@ index 791c95e..b654823 100644
 +++ b/tests/cases/README.rst
 @@ -60,8 +60,8 @@ Case           Records Rows  Responses Beats PASSES Contents
  sustained      3200    3200  5         3214  3200   One-window records of four 8-byte fields, all extracted, back to back
- clustered      26080   26080 25        27079 28200  Fields averaging more than 8 bytes, with windows of 5 to 7 starts, then three workloads of 6,400 one-window records of four 8-byte fields with sparse columns, then 6,400 one-window records with skipped strings that read the bucket of another field's descend entry, each workload after a sync point
+ clustered      32480   32480 35        33496 34600  Fields averaging more than 8 bytes, with windows of 5 to 7 starts, then three workloads of 6,400 one-window records of four 8-byte fields with sparse columns, then 6,400 one-window records with skipped strings that read the bucket of another field's descend entry, then twice 3,200 one-window records with a skipped string that reads both buckets of a descend entry, before and after a ninth descend entry, each workload after a sync point
  nested         420     420   5         1317  4144   Descents at a window's first byte, 2 to 4 levels ending on one byte, replays from the next window, empty messages, descents from every lane into offsets 16 to 38, one-field messages entered from every lane at the record end, up to sixteen levels of several fields
 -commit_discard 1502    1317  15        2503  2355   Back-to-back records alternating commit and discard on columns 2 and 6, every predicate operation at its edges, null on a present but disabled column in every slot and from every lane, varints of every length and decode in every lane, values sharing one bank, headers of every size at offsets 20 to 31
 -config         408     408   76        647   408    Remapping between records, reads with no column and with two columns enabled, reserved and unmapped addresses, unknown opcodes
