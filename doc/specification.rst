@@ -43,22 +43,23 @@ Size
 
 The plan sized the block at about 50,000 cells. Trial synthesis gave about three times that with the function as specified, and the size comes from the structure, the selects over every byte offset and every candidate chain, not from mapping. The planned size is therefore about 150,000 cells, with a ceiling of 300,000. LANES stays 4, because three lanes cannot take the four starts of a window of 8-byte fields, and every further lane adds a chain at every offset.
 
-The flat netlist of commit fa63ab4 has 144,327 cells, 17,651 of them flops, and 25,695 um2 of cells and macros. Counted by unit in a synthesis that keeps the hierarchy (make unit-stat), where units cannot share logic:
+The flat netlist of commit 7676eb0 has 148,218 cells, 17,718 of them flops, and 26,214 um2 of cells and macros. Counted by unit in a synthesis that keeps the hierarchy (make unit-stat), where units cannot share logic:
 
 =================================== ======= ====== ========
 Unit                                Cells   Flops  um2
 =================================== ======= ====== ========
-window_tokenizer                    53,349  4,924  6,638
-window_decoder with offset decoders 32,639  3,397  3,812
-output_framer                       20,209  2,454  2,514
+window_tokenizer                    53,378  4,924  6,658
+window_decoder with offset decoders 32,370  3,397  3,779
+output_framer                       20,472  2,454  2,544
 chain_tables                        17,634  3,710  2,318
-lane, all four                      12,248    880  1,376
-predicate_unit                       8,046     87    960
+lane, all four                      14,108    880  1,615
+predicate_unit                       7,910     87    954
 config_unit                          6,419  1,570    861
 column_writer                        2,334     25    303
 input_stage                          2,043    562    277
+descend_tags                         1,685    377    224
 synchronizers and wrappers             124     42     21
-total                               155,045 17,651 19,080
+total                               158,477 18,028 19,555
 =================================== ======= ====== ========
 
 Pipeline
@@ -71,7 +72,7 @@ C0 input        input_stage           Two-entry skid buffer, packing check, conf
 C1 decode       window_decoder        32 offset decoders over the window and the next beat
 C1B tables      chain_tables          Decoded window registered with every offset's chain of starts
 C2 tokenize     window_tokenizer      Boundary chain, nesting stack, hash indexes, table reads issued
-C3 lookup       lane                  Table read, tag compare in both ways, action, value bytes selected
+C3 lookup       lane, descend_tags    Table read, tag compare in both ways, action, value bytes selected, descent prediction
 C4 extract      lane                  Varint decode, fixed alignment, zigzag and sign extension
 C5 stage        predicate_unit,       Predicate compares, lane-to-bank crossbar, staging writes,
                 column_writer         descriptor, commit decision and next row pointer
@@ -191,3 +192,4 @@ Changes since the freeze:
 - The C1B chain tables, one-hot selects in the tokenizer and a byte-tree compare in the predicate unit, for the setup misses of the second full pass (the run records "Setup paths of the second full pass" and "Tokenizer chain tables, trial at placement"). The placed area grew from 27,207 to 28,348 um2, so the next routed run checks the outline against the 46% target and derives it again if needed.
 - Clock gates for each offset's registers in C0 to C2, ready and enables formed for both values of the replay decision, a copy of the kept-window flag for each offset, and the predicate slot selects registered from C4, for the setup misses after the clock tree of the chain-table RTL (the run record "Chain tables through the clock tree"). Function and latency are unchanged.
 - A refused descent on 16 groups keeps the group count one-hot, for a probe record that tripped the one-hot assertion (now in case=malformed). The record was already stopped as malformed, so only the assertion saw it.
+- The stages ahead of C2 stop on an early prediction of a descent instead of the replay decision, and the kept-copy selects follow the prediction too, for the clock-gate enables that missed by 473.6 ps after the tree and the automaton loop at placement (the run record "Descent prediction"). The prediction compares each lane's state and field with copies of up to eight descend entries (descend_tags). Function and latency are unchanged while the table holds at most eight descend entries, and the synthesized area grew by 2%.

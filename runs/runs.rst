@@ -256,3 +256,53 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - not routed
      - 27,897 um2 synthesized, 31,333 um2 placed, 51%; check-floorplan fails on utilization
      - window_slots_trial.rst
+   * - descent prediction, bucket map
+     - 500743f
+     - synthesis and global placement (8 threads)
+     - -249.2 / -7.3 at placement (loops: tokenizer -95.9, automaton -123.4)
+     - -127,967 / -8.6
+     - not timed
+     - not routed
+     - not routed
+     - 152,954 cells, 26,570 um2 synthesized
+     - descent_prediction.rst
+   * - descent prediction from the table entries
+     - ff90fd5
+     - synthesis, global placement, clock tree (8 threads)
+     - -241.6 at placement (loops -42.1, -113.1); -317.2 after the tree
+     - -133,011 at placement; -180,717 after the tree
+     - not timed
+     - not routed
+     - not routed
+     - 144,391 cells, 25,692 um2 synthesized
+     - descent_prediction.rst
+   * - kept-copy selects on the prediction
+     - 24c9a4d
+     - synthesis and global placement (8 threads)
+     - -168.4 / +4.7 at placement (loops -96.2, -60.4)
+     - -53,798 / 0
+     - not timed
+     - not routed
+     - not routed
+     - 144,520 cells, 25,704 um2 synthesized
+     - descent_prediction.rst
+   * - descend tags
+     - 5d127b1
+     - synthesis, global placement, clock tree (8 threads)
+     - -235.4 / +7.4 at placement (loops -86.9, -61.9); -467.1 after the tree
+     - -123,512 at placement; -216,184 after the tree
+     - not timed
+     - not routed
+     - not routed
+     - 148,573 cells, 26,229 um2 synthesized, 47.1% placed
+     - descent_prediction.rst
+   * - descend tags, compare from own registers
+     - 7676eb0
+     - synthesis, global placement, clock tree (8 threads)
+     - -160.5 / -26.5 at placement (loops -49.9, -42.0); -294.5 after the tree
+     - -55,242 / -265.7 at placement; -130,949 after the tree
+     - -60.7 after the tree, before hold repair
+     - not routed
+     - not routed
+     - 148,218 cells, 26,214 um2 synthesized, 47.0% placed
+     - descent_prediction.rst

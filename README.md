@@ -10,12 +10,14 @@ The picture shows the routed database of the second full pass, on the RTL of com
 
 The design is not signed off. The second full pass reached GDS with setup missed at SS and with the router stopped after its second iteration, and a whole sign-off run on it ended with `SIGNOFF FAIL projector (not signed off): 21 passed; failed: rtl; open: routing, drc, lvs, slack, clocks, electrical` (the run record "Second full pass to GDS"). Function, gate-level simulation, mutants, equivalence, the rtl comparison, crossings, structure, size, placement, grid, macros, power, static drop, corners, parasitics, the constraint checks and the throughput goal passed, and hold is met in both modes at every corner. The rtl check failed only on a pending row from an earlier run, which is now removed. Setup, slew, clocks, routing, LVS and DRC stay open, each listed in signoff/pending. The run wrote its figures to runs/signoff.csv, which `signoff run --record` generates. Each figure names the run that gave it; runs/ has their records. The RTL was frozen at commit f87d02c, which both full passes used. Since then the tokenizer has the C1B chain tables, which took setup at placement from -526.8 to -203.4 ps for 4% more cell area, and which no routed run has yet seen (see the specification's RTL freeze section).
 
-No routed run has seen the current RTL (the C1B chain tables, then the re-timed handshake of fa63ab4 and the refused-push fix of 6da7843). Its runs stop after the clock tree, where setup misses by 639 ps: the replay decision, late in every cycle, must reach the clock-gate enables of C0 to C2, and neither smaller gates, nor gates placed and clocked among their registers, nor setup repair brought those paths within reach (the run records "Handshake and kept-window flag re-timed" and "Spread placement, gate clones and scan order"). A rebuild of the landed design from an empty build folder ends the same way: -473.6 ps after the tree, and -161.1 ps after setup repair with SLVT, with the worst endpoints still on those enables. A ready from registers needs the tokenizer to hold three windows, and a trial with two window slots in place of the kept copy passed the bench with unchanged figures but added 8.3% of synthesized area and placed at 51% utilization (-288.2 ps after the tree, against -473.6 ps), so it would need a die above the 68,000 um2 goal. It was not merged (the run record "Window slots for the replay handshake, trial"). The top-level bench now also checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, and three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending).
+No routed run has seen the current RTL (the C1B chain tables, the re-timed handshake of fa63ab4, the refused-push fix of 6da7843 and the descent prediction of 7676eb0). The stages ahead of the tokenizer used to stop on the replay decision, which comes from the table compare late in the cycle, and their clock-gate enables missed by 473.6 ps after the tree. They now stop on an early prediction: each lane compares its registered state and field with copies of up to eight descend entries, and the kept-copy selects follow the prediction too. With the same function and throughput, placement went from -177.6 to -160.5 ps (TNS from -90,961 to -55,242 ps) and the tree from -473.6 to -294.5 ps, for 2% more synthesized area (the run record "Descent prediction"). The enables are still the worst endpoints after the tree, behind a compare that synthesis mapped nine gates deep and a wide fan-out to the gate clones. A two-slot handshake, tried earlier, needed 8.3% more area and a die above the 68,000 um2 goal (the run record "Window slots for the replay handshake, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, one-window records | at least 1000 windows per 1000 cycles | 1000 | bench, case=sustained (second full pass, sign-off run) |
 | Throughput, sparse columns | at least 1000 windows per 1000 cycles | 1000 (columns 3 to 6 taking turns), 875.1 (four columns on one bank), 723.8 (four banks read for every row) | bench, case=clustered, on 6da7843 |
+| Strings that share table buckets with descend entries | at least 1000 windows per 1000 cycles | 1000 (strings reading both buckets of a descend entry); 888.8 with one record in eight descending, which is the cost of its descents alone | bench, case=clustered, on 7676eb0 |
+| More than eight descend entries | reported | 500 windows per 1000 cycles for one-window records with a string, as the specification states | bench, case=clustered, on 7676eb0 |
 | Clustered fields | reported | 800.7 windows per 1000 cycles (799.8 on f87d02c) | bench, case=clustered, sign-off bench run on e7d1e54 |
 | Latency, acceptance to staging write | at most 10 cycles | 7 alone, 8 behind five starts or one descent (one less on f87d02c) | bench, case=latency, on e7d1e54 |
 | Setup, core_clk at SS | slack 0 or more | -721.2 ps, 1,702 endpoints miss | second full pass, sign-off slack |
@@ -30,7 +32,7 @@ No routed run has seen the current RTL (the C1B chain tables, then the re-timed 
 | Keep-out clear, signals on M2 to M7 | no cell or M1 to M3 wire in it, no signal on M8 or M9 | none found | second full pass, scripts/check_targets.tcl |
 | Static IR drop | at most 3% per rail | 2.26% VDD, 2.37% VSS | second full pass, sign-off ir |
 | Scan shift through every chain | every flop shifts | 8 chains, 2,533 cycles, every flop probed | second full pass, scripts/scan_shift_test.py |
-| Cells | about 150,000 planned after trial synthesis, at most 300,000 | 144,327 synthesized at fa63ab4 (148,124 at f87d02c, 169,423 routed in the second full pass) | synthesis of fa63ab4; second full pass |
+| Cells | about 150,000 planned after trial synthesis, at most 300,000 | 148,218 synthesized at 7676eb0 (148,124 at f87d02c, 169,423 routed in the second full pass) | synthesis of 7676eb0; second full pass |
 | Die area | at most 68,000 um2, 3:2, long side east-west | 309.852 x 206.55 um, 64,000 um2, to be derived again from the first routed run of the C1B RTL | outline of both full passes |
 
 The tokenizer's structure set both one-cycle loops and the replay paths in both full passes. The run record "Setup paths of the second full pass" sorts their failing endpoints by cause, and "Tokenizer chain tables, trial at placement" records the restructure that followed: a first revision that cost 46% more cell area, and the second, now in the design. The design is flat, so flat timing across a hierarchy does not apply.
