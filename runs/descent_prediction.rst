@@ -74,10 +74,23 @@ The path to u_tables.g_window[1]'s fourth gate shows where the time goes. The co
 
 Of the tags form's tree (5d127b1), the worst endpoint was a head-gate clone of the input stage that the clone step placed at x 289 um, beside the configuration unit, whose registers read the head entry. Its enable net carries 88 fF to that clone with 809 ps of slew, and neither the tree stage's nor a later repair_design fixed it (-455.9 ps, then -328.7 ps after a trial repair_design on that database).
 
+Setup repair
+------------
+
+The repair stage (flow/repair.tcl, sizing, SLVT swaps and buffering on the propagated tree) took the worst slack of 7676eb0 from -294.5 to -64.0 ps by its pass 390, for 298 resized cells, 85 buffers and 19 pin swaps, and then made no progress through pass 660 (40 minutes), so it was stopped before its hold repair:
+
+::
+
+       Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -294.534 |   -99698.1 |  -130948.7 |   1516 | u_tables.g_window\[8\].u_gate.u_icg_clone_3/ENA
+         390* |       9 |     301 |       76 |      5 |    20 |    +0.0% |  -64.665 |   -14100.0 |   -34756.7 |   1516 | u_tables.g_window\[18\].u_gate.u_icg_clone_
+         660* |      19 |     298 |       85 |      5 |    19 |    +0.0% |  -65.698 |   -14234.4 |   -35153.5 |   1516 | u_decoder.g_window\[13\].u_gate.u_icg_clone_2/ENA
+
+The landed design's repair stalled at -137.6 ps on the same kind of endpoint. The limit of the specification's order of work, setup within 5% of the period (58.8 ps) after the tree before detailed routing, is thus missed by about 5 ps, on the C1 and C1B gate enables alone.
+
 What is open
 ------------
 
 - The enables remain the worst class after the tree. The next steps are a compare mapped for delay (a balanced equality tree written out, or ABC with a delay target for that unit), fewer gate clones on the enables of C1 and C1B, and a buffered enable for gate clones that land far from their driver.
 - The tokenizer loop (group_end and group_parent from the table output) and lane_next follow at -202 and -154 ps after the tree.
-- Setup repair on 7676eb0 was started after the tree; its result is recorded in the run table if it finished in this session.
 - No run was routed, so the outline is not derived again, and hold after the tree, scan hold and the routed classes are not measured here.

@@ -298,10 +298,10 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - descent_prediction.rst
    * - descend tags, compare from own registers
      - 7676eb0
-     - synthesis, global placement, clock tree (8 threads)
-     - -160.5 / -26.5 at placement (loops -49.9, -42.0); -294.5 after the tree
-     - -55,242 / -265.7 at placement; -130,949 after the tree
-     - -60.7 after the tree, before hold repair
+     - synthesis, global placement, clock tree, setup repair (8 threads)
+     - -160.5 / -26.5 at placement (loops -49.9, -42.0); -294.5 after the tree; -64.0 best in setup repair (stalled, stopped at pass 660)
+     - -55,242 / -265.7 at placement; -130,949 after the tree; -34,757 in setup repair
+     - -60.7 after the tree, before hold repair; hold repair not reached
      - not routed
      - not routed
      - 148,218 cells, 26,214 um2 synthesized, 47.0% placed

@@ -10,7 +10,7 @@ The picture shows the routed database of the second full pass, on the RTL of com
 
 The design is not signed off. The second full pass reached GDS with setup missed at SS and with the router stopped after its second iteration, and a whole sign-off run on it ended with `SIGNOFF FAIL projector (not signed off): 21 passed; failed: rtl; open: routing, drc, lvs, slack, clocks, electrical` (the run record "Second full pass to GDS"). Function, gate-level simulation, mutants, equivalence, the rtl comparison, crossings, structure, size, placement, grid, macros, power, static drop, corners, parasitics, the constraint checks and the throughput goal passed, and hold is met in both modes at every corner. The rtl check failed only on a pending row from an earlier run, which is now removed. Setup, slew, clocks, routing, LVS and DRC stay open, each listed in signoff/pending. The run wrote its figures to runs/signoff.csv, which `signoff run --record` generates. Each figure names the run that gave it; runs/ has their records. The RTL was frozen at commit f87d02c, which both full passes used. Since then the tokenizer has the C1B chain tables, which took setup at placement from -526.8 to -203.4 ps for 4% more cell area, and which no routed run has yet seen (see the specification's RTL freeze section).
 
-No routed run has seen the current RTL (the C1B chain tables, the re-timed handshake of fa63ab4, the refused-push fix of 6da7843 and the descent prediction of 7676eb0). The stages ahead of the tokenizer used to stop on the replay decision, which comes from the table compare late in the cycle, and their clock-gate enables missed by 473.6 ps after the tree. They now stop on an early prediction: each lane compares its registered state and field with copies of up to eight descend entries, and the kept-copy selects follow the prediction too. With the same function and throughput, placement went from -177.6 to -160.5 ps (TNS from -90,961 to -55,242 ps) and the tree from -473.6 to -294.5 ps, for 2% more synthesized area (the run record "Descent prediction"). The enables are still the worst endpoints after the tree, behind a compare that synthesis mapped nine gates deep and a wide fan-out to the gate clones. A two-slot handshake, tried earlier, needed 8.3% more area and a die above the 68,000 um2 goal (the run record "Window slots for the replay handshake, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
+No routed run has seen the current RTL (the C1B chain tables, the re-timed handshake of fa63ab4, the refused-push fix of 6da7843 and the descent prediction of 7676eb0). The stages ahead of the tokenizer used to stop on the replay decision, which comes from the table compare late in the cycle, and their clock-gate enables missed by 473.6 ps after the tree. They now stop on an early prediction: each lane compares its registered state and field with copies of up to eight descend entries, and the kept-copy selects follow the prediction too. With the same function and throughput, placement went from -177.6 to -160.5 ps (TNS from -90,961 to -55,242 ps) the tree from -473.6 to -294.5 ps, and setup repair from -137.6 to -64.0 ps, for 2% more synthesized area (the run record "Descent prediction"). That is about 5 ps short of the 58.8 ps (5% of the period) that we require after the tree before detailed routing. The enables are still the worst endpoints after the tree, behind a compare that synthesis mapped nine gates deep and a wide fan-out to the gate clones. A two-slot handshake, tried earlier, needed 8.3% more area and a die above the 68,000 um2 goal (the run record "Window slots for the replay handshake, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
