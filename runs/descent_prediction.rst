@@ -88,6 +88,11 @@ The repair stage (flow/repair.tcl, sizing, SLVT swaps and buffering on the propa
 
 The landed design's repair stalled at -137.6 ps on the same kind of endpoint. The limit of the specification's order of work, setup within 5% of the period (58.8 ps) after the tree before detailed routing, is thus missed by about 5 ps, on the C1 and C1B gate enables alone.
 
+Fewer gate clones, trial
+------------------------
+
+The failing enables fan out through four buffer levels to about 130 gate clones, so a trial doubled the span at which the tree splits a gate's registers into groups (clone_span 120 um instead of 60 in flow/clock_groups.tcl, not committed), on the same placement of 7676eb0. The tree added 167 clones instead of 317. After the tree the worst slack stayed at -298.3 ps (TNS -117,228 against -130,949 ps, register skew 70.2 against 87.5 ps), with the decoder window gates better (-220.4 against -284.1 ps) and the chain-table window gates unchanged. Setup repair then stalled at -129.1 ps from its pass 230 on, twice the miss of the committed setting, on the decoder window gates. The setting stays at 60 um. A rerun of the repair without -skip_last_gasp, on the committed tree, followed the committed run's passes exactly and was stopped at pass 470, before the main loop ended, so the last-gasp phase was not reached.
+
 What is open
 ------------
 

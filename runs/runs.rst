@@ -306,3 +306,13 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - not routed
      - 148,218 cells, 26,214 um2 synthesized, 47.0% placed
      - descent_prediction.rst
+   * - fewer gate clones, trial
+     - 7676eb0 with clone_span 120 um (not committed)
+     - clock tree and setup repair (8 threads), from the placement of 7676eb0
+     - -298.3 after the tree; -129.1 best in setup repair (stalled from pass 230, stopped at 390)
+     - -117,228 after the tree; -67,264 in setup repair
+     - -63.4 after the tree, before hold repair
+     - not routed
+     - not routed
+     - 167 gate clones instead of 317
+     - descent_prediction.rst
