@@ -183,19 +183,29 @@ module config_unit
   end
 
   // CONTROL REGISTERS
+  // The select and write strobe of PRED_CONTROL are kept as nets of the flat
+  // netlist, so that flops for its reserved bits can be added by a gate edit.
+  (* keep *)
+  logic pred_control_select;
+  (* keep *)
+  logic pred_control_write;
+
+  assign pred_control_select = command_address == REG_PRED_CONTROL;
+  assign pred_control_write = register_write & pred_control_select;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_enable <= '0;
       slot_enable <= '0;
       route <= '0;
-    end else if (register_write) begin
-      if (command_address == REG_COLUMN_ENABLE) begin
+    end else begin
+      if (register_write && (command_address == REG_COLUMN_ENABLE)) begin
         column_enable <= command_data[6:0];
       end
-      if (command_address == REG_PRED_CONTROL) begin
+      if (pred_control_write) begin
         slot_enable <= command_data[15:0];
       end
-      if (command_address == REG_ROUTE) begin
+      if (register_write && (command_address == REG_ROUTE)) begin
         route <= command_data[11:0];
       end
     end
@@ -336,10 +346,15 @@ module config_unit
   end
 
   // REGISTER READ
+  // Bits 19:16 of the read value are kept as a net of their own, where a gate
+  // edit can add the reserved bits of PRED_CONTROL.
   logic [63:0] read_value;
   logic [3:0]  read_slot;
+  (* keep *)
+  logic [3:0]  read_reserved;    // PRED_CONTROL bits 19:16
 
   assign read_slot = command_address[3:0];
+  assign read_reserved = read_value[19:16];
 
   always_comb begin
     read_value = '0;

@@ -123,14 +123,20 @@ module predicate_unit
   end
 
   // SLOT RESULTS
+  // slot_absent and slot_ok are kept as nets of the flat netlist, because the
+  // absent-field rule is to be added there as a gate edit after the freeze.
   logic [SLOTS-1:0] slot_pass_now;
+  (* keep *)
+  logic [SLOTS-1:0] slot_absent;
+  (* keep *)
   logic [SLOTS-1:0] slot_ok;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_pass_now[s] = slot_hit[s] ? slot_result[s] : slot_passed[s];
+      slot_absent[s] = ~(present_columns[slot_column[s]] | slot_hit[s]);
       if (slot_operation[s] == OPERATION_NULL) begin
-        slot_ok[s] = ~(present_columns[slot_column[s]] | slot_hit[s]);
+        slot_ok[s] = slot_absent[s];
       end else begin
         slot_ok[s] = slot_pass_now[s];
       end
