@@ -1,5 +1,5 @@
 diff --git a/rtl/config_unit.sv b/rtl/config_unit.sv
-index d7848a2..a126f05 100644
+index 173fb85..b20f97e 100644
 --- a/rtl/config_unit.sv
 +++ b/rtl/config_unit.sv
 @@ -24,6 +24,7 @@ module config_unit
@@ -10,23 +10,38 @@ index d7848a2..a126f05 100644
    output logic [1:0]   slot_operation [SLOTS],
    output logic         slot_signed [SLOTS],
    output logic [2:0]   slot_column [SLOTS],
-@@ -187,6 +188,7 @@ module config_unit
+@@ -197,6 +198,7 @@ module config_unit
      if (!rst_n) begin
        column_enable <= '0;
        slot_enable <= '0;
 +      absent_pass <= '0;
        route <= '0;
-     end else if (register_write) begin
-       if (command_address == REG_COLUMN_ENABLE) begin
-@@ -194,6 +196,7 @@ module config_unit
+     end else begin
+       if (register_write && (command_address == REG_COLUMN_ENABLE)) begin
+@@ -204,6 +206,7 @@ module config_unit
        end
-       if (command_address == REG_PRED_CONTROL) begin
+       if (pred_control_write) begin
          slot_enable <= command_data[15:0];
 +        absent_pass <= command_data[19:16];
        end
-       if (command_address == REG_ROUTE) begin
+       if (register_write && (command_address == REG_ROUTE)) begin
          route <= command_data[11:0];
-@@ -346,7 +349,7 @@ module config_unit
+@@ -346,22 +349,17 @@ module config_unit
+   end
+ 
+   // REGISTER READ
+-  // Bits 19:16 of the read value are kept as a net of their own, where a gate
+-  // edit can add the reserved bits of PRED_CONTROL.
+   logic [63:0] read_value;
+   logic [3:0]  read_slot;
+-  (* keep *)
+-  logic [3:0]  read_reserved;    // PRED_CONTROL bits 19:16
+ 
+   assign read_slot = command_address[3:0];
+-  assign read_reserved = read_value[19:16];
+ 
+   always_comb begin
+     read_value = '0;
      case (command_address)
        REG_ID: read_value = ID_VALUE;
        REG_COLUMN_ENABLE: read_value = {57'd0, column_enable};
@@ -36,7 +51,7 @@ index d7848a2..a126f05 100644
        REG_COMMITTED: read_value = {32'd0, committed_count};
        REG_DISCARDED: read_value = {32'd0, discarded_count};
 diff --git a/rtl/predicate_unit.sv b/rtl/predicate_unit.sv
-index cb7b896..80363db 100644
+index ecbc7cd..e3d9e62 100644
 --- a/rtl/predicate_unit.sv
 +++ b/rtl/predicate_unit.sv
 @@ -15,6 +15,7 @@ module predicate_unit
@@ -47,31 +62,31 @@ index cb7b896..80363db 100644
    input  logic [1:0]  slot_operation [SLOTS],
    input  logic        slot_signed [SLOTS],
    input  logic [2:0]  slot_column [SLOTS],
-@@ -124,15 +125,17 @@ module predicate_unit
- 
-   // SLOT RESULTS
-   logic [SLOTS-1:0] slot_pass_now;
-+  logic [SLOTS-1:0] slot_absent;
-   logic [SLOTS-1:0] slot_ok;
- 
-   always_comb begin
-     for (int s = 0; s < SLOTS; s++) begin
-       slot_pass_now[s] = slot_hit[s] ? slot_result[s] : slot_passed[s];
-+      slot_absent[s] = ~(present_columns[slot_column[s]] | slot_hit[s]);
-       if (slot_operation[s] == OPERATION_NULL) begin
--        slot_ok[s] = ~(present_columns[slot_column[s]] | slot_hit[s]);
-+        slot_ok[s] = slot_absent[s];
-       end else begin
--        slot_ok[s] = slot_pass_now[s];
-+        slot_ok[s] = slot_pass_now[s] | (absent_pass[s / 4] & slot_absent[s]);
-       end
+@@ -143,7 +144,18 @@ module predicate_unit
      end
    end
+ 
+-  assign record_pass = &(slot_ok | ~slot_enable);
++  // ABSENT-FIELD RULE
++  // The term is added to null slots too, where it changes nothing, because a
++  // null slot's result is already its absent condition.
++  logic [SLOTS-1:0] slot_pass;
++
++  always_comb begin
++    for (int s = 0; s < SLOTS; s++) begin
++      slot_pass[s] = slot_ok[s] | (absent_pass[s / 4] & slot_absent[s]);
++    end
++  end
++
++  assign record_pass = &(slot_pass | ~slot_enable);
+ 
+   // COLUMN PRESENCE
+   logic [COLUMNS-1:0] present_next;
 diff --git a/rtl/projector.sv b/rtl/projector.sv
-index 4db4ffe..116c425 100644
+index cad0739..1bb7076 100644
 --- a/rtl/projector.sv
 +++ b/rtl/projector.sv
-@@ -313,6 +313,7 @@ module projector
+@@ -346,6 +346,7 @@ module projector
    // CONFIGURATION REGISTERS
    logic [6:0]  column_enable;
    logic [15:0] slot_enable;
@@ -79,7 +94,7 @@ index 4db4ffe..116c425 100644
    logic [1:0]  slot_operation [SLOTS];
    logic        slot_signed [SLOTS];
    logic [2:0]  slot_column [SLOTS];
-@@ -336,6 +337,7 @@ module projector
+@@ -369,6 +370,7 @@ module projector
      .stage5_valid    (stage5_valid),
      .stage5_end      (stage5_end),
      .slot_enable     (slot_enable),
@@ -87,7 +102,7 @@ index 4db4ffe..116c425 100644
      .slot_operation  (slot_operation),
      .slot_signed     (slot_signed),
      .slot_column     (slot_column),
-@@ -492,6 +494,7 @@ module projector
+@@ -525,6 +527,7 @@ module projector
      .table_read_data (table_read_data[0]),
      .column_enable   (column_enable),
      .slot_enable     (slot_enable),
