@@ -97,7 +97,8 @@ module config_unit
   // COMMAND DECODE
   logic execute;
   logic register_write;
-  logic register_read;
+  (* keep *)
+  logic register_read;                  // kept for a gate edit of PRED_CONTROL
   logic table_command;
   logic table_command_read;
 
@@ -184,7 +185,7 @@ module config_unit
 
   // CONTROL REGISTERS
   // The select and write strobe of PRED_CONTROL are kept as nets of the flat
-  // netlist, so that flops for its reserved bits can be added by a gate edit.
+  // netlist, so that its reserved bits can be added by a gate edit.
   (* keep *)
   logic pred_control_select;
   (* keep *)
@@ -346,15 +347,10 @@ module config_unit
   end
 
   // REGISTER READ
-  // Bits 19:16 of the read value are kept as a net of their own, where a gate
-  // edit can add the reserved bits of PRED_CONTROL.
   logic [63:0] read_value;
   logic [3:0]  read_slot;
-  (* keep *)
-  logic [3:0]  read_reserved;    // PRED_CONTROL bits 19:16
 
   assign read_slot = command_address[3:0];
-  assign read_reserved = read_value[19:16];
 
   always_comb begin
     read_value = '0;

@@ -123,12 +123,11 @@ module predicate_unit
   end
 
   // SLOT RESULTS
-  // slot_absent and slot_ok are kept as nets of the flat netlist, because the
-  // absent-field rule is to be added there as a gate edit after the freeze.
+  // slot_absent is kept as a net of the flat netlist, because the absent-field
+  // rule is to be added as a gate edit that reads it.
   logic [SLOTS-1:0] slot_pass_now;
   (* keep *)
   logic [SLOTS-1:0] slot_absent;
-  (* keep *)
   logic [SLOTS-1:0] slot_ok;
 
   always_comb begin

@@ -1,5 +1,5 @@
 diff --git a/rtl/config_unit.sv b/rtl/config_unit.sv
-index 173fb85..b20f97e 100644
+index 054a158..1bf54e4 100644
 --- a/rtl/config_unit.sv
 +++ b/rtl/config_unit.sv
 @@ -24,6 +24,7 @@ module config_unit
@@ -10,7 +10,7 @@ index 173fb85..b20f97e 100644
    output logic [1:0]   slot_operation [SLOTS],
    output logic         slot_signed [SLOTS],
    output logic [2:0]   slot_column [SLOTS],
-@@ -197,6 +198,7 @@ module config_unit
+@@ -198,6 +199,7 @@ module config_unit
      if (!rst_n) begin
        column_enable <= '0;
        slot_enable <= '0;
@@ -18,7 +18,7 @@ index 173fb85..b20f97e 100644
        route <= '0;
      end else begin
        if (register_write && (command_address == REG_COLUMN_ENABLE)) begin
-@@ -204,6 +206,7 @@ module config_unit
+@@ -205,6 +207,7 @@ module config_unit
        end
        if (pred_control_write) begin
          slot_enable <= command_data[15:0];
@@ -26,22 +26,7 @@ index 173fb85..b20f97e 100644
        end
        if (register_write && (command_address == REG_ROUTE)) begin
          route <= command_data[11:0];
-@@ -346,22 +349,17 @@ module config_unit
-   end
- 
-   // REGISTER READ
--  // Bits 19:16 of the read value are kept as a net of their own, where a gate
--  // edit can add the reserved bits of PRED_CONTROL.
-   logic [63:0] read_value;
-   logic [3:0]  read_slot;
--  (* keep *)
--  logic [3:0]  read_reserved;    // PRED_CONTROL bits 19:16
- 
-   assign read_slot = command_address[3:0];
--  assign read_reserved = read_value[19:16];
- 
-   always_comb begin
-     read_value = '0;
+@@ -357,7 +360,7 @@ module config_unit
      case (command_address)
        REG_ID: read_value = ID_VALUE;
        REG_COLUMN_ENABLE: read_value = {57'd0, column_enable};
@@ -51,7 +36,7 @@ index 173fb85..b20f97e 100644
        REG_COMMITTED: read_value = {32'd0, committed_count};
        REG_DISCARDED: read_value = {32'd0, discarded_count};
 diff --git a/rtl/predicate_unit.sv b/rtl/predicate_unit.sv
-index ecbc7cd..e3d9e62 100644
+index 0ef7ad0..7413750 100644
 --- a/rtl/predicate_unit.sv
 +++ b/rtl/predicate_unit.sv
 @@ -15,6 +15,7 @@ module predicate_unit
@@ -62,7 +47,7 @@ index ecbc7cd..e3d9e62 100644
    input  logic [1:0]  slot_operation [SLOTS],
    input  logic        slot_signed [SLOTS],
    input  logic [2:0]  slot_column [SLOTS],
-@@ -143,7 +144,18 @@ module predicate_unit
+@@ -142,7 +143,18 @@ module predicate_unit
      end
    end
  
