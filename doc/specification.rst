@@ -182,6 +182,24 @@ Test
 
 Every flop except the reset and pointer synchronizers is a scan flop. Chains 0 to 6 hold the core_clk flops and chain 7 the fabric_clk flops. Clock gates take scan_en as their test enable.
 
+ECO 1 nets
+----------
+
+ECO 1 is applied to the routed database as a gate edit, so the base RTL keeps the nets that the edit reads. Flat synthesis keeps register names only, and the nets below carry a keep attribute. A kept net is still an output of mapping, but its loads may be rebuilt from the registers behind it, and ABC did so for the pass of six of the 16 slots. The edit therefore reads kept nets but moves only loads of flop outputs and flop D pins.
+
+============================= ================================================================
+Net or register               Use in the edit
+============================= ================================================================
+u_predicate.slot_absent[s]    the slot's column is absent, read by its new enable gate
+u_config.pred_control_write   write strobe of PRED_CONTROL, loads the four new flops
+u_config.pred_control_select  address decode of PRED_CONTROL, part of the read strobe
+u_config.register_read        register read in progress, part of the read strobe
+u_config.slot_enable[s]       QN loads toward the commit decision move to the slot's new enable
+u_config.command_data[19:16]  QN gives the write data of the new flops
+u_config.response_data[19:16] D takes the new flops under the read strobe
+u_core_reset.u_second         QN is the configuration unit's reset
+============================= ================================================================
+
 RTL freeze
 ----------
 
@@ -193,3 +211,4 @@ Changes since the freeze:
 - Clock gates for each offset's registers in C0 to C2, ready and enables formed for both values of the replay decision, a copy of the kept-window flag for each offset, and the predicate slot selects registered from C4, for the setup misses after the clock tree of the chain-table RTL (the run record "Chain tables through the clock tree"). Function and latency are unchanged.
 - A refused descent on 16 groups keeps the group count one-hot, for a probe record that tripped the one-hot assertion (now in case=malformed). The record was already stopped as malformed, so only the assertion saw it.
 - The stages ahead of C2 stop on an early prediction of a descent instead of the replay decision, and the kept-copy selects follow the prediction too, for the clock-gate enables that missed by 473.6 ps after the tree and the automaton loop at placement (the run record "Descent prediction"). The prediction compares each lane's state and field with copies of up to eight descend entries (descend_tags). Function and latency are unchanged while the table holds at most eight descend entries, and the synthesized area grew by 2%.
+- Kept nets for the ECO 1 gate edit in the predicate and configuration units (ECO 1 nets above), because flat synthesis had renamed or absorbed every net that the edit must read. No logic is added. The flat netlist has 146,840 cells and 26,112 um2 against 148,218 cells and 26,214 um2 before, a difference that comes from mapping around the kept nets.

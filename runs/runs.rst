@@ -316,3 +316,13 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - not routed
      - 167 gate clones instead of 317
      - descent_prediction.rst
+   * - ECO 1 kept nets and netlist edit
+     - 0671cd8, and eco/eco1 for the patched RTL
+     - synthesis (1 thread), ECO 1 edit of the synthesized netlist, equivalence with the patched RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 146,840 cells, 26,112 um2 synthesized; 39 cells added by the edit
+     - eco1_netlist_edit.rst
