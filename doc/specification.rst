@@ -185,7 +185,7 @@ Every flop except the reset and pointer synchronizers is a scan flop. Chains 0 t
 ECO 1 nets
 ----------
 
-ECO 1 is applied to the routed database as a gate edit, so the base RTL keeps the nets that the edit reads. Flat synthesis keeps register names only, and the nets below carry a keep attribute. A kept net is still an output of mapping, but its loads may be rebuilt from the registers behind it, and ABC did so for the pass of six of the 16 slots. The edit therefore reads kept nets but moves only loads of flop outputs and flop D pins.
+ECO 1 is applied to the routed database as a gate edit, so the base RTL keeps the nets that the edit reads. Flat synthesis keeps register names only, so the first four nets of the table carry a keep attribute and the others are reached through their registers. A kept net is still an output of mapping, but its loads may be rebuilt from the registers behind it, and ABC did so for the pass of six of the 16 slots (the run record "ECO 1 netlist edit on the synthesized base"). The edit therefore reads kept nets but moves only loads of flop outputs and flop D pins.
 
 ============================= ================================================================
 Net or register               Use in the edit
