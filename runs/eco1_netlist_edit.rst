@@ -16,7 +16,7 @@ This is the only connection of slot_ok[0] in the netlist, and slots 6, 8, 10, 13
 
 The edit now reads kept nets (whose function mapping must keep) but moves only loads of flop outputs and flop D pins, which no mapping can bypass (0671cd8). slot_ok and the read value bits lost their keep, and register_read gained one.
 
-- The commit decision reads each slot's enable. The edit gives it a second enable, low for an absent slot under its group's bit, so the AND over the slots passes that slot as if it were disabled. This equals the patched RTL's OR of the slot result with the group's bit and the absent condition. The loads of the enable flop's QN that reach the row pointer move to the new net, and those that reach the register read or the flop's own reload stay. Six slots share an inverter between the two sides, and the split is made behind it.
+- The commit decision reads each slot's enable. The edit gives it a second enable, low for an absent slot under its group's bit, so the AND over the slots passes that slot as if it were disabled. This equals the patched RTL's OR of the slot result with the group's bit and the absent condition. The loads of the enable flop's QN that reach the row pointer move to the new net, and those that reach the register read or the flop's own reload stay. Six slots share an inverter between the two sides, and the split is made behind it. Slots 3 and 6 also have a direct commit-side load, so they get both polarities.
 - The four new flops load from the command data flops' QN under the kept write strobe and reset with the configuration unit's reset.
 - The register read ORs each new flop into the D pin of response_data bits 19:16, under register_read, the PRED_CONTROL select and the reset.
 
@@ -42,8 +42,8 @@ DFFHQNx1 (SDFHx1) 4     absent-field bits, master of the slot enable flops
 INVx1             4     true output of each new flop
 NAND2x1           4     load select from the write strobe and command data
 OA211x2           4     next state with reload and reset
-AO21x1            16    inverted commit-side enable of a slot
-AOI21x1           2     true commit-side enable, behind a shared inverter
+AO21x1            12    inverted commit-side enable of a slot
+AOI21x1           6     true commit-side enable, behind a shared inverter
 AND3x1            1     read strobe
 AO21x1            4     read data into response_data bits 19:16
 ================= ===== =====================================================
