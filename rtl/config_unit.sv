@@ -97,7 +97,8 @@ module config_unit
   // COMMAND DECODE
   logic execute;
   logic register_write;
-  logic register_read;
+  (* keep *)
+  logic register_read;                  // kept for a gate edit of PRED_CONTROL
   logic table_command;
   logic table_command_read;
 
@@ -183,19 +184,29 @@ module config_unit
   end
 
   // CONTROL REGISTERS
+  // The select and write strobe of PRED_CONTROL are kept as nets of the flat
+  // netlist, so that its reserved bits can be added by a gate edit.
+  (* keep *)
+  logic pred_control_select;
+  (* keep *)
+  logic pred_control_write;
+
+  assign pred_control_select = command_address == REG_PRED_CONTROL;
+  assign pred_control_write = register_write & pred_control_select;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_enable <= '0;
       slot_enable <= '0;
       route <= '0;
-    end else if (register_write) begin
-      if (command_address == REG_COLUMN_ENABLE) begin
+    end else begin
+      if (register_write && (command_address == REG_COLUMN_ENABLE)) begin
         column_enable <= command_data[6:0];
       end
-      if (command_address == REG_PRED_CONTROL) begin
+      if (pred_control_write) begin
         slot_enable <= command_data[15:0];
       end
-      if (command_address == REG_ROUTE) begin
+      if (register_write && (command_address == REG_ROUTE)) begin
         route <= command_data[11:0];
       end
     end
