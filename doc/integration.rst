@@ -42,4 +42,4 @@ ECO revisions
 Two functional changes are planned as ECOs on the routed base, each kept as a set of patches in eco/ and built by make from a copy of the base. Neither changes a port, a pin or a clock, so the budgets and views above hold for them too.
 
 - ECO 1 adds the absent-field rule. Bits 19:16 of PRED_CONTROL, which read as zero in the base, become one bit for each group of four predicate slots. With its group's bit set, an enabled equal, at-least or at-most slot whose column is absent from a record counts as passing. The bits reset to 0 on core_rst_n, so software that never writes them sees the base behaviour.
-- ECO 2, on top of ECO 1, adds the length guard. A field whose end lies beyond the end of the message that encloses it ends its record as malformed, like a packing error, instead of corrupting the nesting stack. The record commits, its batch's tail flit carries the error bit, and the next record starts with a clean stack. Software that parses the output must already handle the error bit, since the base sets it for other malformed records.
+- ECO 2, on top of ECO 1, adds the length guard. A field whose end lies beyond the end of the message that encloses it ends its record as malformed, like a packing error. Parsing stops at the end of the tokenizer pass that took the field, so up to three fields after it in the same window can still give values, but no later field is looked up in a wrong nesting level. The record commits, its batch's tail flit carries the error bit, and the next record starts with a clean stack. Software that parses the output must already handle the error bit, since the base sets it for other malformed records.

@@ -26,7 +26,7 @@ Macro channels
   Each pair of table SRAMs (16.72 x 42.0 um) and each pair of staging banks (8.36 x 33.6 um) faces its pins across an 18 um channel. A channel that wide keeps whole rows of standard cells with taps between the macros, and holds the lane's lookup logic close to the SRAM pins.
 
 Tokenizer loop
-  The carried offset selects each lane's start from the chain tables, one 32-to-1 select, and the start selects that field's hash parts and next start, a second. The pops against the stack top and the hash XOR follow, into the next pass's registers and the table address. The budget is 1,176 ps less 35 ps of uncertainty, the register's clock-to-output and setup, about 1,050 ps of logic and wire. ECO 2 adds a compare and one flop to this loop, so it keeps 60 ps of slack at SS.
+  The carried offset selects each lane's start from the chain tables, one 32-to-1 select, and the start selects that field's hash parts and next start, a second. The pops against the stack top and the hash XOR follow, into the next pass's registers and the table address. The budget is 1,176 ps less 35 ps of uncertainty, the register's clock-to-output and setup, about 1,050 ps of logic and wire. ECO 2 adds no logic to this loop. Its compare reads kept nets that settle early from the loop's registers and ends in a flop of its own (ECO hooks below).
 
 Automaton loop
   The table SRAM's clock-to-output is 218 ps and its setup 50 ps, 240 and 55 ps with the 10% derate of its typical-only view. With 35 ps of uncertainty, 846 ps remain for the tag compare of both ways, the first descending lane, the next-state select, the hash XOR, the replay address select and the wire between the lanes' channels and the tokenizer.
@@ -182,6 +182,24 @@ Test
 
 Every flop except the reset and pointer synchronizers is a scan flop. Chains 0 to 6 hold the core_clk flops and chain 7 the fabric_clk flops. Clock gates take scan_en as their test enable.
 
+ECO hooks
+---------
+
+Flat synthesis keeps the names of registers but renames or absorbs every combinational net, so the nets that ECO 2 must read carry the keep attribute in the base RTL. They add no logic. The netlist edit finds every other object it needs by a register's name.
+
+=================================== ======================== =================================================
+Object                              Kind                     Use in ECO 2
+=================================== ======================== =================================================
+u_tokenizer.g_replay[j].field_end   kept net, 25 bits a lane The lane's next start as a record position
+u_tokenizer.g_replay[j].top_end     kept net, 25 bits a lane End of the top group that the lane saw
+u_tokenizer.lane_count[j][0]        register                 The lane lies at depth 0
+u_tokenizer.lane_valid[j]           register                 The lane was issued, merged by synthesis with the lane's lookup_valid for some lanes
+g_lane[j].u_lane.lookup_valid       register                 Gated, so that a lane of a stopped record is not valid
+u_tokenizer.stage4_end              register                 A record end is in C4
+u_tokenizer.stage4_malformed        register                 Gated, so that the record end in C4 is marked malformed
+core_reset_n, fabric_in_core_n      synchronizer outputs     Reset of the guard's flop
+=================================== ======================== =================================================
+
 RTL freeze
 ----------
 
@@ -193,3 +211,4 @@ Changes since the freeze:
 - Clock gates for each offset's registers in C0 to C2, ready and enables formed for both values of the replay decision, a copy of the kept-window flag for each offset, and the predicate slot selects registered from C4, for the setup misses after the clock tree of the chain-table RTL (the run record "Chain tables through the clock tree"). Function and latency are unchanged.
 - A refused descent on 16 groups keeps the group count one-hot, for a probe record that tripped the one-hot assertion (now in case=malformed). The record was already stopped as malformed, so only the assertion saw it.
 - The stages ahead of C2 stop on an early prediction of a descent instead of the replay decision, and the kept-copy selects follow the prediction too, for the clock-gate enables that missed by 473.6 ps after the tree and the automaton loop at placement (the run record "Descent prediction"). The prediction compares each lane's state and field with copies of up to eight descend entries (descend_tags). Function and latency are unchanged while the table holds at most eight descend entries, and the synthesized area grew by 2%.
+- Each lane's field end and top group end carry the keep attribute (ECO hooks), because ECO 2 is made on the netlist and no other net of the tokenizer survives synthesis by name. Function is unchanged.

@@ -398,8 +398,14 @@ module window_tokenizer
     logic              view_live [LANES + 1];
     logic [4:0]        view_low [LANES + 1];
     logic [7:0]        view_parent [LANES + 1];
-    logic [24:0]       top_end;
     logic [4:0]        depth;
+
+    // The field's end and the top group's end stay named nets, because the
+    // length guard of ECO 2 is added to the netlist and compares them there.
+    (* keep *)
+    logic [24:0]       top_end;
+    (* keep *)
+    logic [24:0]       field_end;      // next start as a record position
 
     for (genvar k = 0; k <= LANES; k++) begin : g_view
       logic [GROUPS-1:0] pick;
@@ -439,7 +445,8 @@ module window_tokenizer
 
     assign push_depth[j] = depth;
     assign push_full[j] = depth[4];
-    assign push_end[j] = {kept_window + lane_next[j][24:5], lane_next[j][4:0]};
+    assign field_end = {kept_window + lane_next[j][24:5], lane_next[j][4:0]};
+    assign push_end[j] = field_end;
     assign push_merge[j] = ~lane_count[j][0] & (top_end == push_end[j]);
     assign parent = push_merge[j] ? view_parent[0] : lane_state[j];
     assign below = push_merge[j] ? lane_count[j] >> 1 : lane_count[j];
