@@ -1,43 +1,49 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index c58c87e..c7787c8 100644
+index 6fe998d..4646108 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -55,9 +55,9 @@ A record is one message in the tagged binary format. A message is a sequence of
- - Wire types: 0 varint, 1 fixed64 (8 bytes, little-endian), 2 length-delimited (a length varint, then that many bytes), 5 fixed32 (4 bytes, little-endian).
- - A length-delimited field holds a nested message when the automaton descends into it. Nesting goes at most 16 levels below the record.
+@@ -57,7 +57,7 @@ A record is one message in the tagged binary format. A message is a sequence of
  
--A record is malformed at the first of these: a varint that runs past the record or past its byte limit, wire type 3, 4, 6 or 7, field number 0, a length prefix of 16,777,216 or more, a descent below 16 levels, a packing error, or a field that ends beyond the record. Parsing stops at that point. A field whose value ends beyond the record is the exception: it is still looked up and acted on, because the record's length is known only at its last beat, and the record then ends as malformed. The record end is also checked: the last field must end exactly at the record's last byte, and every nested message entered must have ended there or before.
-+A record is malformed at the first of these: a varint that runs past the record or past its byte limit, wire type 3, 4, 6 or 7, field number 0, a length prefix of 16,777,216 or more, a descent below 16 levels, a packing error, a field that ends beyond the nested message that holds it, or a field that ends beyond the record. Parsing stops at that point. A field whose value ends beyond the record is the exception: it is still looked up and acted on, because the record's length is known only at its last beat, and the record then ends as malformed. The record end is also checked: the last field must end exactly at the record's last byte, and every nested message entered must have ended there or before.
+ A record is malformed at the first of these: a varint that runs past the record or past its byte limit, wire type 3, 4, 6 or 7, field number 0, a length prefix of 16,777,216 or more, a descent below 16 levels, a packing error, or a field that ends beyond the record. Parsing stops at that point. A field whose value ends beyond the record is the exception: it is still looked up and acted on, because the record's length is known only at its last beat, and the record then ends as malformed. The record end is also checked: the last field must end exactly at the record's last byte, and every nested message entered must have ended there or before.
  
 -A nested message's end is taken from its length prefix and is not compared with the end of the message around it. A length prefix that runs past its enclosing message keeps its level on the nesting stack, and later fields are looked up in the wrong state. Such a record is found malformed at its end.
-+Inside a nested message, the end of every field is compared with the end of the innermost message that holds it, as that message's length prefix gave it. A field that ends exactly there is accepted. A field that ends even one byte beyond it makes the record malformed at that field, which is not acted on, so its value is not extracted and a descent into it is not made. The rule holds for every wire type, and for a length-delimited field whether the table skips it, extracts its length or descends into it. At depth 0 the rule above for a field that ends beyond the record applies instead. The next record starts with an empty nesting stack, as every record does.
++Inside a nested message, the end of every field is also compared with the end of the innermost message that holds it, as that message's length prefix gave it. A field that ends exactly there is accepted. A field that ends even one byte beyond it makes the record malformed, and parsing stops at the end of the tokenizer pass that took the field rather than at the field itself. A pass takes up to LANES fields of one window, as if none of them descended (Projector specification, C2 tokenize). The fields of that pass are acted on as usual, the overrunning field and those after it included, and the later ones are looked up in the state of the message that was overrun. A descent among them is made and counts its pass, but no field inside it is acted on. A field that the pass took after a descent is judged in that pass as well, so when it overruns, none of the nested message's fields is acted on either. No field after the pass is acted on, though the record's later windows are read and PASSES counts their passes as if every field were skipped. At depth 0 the rule above for a field that ends beyond the record applies instead. The next record starts with an empty nesting stack, as every record does.
  
  Path automaton
  ~~~~~~~~~~~~~~
+@@ -85,7 +85,7 @@ With fold(f) = f[7:0] ^ f[15:8] ^ f[23:16] ^ {3'b0, f[28:24]} and fold1(f) = rev
+ Columns and predicates
+ ~~~~~~~~~~~~~~~~~~~~~~
+ 
+-A record has 7 value columns. A column is present in the record when an extract to it happened before any malformed point. Only columns set in COLUMN_ENABLE are staged and sent, but predicates see every column.
++A record has 7 value columns. A column is present in the record when a field was extracted to it before parsing stopped. Only columns set in COLUMN_ENABLE are staged and sent, but predicates see every column.
+ 
+ Each of the 16 predicate slots has a 64-bit constant, a column, an operation and a signedness, and is enabled by its bit in PRED_CONTROL.
+ 
 diff --git a/doc/specification.rst b/doc/specification.rst
-index cf50309..ed847a1 100644
+index 926537c..e3bf4fc 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -26,7 +26,7 @@ Macro channels
-   Each pair of table SRAMs (16.72 x 42.0 um) and each pair of staging banks (8.36 x 33.6 um) faces its pins across an 18 um channel. A channel that wide keeps whole rows of standard cells with taps between the macros, and holds the lane's lookup logic close to the SRAM pins.
- 
- Tokenizer loop
--  The carried offset selects each lane's start from the chain tables, one 32-to-1 select, and the start selects that field's hash parts and next start, a second. The pops against the stack top and the hash XOR follow, into the next pass's registers and the table address. The budget is 1,176 ps less 35 ps of uncertainty, the register's clock-to-output and setup, about 1,050 ps of logic and wire. ECO 2 adds a compare and one flop to this loop, so it keeps 60 ps of slack at SS.
-+  The carried offset selects each lane's start from the chain tables, one 32-to-1 select, and the start selects that field's hash parts and next start, a second. The pops against the stack top and the hash XOR follow, into the next pass's registers and the table address. The budget is 1,176 ps less 35 ps of uncertainty, the register's clock-to-output and setup, about 1,050 ps of logic and wire. The length guard of ECO 2 adds no flop and leaves this chain as it is. Its compare reads only registers and runs beside the table read, and its result joins each lane's descent ahead of the replay decision, one OR gate on the path from the table output into the loop's registers.
- 
- Automaton loop
-   The table SRAM's clock-to-output is 218 ps and its setup 50 ps, 240 and 55 ps with the 10% derate of its typical-only view. With 35 ps of uncertainty, 846 ps remain for the tag compare of both ways, the first descending lane, the next-state select, the hash XOR, the replay address select and the wire between the lanes' channels and the tokenizer.
-@@ -119,10 +119,12 @@ A descent is found in C3, one cycle after its lane was issued. The pass then run
+@@ -122,12 +122,21 @@ The stages ahead take a new window only in a cycle in which no lane in C3 can de
  
  The automaton loop runs from the table output, through the tag compare of both ways and the first descending lane, to the next state in the hash and the table address. It closes in one cycle because the field parts of the hash come from C1 and the chains from each lane's value offset are formed in C2 beside the table read, with each chain's field number, wire type, value offset and next start already selected, so that the table output only picks one chain.
  
 -Passes are counted as follows, and PASSES adds them up. A pass takes up to LANES starts of one window. When lane i of a pass descends, the next pass is the replay, from the nested message's first byte. Otherwise, when the window holds more starts, the next pass begins at the first start not taken. A replay pass is counted even when the nested message starts in a later window and the pass issues no lane. A window with no start, or of a stopped record, takes one pass. A descent at depth 16 takes its replay pass, which stops the record.
-+Passes are counted as follows, and PASSES adds them up. A pass takes up to LANES starts of one window. When lane i of a pass descends, the next pass is the replay, from the nested message's first byte. Otherwise, when the window holds more starts, the next pass begins at the first start not taken. A replay pass is counted even when the nested message starts in a later window and the pass issues no lane. A window with no start, or of a stopped record, takes one pass. A descent at depth 16 takes its replay pass, which stops the record, and so does a field that ends beyond its enclosing message.
++Passes are counted as follows, and PASSES adds them up. A pass takes up to LANES starts of one window. When lane i of a pass descends, the next pass is the replay, from the nested message's first byte. Otherwise, when the window holds more starts, the next pass begins at the first start not taken. A replay pass is counted even when the nested message starts in a later window and the pass issues no lane. A window with no start, or of a stopped record, takes one pass. A descent at depth 16 takes its replay pass, which stops the record. After the length guard below has found an overrun, the record's passes still take their starts, but none of them descends.
  
  The record ends at its last window once every start has been taken. Its position must then equal the record length and the stack must be empty, or the record is malformed. A start with a failed decode, a descent at depth 16, a packing error, or a start beyond the record's last byte stops the record as malformed. The stopped record issues no more lanes but still ends at its last window.
  
-+The length guard stops a record whose field ends beyond its enclosing message. It works in C3, one cycle after the lane was issued, like a descent. Each issued lane keeps its next start and its group count after the pops ahead of it, so the end of its field as a record position and the end of the top group both come from registers, the first from the adder that also forms a push's end. Each lane below depth 0 compares the two, and a lane whose field ends beyond the top group's end is treated as a descent below 16 levels. It kills its own value and the lanes after it, the pass then in C2 is dropped, and its replay pass issues no lane, pushes nothing and stops the record. The stack entries are not written, and the record still ends as malformed at its last window.
-+
  A window sideband carries, with each pass, valid, record end, malformed and the stamp through C3, C4 and C5. A pass that is dropped by a descent loses its record end, which its replay carries instead.
  
++The length guard works one stage behind the lanes, so that neither loop sees it. In C3 each issued lane holds its field's end as a record position (field_end, from the adder that also gives a push its end) and the end of the top group that it saw (top_end), both kept nets that settle early from registers. A pass's fields follow one another, and a field that starts beyond a group's end cannot pop that group, so once one field of a pass ends beyond its top group every later field of the pass does too. The guard therefore compares only the last issued lane, when it lies below depth 0, and registers the result. By then the pass has acted, and a descent from it has made its replay. The flop holds until the record's end leaves C4, and meanwhile every lane in C3 belongs to that record and is stopped, so it neither extracts nor descends nor predicts a descent. When the end reaches C4 the flop marks it malformed on its way to C5 and clears, and the next record's lanes in C3 act again. The passes in between take their starts as usual, so PASSES does not depend on when the record's later windows arrive.
++
++=============== ================================= =========================================================
++Signal          Kind                              Function
++=============== ================================= =========================================================
++overrun_seen    tokenizer flop, reset to 0        Set when the last issued lane in C3 ends beyond its top group, held until the record's end leaves C4
++lane_stop       tokenizer output to every lane    overrun_seen while no record end is in C4. A lane in C3 with stop raised is not valid
++=============== ================================= =========================================================
++
  C3 and C4 lanes
+ ~~~~~~~~~~~~~~~
+ 

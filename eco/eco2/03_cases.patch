@@ -1,8 +1,8 @@
 diff --git a/model/generate_cases.py b/model/generate_cases.py
-index 6e27999..fdcbcdd 100644
+index 98c2cc5..357655d 100644
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
-@@ -801,6 +801,54 @@ def malformed():
+@@ -935,6 +935,71 @@ def malformed():
      bad(bytes_field(2, varint_field(1, 9) + tag(2, LENGTH) + b"\x06" + varint_field(1, 6)) + varint_field(1, 44)
          + varint_field(3, 7) + varint_field(1, 45))
  
@@ -54,11 +54,28 @@ index 6e27999..fdcbcdd 100644
 +                        if past:
 +                            case.record(chain(depth, small()) + small() + varint_field(3, 4242))
 +
++    # a descent at lane i and a field at a later lane j of the same pass that ends at or one byte past the message,
++    # so that with the overrun the nested message's value is not extracted
++    for descent in range(LANES - 1):
++        for lane in range(descent + 1, LANES):
++            for past in (0, 1):
++                ahead = b"".join(small() for _ in range(descent))
++                between = b"".join(small() for _ in range(lane - descent - 1))
++                body = rng.randbytes(rng.randrange(4))
++                content = ahead + bytes_field(2, varint_field(1, rng.randrange(1 << 14))) + between
++                content += tag(9, LENGTH) + varint(len(body) + past) + body
++                key = varint_field(3, 4242)
++                message = bytes_field(2, content)
++                assert len(key + message) <= WINDOW_BYTES
++                result = case.record(key + message + small() + key)
++                assert result.malformed == (past == 1)
++                assert (2 in result.values) == (past == 0)
++
      # wire types, field zero, length limit
      for wire in (3, 4, 6, 7):
          bad(head + tag(9, wire) + bytes(9))
 diff --git a/tests/README.rst b/tests/README.rst
-index 257a15a..e702bc0 100644
+index b58d5f8..cddd2af 100644
 --- a/tests/README.rst
 +++ b/tests/README.rst
 @@ -79,7 +79,7 @@ Run
@@ -66,20 +83,20 @@ index 257a15a..e702bc0 100644
  ``+case=commit_discard``                                                           Commit and discard on shared banks, every predicate operation, the absent-field rule, null in every slot, varints of every length
  ``+case=config +credit_hold=1``                                                    Remapping and response packets while the output is stalled for 2 µs
 -``+case=malformed``                                                                Every malformed rule, and a tag, length or value cut at every byte of the last beat
-+``+case=malformed``                                                                Every malformed rule, the length guard from every lane, and a tag, length or value cut at every byte of the last beat
++``+case=malformed``                                                                Every malformed rule, the length guard from every lane and after a descent, and a tag, length or value cut at every byte of the last beat
  ``+case=latency``                                                                  LATENCY_MAX exactly, on lone records with extra passes and descents, then the batch timeout
  ``+case=reset_core +reset=core +reset_at=packet``                                  Core reset in a flit burst, the packet ended by an error tail, every register read back, then reprogramming, then a core reset with the router stalled past the clear walk
  ``+case=reset_core +reset=core +seed=2``                                           Core reset with records in the pipeline and the framer idle, then the stalled core reset at another phase
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index b654823..5b5edfb 100644
+index 4430378..019b1c4 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -62,7 +62,7 @@ clustered      26080   26080 25        27079 28200  Fields averaging more than 8
+@@ -62,7 +62,7 @@ clustered      32480   32480 35        33496 34600  Fields averaging more than 8
  nested         420     420   5         1317  4144   Descents at a window's first byte, 2 to 4 levels ending on one byte, replays from the next window, empty messages, descents from every lane into offsets 16 to 38, one-field messages entered from every lane at the record end, up to sixteen levels of several fields
  commit_discard 1570    1342  15        2668  2451   Back-to-back records alternating commit and discard on columns 2 and 6, every predicate operation at its edges, absent compared columns under each group's absent-field bit set and clear, null on a present but disabled column in every slot and from every lane, varints of every length and decode in every lane, values sharing one bank, headers of every size at offsets 20 to 31
  config         408     408   92        671   408    Remapping between records, reads with no column and with two columns enabled, reserved and unmapped addresses, the absent-field bits written and read back, unknown opcodes
 -malformed      1255    1255  5         1477  1484   Every malformed rule, each followed by a good record, then a tag, length prefix or varint cut at every byte of the last beat, inside it or from the beat before, and whole values from the beat before that end at bytes 1 to 14 of the last beat
-+malformed      1711    1711  5         2319  5674   Every malformed rule, each followed by a good record, fields that end exactly at and one byte past their enclosing message from every lane at depths 1 to 16, then a tag, length prefix or varint cut at every byte of the last beat, inside it or from the beat before, and whole values from the beat before that end at bytes 1 to 14 of the last beat
++malformed      1725    1725  5         2333  5746   Every malformed rule, each followed by a good record, fields that end exactly at and one byte past their enclosing message from every lane at depths 1 to 16 and after a descent in the same pass, then a tag, length prefix or varint cut at every byte of the last beat, inside it or from the beat before, and whole values from the beat before that end at bytes 1 to 14 of the last beat
  latency        106     106   8         130   190    Records 40 idle cycles apart, with LATENCY_MAX of 7, 8, 8, 10, 9, 9 and 7, then a full batch of 32 back-to-back records and timed batches of 1 to 3 rows whose commits are 57.6 ns apart (one batch) or 83.5 ns apart (a batch each), and LATENCY_MAX of 7
  reset_core     522     522   65        830   690    Every register set, core reset in mid-traffic, every register and table entry read back, then reprogramming, then a second core reset with the router stalled and 300 records after it
  reset_fabric   101     101   49        234   n/a    Every register set, fabric reset in mid-traffic, every register and table entry read back
