@@ -7,7 +7,7 @@ What the patches change
 -----------------------
 
 - ECO 1, the absent-field rule. Four flops in the configuration unit take bits 19:16 of a PRED_CONTROL write and read back there, and reset to 0. In the predicate unit each slot of a compare operation also passes when its column is absent and its group's bit is set, one OR ahead of the AND over the slots.
-- ECO 2, the length guard. In C3 each issued lane compares its field's end, as a record position, with the end of the top group that it saw. A lane whose field ends beyond it is handled like a descent below 16 levels, so its replay pass issues nothing, pushes nothing and stops the record, and the lane and those after it are killed.
+- ECO 2, the length guard, in its first form. In C3 each issued lane compared its field's end, as a record position, with the end of the top group that it saw. A lane whose field ended beyond it was handled like a descent below 16 levels, so its replay pass issued nothing, pushed nothing and stopped the record, and the lane and those after it were killed. The registered form below replaces it.
 
 Results
 -------
@@ -40,8 +40,21 @@ The group count at 16 groups
 
 The first ECO 2 patch stopped the malformed case with the bench's assertion that the group count is one-hot. A refused push shifts the count up by one, and with 16 groups, every level ending on its own byte, the shift clears it. The frozen design has the same fault for a 17th descent below 16 such levels, which no case holds, since the malformed case's 17 levels all end on one byte. It is harmless outside simulation, because the record is stopped and the next one starts from an empty stack. ECO 2 keeps the top bit of the count for a refused push, two gates per lane.
 
+Registered guard
+----------------
+
+The first form put the 25-bit add and compare on the descent path, inside both loops, and its netlist edit needed three points on each lane's descent logic. The guard now compares only the last issued lane of a pass, from two kept nets of each lane, and registers the result in one flop, overrun_seen. Until the record's end leaves C4 the flop stops every lane in C3, and it marks that end malformed on its way to C5. The pass that held the overrun has acted by then, so the patches now say that parsing stops at the end of that pass, and the malformed case adds a descent followed in the same pass by an overrun.
+
+``make eco-function ECO=eco2 ECO_CHECKS=lock,design,bench`` at commit bc1020f gave lock N/A, design 14 of 14 and bench 16 of 16, with the same throughput figures as the base. The malformed case now holds 1,725 records and 5,746 passes, and its cases fail on the RTL of ECO 1:
+
+::
+
+    ECO 1 RTL, ECO 2 cases:  BENCH FAIL row 39 (packet with sequence 19, batch row 1) presence: expected 0x02, got 0x06 (at 947.307 ns, malformed)
+
+Coverage and mutants were not run on the registered form.
+
 What was not run
 ----------------
 
 - The lock check has nothing to compare in a copy, since the locked files are looked for beside the project's root. The copies take signoff/ unchanged from the commit.
-- Nothing after the RTL. No ECO netlist, database or GDS exists yet, and the frozen base database that the [frozen] table of ECO 1 starts from has not been built.
+- Nothing after synthesis. ECO 2's netlist edit was made and proved on synthesized netlists only (the record "ECO 2 netlist edit at synthesis"). No ECO database or GDS exists yet, and the frozen base database that the [frozen] table of ECO 1 starts from has not been built.

@@ -12,7 +12,7 @@ gds = "build/route/final.gds"
 [frozen]
 start = "../../eco1/src/build/route/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO 2 adds no flop, so the clock tree keeps every sink"
+reason = "ECO 2 adds one flop on the clock net of its C4 neighbour, so the tree keeps its cells and places, and that leaf gains one sink"
 
 # ECO ALLOWANCE
 # Up to 1.5% of the instances of the database the ECO starts from may move, counted against the synthesized cells.

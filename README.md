@@ -64,7 +64,7 @@ The two ECOs are kept as patches in eco/, so that the frozen design's RTL, model
 | constraints/ | SDC by mode (func, scan) |
 | flow/ | Synthesis settings, OpenROAD stages, layout pictures, hand-off views and the sign-off target |
 | scripts/ | Project checks that sign-off does not make, the grouping of failing setup endpoints, and the bump feed-point generator |
-| eco/ | ECO 1 and ECO 2 as patches on the frozen design, and the make fragment that applies them to a copy |
+| eco/ | ECO 1 and ECO 2 as patches on the frozen design, the make fragment that applies them to a copy, and ECO 2's netlist edit |
 | signoff/ | Sign-off configuration, locked limits, feed points and open items |
 | doc/ | Specification, interface, integration notes, design review |
 | runs/ | Table of runs and their records |
