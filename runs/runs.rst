@@ -316,3 +316,13 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - not routed
      - 167 gate clones instead of 317
      - descent_prediction.rst
+   * - ECO 2 hooks and netlist edit
+     - 0c6d57b, edit of 01b323b
+     - synthesis (4 threads), the edit on the synthesized netlist, equivalence
+     - 151.3 at synthesis without wires (base 176.6); guard flop +448.7
+     -
+     -
+     -
+     -
+     - 148,485 cells, 26,245.5 um2 synthesized with the hooks; the edit adds 167 cells
+     - eco2_netlist_edit.rst
