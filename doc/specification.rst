@@ -26,7 +26,7 @@ Macro channels
   Each pair of table SRAMs (16.72 x 42.0 um) and each pair of staging banks (8.36 x 33.6 um) faces its pins across an 18 um channel. A channel that wide keeps whole rows of standard cells with taps between the macros, and holds the lane's lookup logic close to the SRAM pins.
 
 Tokenizer loop
-  The carried offset selects each lane's start from the chain tables, one 32-to-1 select, and the start selects that field's hash parts and next start, a second. The pops against the stack top and the hash XOR follow, into the next pass's registers and the table address. The budget is 1,176 ps less 35 ps of uncertainty, the register's clock-to-output and setup, about 1,050 ps of logic and wire. ECO 2 adds a compare and one flop to this loop, so it keeps 60 ps of slack at SS.
+  The carried offset selects each lane's start from the chain tables, one 32-to-1 select, and the start selects that field's hash parts and next start, a second. The pops against the stack top and the hash XOR follow, into the next pass's registers and the table address. The budget is 1,176 ps less 35 ps of uncertainty, the register's clock-to-output and setup, about 1,050 ps of logic and wire. ECO 2 adds no logic to this loop. Its compare reads kept nets that settle early from the loop's registers and ends in a flop of its own (ECO hooks below).
 
 Automaton loop
   The table SRAM's clock-to-output is 218 ps and its setup 50 ps, 240 and 55 ps with the 10% derate of its typical-only view. With 35 ps of uncertainty, 846 ps remain for the tag compare of both ways, the first descending lane, the next-state select, the hash XOR, the replay address select and the wire between the lanes' channels and the tokenizer.
@@ -200,6 +200,24 @@ u_config.response_data[19:16] D takes the new flops under the read strobe
 u_core_reset.u_second         QN is the configuration unit's reset
 ============================= ================================================================
 
+ECO 2 nets
+----------
+
+Flat synthesis keeps the names of registers but renames or absorbs every combinational net, so the nets that ECO 2 must read carry the keep attribute in the base RTL. They add no logic. The netlist edit finds every other object it needs by a register's name.
+
+=================================== ======================== =================================================
+Object                              Kind                     Use in ECO 2
+=================================== ======================== =================================================
+u_tokenizer.g_replay[j].field_end   kept net, 25 bits a lane The lane's next start as a record position
+u_tokenizer.g_replay[j].top_end     kept net, 25 bits a lane End of the top group that the lane saw
+u_tokenizer.lane_count[j][0]        register                 The lane lies at depth 0
+u_tokenizer.lane_valid[j]           register                 The lane was issued, merged by synthesis with the lane's lookup_valid for some lanes
+g_lane[j].u_lane.lookup_valid       register                 Gated, so that a lane of a stopped record is not valid
+u_tokenizer.stage4_end              register                 A record end is in C4
+u_tokenizer.stage4_malformed        register                 Gated, so that the record end in C4 is marked malformed
+core_reset_n, fabric_in_core_n      synchronizer outputs     Reset of the guard's flop
+=================================== ======================== =================================================
+
 RTL freeze
 ----------
 
@@ -212,3 +230,4 @@ Changes since the freeze:
 - A refused descent on 16 groups keeps the group count one-hot, for a probe record that tripped the one-hot assertion (now in case=malformed). The record was already stopped as malformed, so only the assertion saw it.
 - The stages ahead of C2 stop on an early prediction of a descent instead of the replay decision, and the kept-copy selects follow the prediction too, for the clock-gate enables that missed by 473.6 ps after the tree and the automaton loop at placement (the run record "Descent prediction"). The prediction compares each lane's state and field with copies of up to eight descend entries (descend_tags). Function and latency are unchanged while the table holds at most eight descend entries, and the synthesized area grew by 2%.
 - Kept nets for the ECO 1 gate edit in the predicate and configuration units (ECO 1 nets above), because flat synthesis had renamed or absorbed every net that the edit must read. No logic is added. The flat netlist has 146,840 cells and 26,112 um2 against 148,218 cells and 26,214 um2 before, a difference that comes from mapping around the kept nets.
+- Each lane's field end and top group end carry the keep attribute (ECO 2 nets above), because ECO 2 is made on the netlist and no other net of the tokenizer survives synthesis by name. Function is unchanged.
