@@ -43,3 +43,55 @@ eco-sim: $(ECO_COPY)
 eco-function: $(ECO_COPY)
 	cd $(ECO_ROOT) && signoff run signoff/projector_$(ECO).toml --only $(ECO_CHECKS) --out build/signoff/function \
 	  -j $(SIGNOFF_CORES)
+
+# ECO LAYOUT
+# ECO 1 starts from the base's routed database and ECO 2 from ECO 1's. The copy keeps its own synthesis of the
+# patched RTL, which the equivalence check at its level reads, and its own scan chain listing.
+ECO_START_eco1 := build/route/final.odb
+ECO_START_eco2 := build/eco1/src/build/route/final.odb
+ECO_CHAINS_eco1 := build/flow/scan_chains.txt
+ECO_CHAINS_eco2 := build/eco1/src/build/flow/scan_chains.txt
+ECO_ROUTE = $(ECO_ROOT)/build/route
+ECO_THREADS := 14
+
+.PHONY: eco-route eco-report eco-signoff
+
+define eco_stage
+	@mkdir -p $(ECO_ROUTE)/logs
+	@start=$$(date +%s); \
+	cd $(ECO_ROOT) && env ROUTE_DIR=build/route $(2) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) $(1) \
+	  > build/route/logs/$(3).log 2>&1 || { tail -40 build/route/logs/$(3).log; echo "$(1) failed"; exit 1; }; \
+	echo "$(ECO) $(3) $$(( $$(date +%s) - start )) s"
+endef
+
+$(ECO_ROUTE)/14_detail_route.odb: $(ECO_COPY) $(ECO_START_$(ECO)) $(ECO_CHAINS_$(ECO))
+	$(call eco_stage,flow/eco_route.tcl,ECO_START=$(abspath $(ECO_START_$(ECO))) \
+	  ECO_START_CHAINS=$(abspath $(ECO_CHAINS_$(ECO))) ECO_CHAINS=build/flow/scan_chains.txt \
+	  ECO_EDIT=eco/$(ECO)/netlist.tcl,14_eco_route)
+
+$(ECO_ROUTE)/final.odb: $(ECO_ROUTE)/14_detail_route.odb
+	$(call eco_stage,flow/final.tcl,,15_final)
+
+$(ECO_ROUTE)/final.gds: $(ECO_ROUTE)/final.odb
+	cd $(ECO_ROOT) && $(PYTHON_EXE) flow/gds.py build/route/final.def build/route/final.gds build/route/final.png \
+	  > build/route/logs/17_gds.log 2>&1 || { tail -20 $(ECO_ROUTE)/logs/17_gds.log; exit 1; }
+
+$(ECO_ROUTE)/final_timing_%.txt: $(ECO_ROUTE)/final.odb
+	$(call eco_stage,flow/final_timing.tcl,TIMING_MODE=$*,16_timing_$*)
+
+eco-route: $(ECO_ROUTE)/final.gds $(ECO_ROUTE)/final_timing_func.txt $(ECO_ROUTE)/final_timing_scan.txt
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) synth
+
+# Instances added, removed, resized and moved against the allowance of 1.5% of the synthesized cells.
+eco-report: $(ECO_ROUTE)/final.odb
+	ECO_START=$(abspath $(ECO_START_$(ECO))) ECO_SYNTH=$(abspath build/flow/synth_stat.txt) \
+	  openroad -no_init -no_splash -exit -db $(ECO_ROUTE)/final.odb scripts/eco_report.tcl
+
+# The sign-off command and the own checks at the ECO's level, run from the copy.
+eco-signoff: eco-route
+	cd $(ECO_ROOT) && signoff run signoff/projector_$(ECO).toml --out build/signoff/projector_$(ECO) \
+	  -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) scan-test SCAN_DB=build/route/final.odb
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) xcheck
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) check-targets DB=build/route/final.odb
+	$(MAKE) --no-print-directory eco-report ECO=$(ECO)

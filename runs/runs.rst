@@ -336,3 +336,13 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      -
      - 148,485 cells, 26,245.5 um2 synthesized with the hooks; the edit adds 167 cells
      - eco2_netlist_edit.rst
+   * - clock-gate arrival trials
+     - 7676eb0 with three variants of flow/cts.tcl (not committed)
+     - clock tree (14 threads), from the placement of 7676eb0
+     - -364.9, -364.1 and -296.0 after the tree, against -294.5
+     - -136,555, -133,407 and -131,180 after the tree
+     - not timed
+     - not routed
+     - not routed
+     - as 7676eb0
+     - gate_clock_trials.rst
