@@ -346,3 +346,13 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - not routed
      - as 7676eb0
      - gate_clock_trials.rst
+   * - framer early reads, trial
+     - 44197ea (branch framer-rate, not merged)
+     - synthesis and global placement (4 threads)
+     - -147.3 / -26.3 at placement (loops -75.4, -58.6)
+     - -70,617 / -90.6
+     - not timed
+     - not routed
+     - not routed
+     - 155,866 cells, 27,216 um2 synthesized, 49.1% placed
+     - framer_early_reads.rst
