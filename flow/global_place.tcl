@@ -6,6 +6,29 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 
+# ECO NETS
+# The nets that the ECO edits read (the specification's ECO 1 and ECO 2 nets) keep their names only while the buffer
+# that synthesis put behind some of them stays, so those buffers are kept out of the removal below and of later
+# repairs.
+set eco_nets {u_predicate.slot_absent* u_config.pred_control_* u_config.register_read u_tokenizer.g_replay*.field_end*
+  u_tokenizer.g_replay*.top_end*}
+set eco_buffers 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [string map {\\ {}} [$net getName]]
+  set hook 0
+  foreach pattern $eco_nets {
+    if {[string match $pattern $name]} {
+      set hook 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$hook && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    [$driver getInst] setDoNotTouch 1
+    incr eco_buffers
+  }
+}
+puts "Buffers kept for the ECO nets: $eco_buffers"
+
 # BUFFERS
 # Synthesis buffers were sized without wires, so they are taken out and the nets buffered again after placement.
 # scan_en is freed only while ports and nets are buffered, so that it gets a buffer tree like any other net. Its timing
