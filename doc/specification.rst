@@ -20,7 +20,7 @@ Sizes and margins
 -----------------
 
 Outline
-  The outline is a 3:2 rectangle with its long side east-west: a core of 314.82 x 208.44 um (5,830 sites by 772 rows) inside a die of 319.14 x 212.76 um (67,900 um2). It was derived again for the RTL with the C1B chain tables and the descent prediction, from the run of 7676eb0 after its clock tree, setup and hold repair and scan hold repair (the run record "First route of the descent prediction"), where cells, taps and buffers took 22,836 um2 and the macros 7,865 um2. At 46% that needs a die of 69,000 um2, above the 68,000 um2 that the specification allows, so the outline is the largest 3:2 die within that limit, and the same design fills 46.8% of its core. The one-point tolerance thus leaves about 150 um2 for the buffers of global routing and for any later RTL change, and an RTL change that adds area must give back as much elsewhere. The earlier outline, fixed at RTL freeze from the first full pass, was a core of 305.532 x 202.23 um in a die of 309.852 x 206.55 um.
+  The outline is a 3:2 rectangle with its long side east-west: a core of 314.874 x 208.71 um (5,831 sites by 773 rows) inside a die of 319.194 x 213.03 um (67,998 um2, an aspect of 1.498). It was derived again for the RTL with the C1B chain tables and the descent prediction, from the run of 7676eb0 after its clock tree, setup and hold repair and scan hold repair (the run record "First route of the descent prediction"), where cells, taps and buffers took 22,836 um2 and the macros 7,865 um2. At 46% that needs a die of 69,000 um2, above the 68,000 um2 that the specification allows, so the outline is the largest 3:2 die within that limit whose row count is 8n + 5, which keeps the north macros on the M4 track grid and flush with the core edge. The same design fills 46.7% of its core. The one-point tolerance thus leaves about 150 um2 for the buffers of global routing and for any later RTL change, and an RTL change that adds area must give back as much elsewhere. The earlier outline, fixed at RTL freeze from the first full pass, was a core of 305.532 x 202.23 um in a die of 309.852 x 206.55 um.
 
 Macro channels
   Each pair of table SRAMs (16.72 x 42.0 um) and each pair of staging banks (8.36 x 33.6 um) faces its pins across an 18 um channel. A channel that wide keeps whole rows of standard cells with taps between the macros, and holds the lane's lookup logic close to the SRAM pins.

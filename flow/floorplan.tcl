@@ -30,7 +30,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 
-# The outline was fixed at RTL freeze from the first routed run, whose design reached 46% of this core. The row count
+# The outline follows the area of the routed design at the die limit (the specification's outline). The row count
 # is 8n + 5, so the macros stay on the row grid with their M4 pins on track (every 8 rows) and still reach the north
 # edge within 0.39 um (SRAM) and 0.15 um (register file).
 set rows $core_rows

@@ -13,8 +13,8 @@ set build_dir build/flow
 
 # FLOORPLAN
 set die_aspect 1.5
-set core_rows 772                ;# 208.44 um
-set core_sites 5830              ;# 314.82 um, a die of 319.14 x 212.76 um
+set core_rows 773                ;# 208.71 um
+set core_sites 5831              ;# 314.874 um, a die of 319.194 x 213.03 um
 set core_margin 2.16             ;# 8 rows and 40 sites
 set macro_halo 2.0
 set channel_width 18.2           ;# between the two macros of a pair, leaving rows of 14 um inside the halos

@@ -42,4 +42,4 @@ The 2,164 hold buffers sit on register-to-register copies between gated stages, 
 Outline
 -------
 
-With every buffer of the tree and the repairs in, the design took 22,836 um2 of cells and taps and 7,865 um2 of macros, 49.7% of the old core of 61,788 um2 (scripts/check_targets.tcl on the scan-hold database). SLVT was 10.3% of cells. At 46% a 3:2 die would be 69,000 um2, above the specification's limit of 68,000 um2. The outline is now the largest 3:2 die within the limit, 319.14 x 212.76 um (a core of 5,830 sites by 772 rows), where this design fills 46.8%. Global routing adds its own slew and hold buffers, and the framer's early reads (the record "Framer early reads, trial") would add about 1,000 um2, so the area has almost no room left.
+With every buffer of the tree and the repairs in, the design took 22,836 um2 of cells and taps and 7,865 um2 of macros, 49.7% of the old core of 61,788 um2 (scripts/check_targets.tcl on the scan-hold database). SLVT was 10.3% of cells. At 46% a 3:2 die would be 69,000 um2, above the specification's limit of 68,000 um2. The outline is now the largest 3:2 die within the limit whose row count keeps the north macros on the track grid at the core edge (8n + 5 rows), 319.194 x 213.03 um (a core of 5,831 sites by 773 rows, 67,998 um2), where this design fills 46.7%. A first choice of 772 rows put the north staging banks 2.04 um off the core edge, which the floorplan check caught on the landing check. Global routing adds its own slew and hold buffers, and the framer's early reads (the record "Framer early reads, trial") would add about 1,000 um2, so the area has almost no room left.
