@@ -83,11 +83,15 @@ foreach inst $new_insts {
     $load connect $own_output
   }
   [$inst findITerm SI] connect $output
-  set index [lsearch -exact $chains "  [$nearest getName]"]
+  # The listing names flops without the database's escapes before bus brackets.
+  set index [lsearch -exact $chains "  [string map {\\ {}} [$nearest getName]]"]
   if {$index < 0} {
     error "[$nearest getName] is in no chain of $::env(ECO_START_CHAINS)"
   }
-  set chains [linsert $chains [expr {$index + 1}] "  [$inst getName]"]
+  set chains [linsert $chains [expr {$index + 1}] "  [string map {\\ {}} [$inst getName]]"]
+  for {set header $index} {![string match "chain *" [lindex $chains $header]]} {incr header -1} {}
+  lassign [lindex $chains $header] word chain clock count
+  lset chains $header "chain $chain $clock [expr {$count + 1}]"
   puts "[$inst getName] joins the chain behind [$nearest getName]"
 }
 set out [open $chain_file w]
