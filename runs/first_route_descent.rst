@@ -43,3 +43,26 @@ Outline
 -------
 
 With every buffer of the tree and the repairs in, the design took 22,836 um2 of cells and taps and 7,865 um2 of macros, 49.7% of the old core of 61,788 um2 (scripts/check_targets.tcl on the scan-hold database). SLVT was 10.3% of cells. At 46% a 3:2 die would be 69,000 um2, above the specification's limit of 68,000 um2. The outline is now the largest 3:2 die within the limit whose row count keeps the north macros on the track grid at the core edge (8n + 5 rows), 319.194 x 213.03 um (a core of 5,831 sites by 773 rows, 67,998 um2), where this design fills 46.7%. A first choice of 772 rows put the north staging banks 2.04 um off the core edge, which the floorplan check caught on the landing check. Global routing adds its own slew and hold buffers, and the framer's early reads (the record "Framer early reads, trial") would add about 1,000 um2, so the area has almost no room left.
+
+Global routing
+--------------
+
+Global routing (flow/global_route.tcl) did not converge on this database. Pin access took a minute, and the router then spent 50 extra iterations on overflow without clearing it, gave up the non-default rule of the core_clk root net and started another 50:
+
+::
+
+    M2         Horizontal    2004643        956025          52.31%
+    M3         Vertical      2603169       1481407          43.09%
+    M4         Horizontal    2002183       1503583          24.90%
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 50/50
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_core_clk_regs
+    [INFO GRT-0102] Start extra iteration 10/50
+
+The second round was still running when this record was written, over two and a half hours into the stage, and the router prints its overflow figures only at the end, so the size and place of the overflow are not known. The layer adjustments (half of M2, 40% of M3 held back) were judged on a placement at 0.56 without clock trees or hold buffers (the record "Placement density, routing resources and grid rule breaks"), where they routed without overflow. This database has the trees, 2,164 hold buffers and a core filled to 49.7%. Detailed routing was not reached.
+
+What follows
+------------
+
+- The next run routes the current base on the new outline, 6% more core, with the global router's congestion report written at every stage, and judges the adjustments on its map before detailed routing.
+- The hold buffers on the gated stage copies, about 600 um2, are the largest item that the repairs add, and with the outline at the die limit they decide whether the routed design stays within one point of 46%.

@@ -356,3 +356,23 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - not routed
      - 155,866 cells, 27,216 um2 synthesized, 49.1% placed
      - framer_early_reads.rst
+   * - first route of the descent prediction
+     - 7676eb0, flow of 89e2b0b
+     - setup and hold repair after the tree, scan hold repair, global routing (14 threads); global routing had not converged at landing
+     - -55.97 / -43.0 after setup and hold repair
+     - -10,701 core and fabric after repair
+     - +9.06 func, +10.0 scan, after repair
+     - overflow through 50 extra iterations of global routing
+     - not routed
+     - 22,836 um2 cells, 7,865 um2 macros, 49.7% of the old core
+     - first_route_descent.rst
+   * - ECO layout stage, trial on a placed base
+     - 48a41d9 placement, ECO edits of eco/eco1 and eco/eco2
+     - netlist edits, scan stitching and legalization of the new cells (4 threads)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 37 and 167 instances added, none moved
+     - eco_layout_trial.rst
