@@ -203,20 +203,7 @@ u_core_reset.u_second         QN is the configuration unit's reset
 ECO 2 nets
 ----------
 
-Flat synthesis keeps the names of registers but renames or absorbs every combinational net, so the nets that ECO 2 must read carry the keep attribute in the base RTL. They add no logic. The netlist edit finds every other object it needs by a register's name.
-
-=================================== ======================== =================================================
-Object                              Kind                     Use in ECO 2
-=================================== ======================== =================================================
-u_tokenizer.g_replay[j].field_end   kept net, 25 bits a lane The lane's next start as a record position
-u_tokenizer.g_replay[j].top_end     kept net, 25 bits a lane End of the top group that the lane saw
-u_tokenizer.lane_count[j][0]        register                 The lane lies at depth 0
-u_tokenizer.lane_valid[j]           register                 The lane was issued, merged by synthesis with the lane's lookup_valid for some lanes
-g_lane[j].u_lane.lookup_valid       register                 Gated, so that a lane of a stopped record is not valid
-u_tokenizer.stage4_end              register                 A record end is in C4
-u_tokenizer.stage4_malformed        register                 Gated, so that the record end in C4 is marked malformed
-core_reset_n, fabric_in_core_n      synchronizer outputs     Reset of the guard's flop
-=================================== ======================== =================================================
+ECO 2 has no kept nets in the base. Keeping each lane's field end and top group end as named nets (u_tokenizer.g_replay[j].field_end and top_end) let the netlist edit compare them directly, but it fixed the structure of the push compare in the tokenizer loop, and the loops lost 26 to 40 ps at placement (the run record "ECO 2 nets in the tokenizer loop"). The edit must therefore build the field end and the top group end from registers (lane_next, kept_window, lane_count and group_end) next to its compare.
 
 RTL freeze
 ----------
@@ -230,4 +217,3 @@ Changes since the freeze:
 - A refused descent on 16 groups keeps the group count one-hot, for a probe record that tripped the one-hot assertion (now in case=malformed). The record was already stopped as malformed, so only the assertion saw it.
 - The stages ahead of C2 stop on an early prediction of a descent instead of the replay decision, and the kept-copy selects follow the prediction too, for the clock-gate enables that missed by 473.6 ps after the tree and the automaton loop at placement (the run record "Descent prediction"). The prediction compares each lane's state and field with copies of up to eight descend entries (descend_tags). Function and latency are unchanged while the table holds at most eight descend entries, and the synthesized area grew by 2%.
 - Kept nets for the ECO 1 gate edit in the predicate and configuration units (ECO 1 nets above), because flat synthesis had renamed or absorbed every net that the edit must read. No logic is added. The flat netlist has 146,840 cells and 26,112 um2 against 148,218 cells and 26,214 um2 before, a difference that comes from mapping around the kept nets.
-- Each lane's field end and top group end carry the keep attribute (ECO 2 nets above), because ECO 2 is made on the netlist and no other net of the tokenizer survives synthesis by name. Function is unchanged.

@@ -7,11 +7,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $dont_use
 
 # ECO NETS
-# The nets that the ECO edits read (the specification's ECO 1 and ECO 2 nets) keep their names only while the buffer
+# The nets that the ECO 1 edit reads (the specification's ECO 1 nets) keep their names only while the buffer
 # that synthesis put behind some of them stays, so those buffers are kept out of the removal below and of later
 # repairs.
-set eco_nets {u_predicate.slot_absent* u_config.pred_control_* u_config.register_read u_tokenizer.g_replay*.field_end*
-  u_tokenizer.g_replay*.top_end*}
+set eco_nets {u_predicate.slot_absent* u_config.pred_control_* u_config.register_read}
 set eco_buffers 0
 foreach net [[ord::get_db_block] getNets] {
   set name [string map {\\ {}} [$net getName]]

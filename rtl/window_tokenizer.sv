@@ -400,11 +400,7 @@ module window_tokenizer
     logic [7:0]        view_parent [LANES + 1];
     logic [4:0]        depth;
 
-    // The field's end and the top group's end stay named nets, because the
-    // length guard of ECO 2 is added to the netlist and compares them there.
-    (* keep *)
     logic [24:0]       top_end;
-    (* keep *)
     logic [24:0]       field_end;      // next start as a record position
 
     for (genvar k = 0; k <= LANES; k++) begin : g_view

@@ -38,3 +38,5 @@ Not run
 -------
 
 Global and detailed routing of the touched nets, fill, timing of the edited netlist with a clock tree, and the sign-off at the ECO levels. The worst setup slack that the trial printed (-12,977 ps) comes from timing a database without clock trees with propagated clocks and means nothing. The equivalence of the edits is shown only at synthesis (the records "ECO 1 netlist edit on the synthesized base" and "ECO 2 netlist edit at synthesis").
+
+The base has since dropped the two kept nets of each lane that the ECO 2 edit reads (the record "ECO 2 nets in the tokenizer loop"), so that edit no longer applies to the current base and is to be rewritten.

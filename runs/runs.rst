@@ -376,3 +376,23 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - not routed
      - 37 and 167 instances added, none moved
      - eco_layout_trial.rst
+   * - base with the ECO nets, new outline
+     - 48a41d9
+     - synthesis, global placement, clock tree, setup and hold repair (8 and 14 threads)
+     - -175.0 / -40.4 at placement (loops -79.9, -73.0, on cc35731); -528.8 after the tree; -135.2 after setup repair
+     - -75,158 at placement; -205,074 after the tree; -53,186 after setup repair
+     - not timed
+     - not routed
+     - not routed
+     - 149,089 cells synthesized, 44.5% placed
+     - eco2_nets_loop.rst
+   * - base without the ECO 2 nets, new outline
+     - cc35731 without the two keep attributes of window_tokenizer.sv
+     - synthesis and global placement (8 threads)
+     - -160.1 / -20.9 at placement (loops -53.5, -33.4)
+     - -57,099 / -87.5 at placement
+     - not timed
+     - not routed
+     - not routed
+     - 148,284 cells synthesized
+     - eco2_nets_loop.rst

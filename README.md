@@ -10,7 +10,7 @@ The picture shows the routed database of the second full pass, on the RTL of com
 
 The design is not signed off. The second full pass reached GDS with setup missed at SS and with the router stopped after its second iteration, and a whole sign-off run on it ended with `SIGNOFF FAIL projector (not signed off): 21 passed; failed: rtl; open: routing, drc, lvs, slack, clocks, electrical` (the run record "Second full pass to GDS"). Function, gate-level simulation, mutants, equivalence, the rtl comparison, crossings, structure, size, placement, grid, macros, power, static drop, corners, parasitics, the constraint checks and the throughput goal passed, and hold is met in both modes at every corner. The rtl check failed only on a pending row from an earlier run, which is now removed. Setup, slew, clocks, routing, LVS and DRC stay open, each listed in signoff/pending. The run wrote its figures to runs/signoff.csv, which `signoff run --record` generates. Each figure names the run that gave it; runs/ has their records. The RTL was frozen at commit f87d02c, which both full passes used. Since then the tokenizer has the C1B chain tables, which took setup at placement from -526.8 to -203.4 ps for 4% more cell area, and which no routed run has yet seen (see the specification's RTL freeze section).
 
-No routed run has seen the current RTL yet. The stages ahead of the tokenizer stop on an early prediction of a descent: each lane compares its registered state and field with copies of up to eight descend entries, and the kept-copy selects follow the prediction too. The first run of this RTL past the tree (7676eb0, the run record "First route of the descent prediction") reached -55.97 ps on core_clk and -43.0 ps on fabric_clk after setup and hold repair, with hold repaired to +9.06 ps, so both clocks are within the 5% of the period that we require after the tree before detailed routing. Its global routing, on the old outline at 49.7% utilization, had not cleared its overflow after 50 extra iterations. The clock tree cannot give the gate enables more time (the run record "Clock-gate arrival trials"), and an exact prediction one stage earlier would need about 10,000 more cells. The outline is now derived from that run at the specification's die limit: 319.194 x 213.03 um, where the design fills 46.7% of the core. The base RTL also carries the nets that the two ECO edits read, and both edits are proved equivalent to their patched RTL at synthesis and were applied, stitched into the scan chains and legalized on a placed base (the run record "ECO layout stage on a placed base"). A framer that reads a batch's leading values ahead meets both sparse-column goals but adds about 1,000 um2, which the outline at the die limit does not leave, so those goals stay open (the run record "Framer early reads, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
+No routed run has seen the current RTL yet. The stages ahead of the tokenizer stop on an early prediction of a descent: each lane compares its registered state and field with copies of up to eight descend entries, and the kept-copy selects follow the prediction too. The first run of this RTL past the tree (7676eb0, the run record "First route of the descent prediction") reached -55.97 ps on core_clk and -43.0 ps on fabric_clk after setup and hold repair, with hold repaired to +9.06 ps, so both clocks are within the 5% of the period that we require after the tree before detailed routing. Its global routing, on the old outline at 49.7% utilization, had not cleared its overflow after 50 extra iterations. The clock tree cannot give the gate enables more time (the run record "Clock-gate arrival trials"), and an exact prediction one stage earlier would need about 10,000 more cells. The outline is now derived from that run at the specification's die limit: 319.194 x 213.03 um, where the design fills 46.7% of the core. The base RTL also carries the nets that the ECO 1 edit reads. Both ECO edits are proved equivalent to their patched RTL at synthesis and were applied, stitched into the scan chains and legalized on a placed base (the run record "ECO layout stage on a placed base"), but the two nets per lane that the ECO 2 edit read in the tokenizer cost the loops 26 to 40 ps at placement and are no longer kept, so that edit must be rewritten to start from registers (the run record "ECO 2 nets in the tokenizer loop"). A framer that reads a batch's leading values ahead meets both sparse-column goals but adds about 1,000 um2, which the outline at the die limit does not leave, so those goals stay open (the run record "Framer early reads, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
