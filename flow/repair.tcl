@@ -26,8 +26,9 @@ estimate_parasitics -placement
 # Sizing, SLVT swaps and buffering on the propagated tree, ahead of any hold buffer. On the chain-table tree this took
 # the worst slack from -418.0 to -150.4 ps in 140 passes (the record "Handshake and kept-window flag re-timed").
 # REPAIR_SETUP=0 leaves it out for a quick look at the tree.
-# On 7676eb0 the repair reached its best slack by pass 390 and gained nothing more through pass 660, so it stops at
-# pass 600. Its final phase then took the worst slack from -64.0 to -54.7 ps.
+# On 7676eb0 the repair reached its best slack by pass 390 and gained nothing more through pass 660, where it was
+# stopped by hand. With the bound of 600 iterations it ended on its own after pass 1,400, and its final phase then
+# took the worst slack from -64.0 to -54.7 ps.
 set repair_setup [expr {![info exists ::env(REPAIR_SETUP)] || $::env(REPAIR_SETUP)}]
 if {$repair_setup} {
   repair_timing -setup -repair_tns 100 -skip_last_gasp -max_iterations 600 -verbose

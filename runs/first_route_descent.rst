@@ -1,12 +1,12 @@
 First route of the descent prediction
 =====================================
 
-This is the first run of the current RTL past the clock tree: 7676eb0 (the descent prediction, with the C1B chain tables) on the flow of 89e2b0b, whose setup repair stops at pass 600. It started from the placement and tree of the record "Descent prediction" and ran ``make route`` on 14 threads. Its purpose was to judge the order of work's gate for detailed routing, and to derive the outline again from the routed design's area.
+This is the first run of the current RTL past the clock tree: 7676eb0 (the descent prediction, with the C1B chain tables) on the flow of 89e2b0b, whose setup repair is bounded at 600 iterations. It started from the placement and tree of the record "Descent prediction" and ran ``make route`` on 14 threads. Its purpose was to judge the order of work's gate for detailed routing, and to derive the outline again from the routed design's area.
 
 Repair after the tree
 ---------------------
 
-The repair stage (flow/repair.tcl) ran 5,712 s. Setup repair made no progress between passes 390 and 600, as before, but its final phase took the worst slack from -64.0 to -54.7 ps. Hold repair then found 4,512 endpoints and inserted 2,164 buffers, 2.0% of area, and legalization cost 1.3 ps:
+The repair stage (flow/repair.tcl) ran 5,712 s. Setup repair made no progress between passes 390 and 1,400, where it ended on its own under the bound, but its final phase took the worst slack from -64.0 to -54.7 ps. Hold repair then found 4,512 endpoints and inserted 2,164 buffers, 2.0% of area, and legalization cost 1.3 ps:
 
 ::
 
