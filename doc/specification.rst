@@ -26,7 +26,7 @@ Macro channels
   Each pair of table SRAMs (16.72 x 42.0 um) and each pair of staging banks (8.36 x 33.6 um) faces its pins across an 18 um channel. A channel that wide keeps whole rows of standard cells with taps between the macros, and holds the lane's lookup logic close to the SRAM pins.
 
 Tokenizer loop
-  The carried offset selects each lane's start from the chain tables, one 32-to-1 select, and the start selects that field's hash parts and next start, a second. The pops against the stack top and the hash XOR follow, into the next pass's registers and the table address. The budget is 1,176 ps less 35 ps of uncertainty, the register's clock-to-output and setup, about 1,050 ps of logic and wire. ECO 2 adds no logic to this loop. Its compare reads kept nets that settle early from the loop's registers and ends in a flop of its own (ECO hooks below).
+  The carried offset selects each lane's start from the chain tables, one 32-to-1 select, and the start selects that field's hash parts and next start, a second. The pops against the stack top and the hash XOR follow, into the next pass's registers and the table address. The budget is 1,176 ps less 35 ps of uncertainty, the register's clock-to-output and setup, about 1,050 ps of logic and wire. ECO 2 adds no gate to this loop. Its compare forms the field end and the top group end from the loop's registers and ends in a flop of its own, so the loop registers only gain one load each (ECO 2 nets below).
 
 Automaton loop
   The table SRAM's clock-to-output is 218 ps and its setup 50 ps, 240 and 55 ps with the 10% derate of its typical-only view. With 35 ps of uncertainty, 846 ps remain for the tag compare of both ways, the first descending lane, the next-state select, the hash XOR, the replay address select and the wire between the lanes' channels and the tokenizer.
@@ -203,7 +203,7 @@ u_core_reset.u_second         QN is the configuration unit's reset
 ECO 2 nets
 ----------
 
-ECO 2 has no kept nets in the base. Keeping each lane's field end and top group end as named nets (u_tokenizer.g_replay[j].field_end and top_end) let the netlist edit compare them directly, but it fixed the structure of the push compare in the tokenizer loop, and the loops lost 26 to 40 ps at placement (the run record "ECO 2 nets in the tokenizer loop"). The edit must therefore build the field end and the top group end from registers (lane_next, kept_window, lane_count and group_end) next to its compare.
+ECO 2 has no kept nets in the base. Keeping each lane's field end and top group end as named nets (u_tokenizer.g_replay[j].field_end and top_end) let the netlist edit compare them directly, but it fixed the structure of the push compare in the tokenizer loop, and the loops lost 26 to 40 ps at placement (the run record "ECO 2 nets in the tokenizer loop"). The edit therefore builds the field end and the top group end from registers (lane_valid, lane_next, kept_window, lane_count and group_end) beside its compare. It adds 503 instances, against the requirements' estimate of about 80 gates and one flop, because the top group must be selected from the 400 group_end bits and the field end needs two 20-bit adders (the run record "ECO 2 netlist edit at synthesis").
 
 RTL freeze
 ----------

@@ -336,6 +336,16 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      -
      - 148,485 cells, 26,245.5 um2 synthesized with the hooks; the edit adds 167 cells
      - eco2_netlist_edit.rst
+   * - ECO 2 netlist edit from registers
+     - 0e6538f with ECO 1's edit, reference 0e6538f with both RTL patches
+     - synthesis (3 threads), both edits on the synthesized netlist, equivalence (&cec and iprove)
+     - 150.1 at synthesis without wires (base with ECO 1's edit 150.1); guard flop +295.7
+     -
+     -
+     -
+     -
+     - 148,825 cells after both edits; ECO 2 adds 503 instances, 77.4 um2
+     - eco2_netlist_edit.rst
    * - clock-gate arrival trials
      - 7676eb0 with three variants of flow/cts.tcl (not committed)
      - clock tree (14 threads), from the placement of 7676eb0
