@@ -217,3 +217,4 @@ Changes since the freeze:
 - A refused descent on 16 groups keeps the group count one-hot, for a probe record that tripped the one-hot assertion (now in case=malformed). The record was already stopped as malformed, so only the assertion saw it.
 - The stages ahead of C2 stop on an early prediction of a descent instead of the replay decision, and the kept-copy selects follow the prediction too, for the clock-gate enables that missed by 473.6 ps after the tree and the automaton loop at placement (the run record "Descent prediction"). The prediction compares each lane's state and field with copies of up to eight descend entries (descend_tags). Function and latency are unchanged while the table holds at most eight descend entries, and the synthesized area grew by 2%.
 - Kept nets for the ECO 1 gate edit in the predicate and configuration units (ECO 1 nets above), because flat synthesis had renamed or absorbed every net that the edit must read. No logic is added. The flat netlist has 146,840 cells and 26,112 um2 against 148,218 cells and 26,214 um2 before, a difference that comes from mapping around the kept nets.
+- The status registers of the decoder's two stages, the chain tables and the tokenizer's kept copy (first, last, byte count, error and stamp) load through a clock gate of their own instead of a hold multiplexer, for the gate enables that missed by up to 488 ps after the tree on the new outline (the run records "Base on the new outline through global routing" and "Status registers behind their own gates"). Their multiplexers shared the enables' last gates and pulled them away from the window gates. Function and latency are unchanged.

@@ -123,14 +123,26 @@ module chain_tables
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The status registers load through a gate of their own, so that load
+  // drives clock-gate enables alone and is placed among the window gates
+  // rather than beside these registers' readers.
+  logic status_clk;
+
+  clock_gate u_status_gate (
+    .clk        (clk),
+    .enable     (load | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       window_first <= 1'b0;
       window_last <= 1'b0;
       window_bytes <= '0;
       window_error <= 1'b0;
       window_stamp <= '0;
-    end else if (load) begin
+    end else begin
       window_first <= decoded_first;
       window_last <= decoded_last;
       window_bytes <= decoded_bytes;

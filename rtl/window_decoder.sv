@@ -74,14 +74,26 @@ module window_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The status registers of both stages load through gates of their own, so
+  // that take_beat and decode_fire drive clock-gate enables alone and are
+  // placed among the data gates rather than beside these registers' readers.
+  logic held_status_clk;
+
+  clock_gate u_held_status_gate (
+    .clk        (clk),
+    .enable     (take_beat | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (held_status_clk)
+  );
+
+  always_ff @(posedge held_status_clk) begin
     if (!rst_n) begin
       held_bytes <= '0;
       held_last <= 1'b0;
       held_error <= 1'b0;
       held_stamp <= '0;
       held_first <= 1'b0;
-    end else if (take_beat) begin
+    end else begin
       held_bytes <= beat_bytes;
       held_last <= beat_last;
       held_error <= beat_error;
@@ -173,14 +185,23 @@ module window_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic window_status_clk;
+
+  clock_gate u_window_status_gate (
+    .clk        (clk),
+    .enable     (decode_fire | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (window_status_clk)
+  );
+
+  always_ff @(posedge window_status_clk) begin
     if (!rst_n) begin
       window_first <= 1'b0;
       window_last <= 1'b0;
       window_bytes <= '0;
       window_error <= 1'b0;
       window_stamp <= '0;
-    end else if (decode_fire) begin
+    end else begin
       window_first <= held_first;
       window_last <= held_last;
       window_bytes <= held_bytes;

@@ -784,13 +784,24 @@ module window_tokenizer
   assign pass_issued = replay | normal_formed;
   assign lookup_data = kept_data;
 
-  always_ff @(posedge clk) begin
+  // These load through a gate of their own, so that the take decision
+  // drives clock-gate enables alone (as in the chain tables).
+  logic kept_clk;
+
+  clock_gate u_kept_gate (
+    .clk        (clk),
+    .enable     (window_taken | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
     if (!rst_n) begin
       kept_window <= '0;
       kept_last <= 1'b0;
       kept_bytes <= '0;
       kept_stamp <= '0;
-    end else if (window_taken) begin
+    end else begin
       kept_window <= normal_window;
       kept_last <= window_last;
       kept_bytes <= window_bytes;

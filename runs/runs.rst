@@ -406,3 +406,43 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - not routed
      - 148,284 cells synthesized
      - eco2_nets_loop.rst
+   * - base on the new outline
+     - 0e6538f
+     - synthesis, placement, clock tree, setup and hold repair, scan hold repair (14 threads), global routing stopped by GRT-0183 in its incremental pass
+     - -156.1 at placement; -488.4 after the tree; -116.9 / -0.9 after repair; -599.1 on global-route parasitics before repair there
+     - -52,188 at placement; -253,632 after the tree; -40,047 after repair
+     - +8.4 after repair, +10.0 scan; -141.0 on global-route parasitics
+     - 0 after 31 extra iterations (67 minutes)
+     - not routed
+     - 30,619 um2 cells and macros, 46.6% of the core, 6,104 hold buffers
+     - base_new_outline.rst
+   * - timing-driven placement, net weight 5
+     - 0e6538f
+     - global placement (4 threads)
+     - -156.1, identical to the committed placement
+     - -52,188
+     -
+     -
+     -
+     -
+     - base_new_outline.rst
+   * - status registers behind their own gates, tables and tokenizer
+     - 51ba20a with chain_tables.sv and window_tokenizer.sv changed
+     - synthesis, placement, clock tree
+     - -148.0 at placement; -451.3 after the tree
+     - -67,878 at placement; -199,717 after the tree
+     -
+     -
+     -
+     - 147,726 cells, 26,201 um2 synthesized
+     - status_gates.rst
+   * - status registers behind their own gates, all four stages
+     - 51ba20a with the decoder changed too
+     - synthesis, placement, clock tree, setup and hold repair, scan hold repair
+     - -159.3 at placement; -467.6 after the tree; -93.7 / -10.0 after repair
+     - -68,087 at placement; -168,402 after the tree; -28,714 after repair
+     - +9.5 after repair, +10.0 scan
+     - not routed
+     - not routed
+     - 147,725 cells, 26,177 um2 synthesized; 30,783 um2 cells and macros after repair, 46.8%; 6,958 hold buffers
+     - status_gates.rst
