@@ -10,7 +10,7 @@ The picture shows the routed database of the second full pass, on the RTL of com
 
 The design is not signed off. The second full pass reached GDS with setup missed at SS and with the router stopped after its second iteration, and a whole sign-off run on it ended with `SIGNOFF FAIL projector (not signed off): 21 passed; failed: rtl; open: routing, drc, lvs, slack, clocks, electrical` (the run record "Second full pass to GDS"). Function, gate-level simulation, mutants, equivalence, the rtl comparison, crossings, structure, size, placement, grid, macros, power, static drop, corners, parasitics, the constraint checks and the throughput goal passed, and hold is met in both modes at every corner. The rtl check failed only on a pending row from an earlier run, which is now removed. Setup, slew, clocks, routing, LVS and DRC stay open, each listed in signoff/pending. The run wrote its figures to runs/signoff.csv, which `signoff run --record` generates. Each figure names the run that gave it; runs/ has their records. The RTL was frozen at commit f87d02c, which both full passes used. Since then the tokenizer has the C1B chain tables, which took setup at placement from -526.8 to -203.4 ps for 4% more cell area, and which no routed run has yet seen (see the specification's RTL freeze section).
 
-No routed run has seen the current RTL yet. The stages ahead of the tokenizer stop on an early prediction of a descent: each lane compares its registered state and field with copies of up to eight descend entries, and the kept-copy selects follow the prediction too. The first run of this RTL past the tree (7676eb0, the run record "First route of the descent prediction") reached -55.97 ps on core_clk and -43.0 ps on fabric_clk after setup and hold repair, with hold repaired to +9.06 ps, so both clocks are within the 5% of the period that we require after the tree before detailed routing. Its global routing, on the old outline at 49.7% utilization, had not cleared its overflow after 50 extra iterations. The clock tree cannot give the gate enables more time (the run record "Clock-gate arrival trials"), and an exact prediction one stage earlier would need about 10,000 more cells. The outline is now derived from that run at the specification's die limit: 319.194 x 213.03 um, where the design fills 46.7% of the core. The base RTL also carries the nets that the ECO 1 edit reads. Both ECO edits are proved equivalent to their patched RTL at synthesis and were applied, stitched into the scan chains and legalized on a placed base (the run record "ECO layout stage on a placed base"), but the two nets per lane that the ECO 2 edit read in the tokenizer cost the loops 26 to 40 ps at placement and are no longer kept, so that edit must be rewritten to start from registers (the run record "ECO 2 nets in the tokenizer loop"). A framer that reads a batch's leading values ahead meets both sparse-column goals but adds about 1,000 um2, which the outline at the die limit does not leave, so those goals stay open (the run record "Framer early reads, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
+No routed run has seen the current RTL yet. The stages ahead of the tokenizer stop on an early prediction of a descent, and the status registers of the decoder, the chain tables and the kept copy load through clock gates of their own, so that the window gates' enables are formed near the gates. On the outline at the specification's die limit (319.194 x 213.03 um), the current RTL reached -93.7 ps on core_clk and -10.0 ps on fabric_clk after setup and hold repair, with hold repaired to +9.5 ps and 46.8% of the core filled (the run record "Status registers behind their own gates"). That is outside the 5% of the period (58.8 ps) that we require after the tree before detailed routing. The worst paths are now the two one-cycle loops, the tokenizer loop into the carry and the automaton loop from the table SRAMs, whose cells the placer spreads over the middle band (the run record "Base on the new outline through global routing"). Global routing of the base before that change cleared its overflow after 31 extra iterations, then stopped with GRT-0183 on a gate clone's clock net in its incremental pass, and its timing on global-route parasitics read 482 ps worse than after repair, for reasons not yet read from its paths. The base RTL carries the nets that the ECO 1 edit reads. Both ECO edits are proved equivalent to their patched RTL at synthesis (the run records "ECO 1 netlist edit on the synthesized base" and "ECO 2 netlist edit at synthesis"). The ECO 2 edit now builds its values from registers, 503 instances against the requirements' estimate of about 80 gates, because the base keeps no tokenizer nets for it. A framer that reads a batch's leading values ahead meets both sparse-column goals but adds about 1,000 um2, which the outline at the die limit does not leave, so those goals stay open (the run record "Framer early reads, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,7 +64,7 @@ The two ECOs are kept as patches in eco/, so that the frozen design's RTL, model
 | constraints/ | SDC by mode (func, scan) |
 | flow/ | Synthesis settings, OpenROAD stages, layout pictures, hand-off views and the sign-off target |
 | scripts/ | Project checks that sign-off does not make, the grouping of failing setup endpoints, and the bump feed-point generator |
-| eco/ | ECO 1 and ECO 2 as patches on the frozen design, the make fragment that applies them to a copy, and ECO 2's netlist edit |
+| eco/ | ECO 1 and ECO 2 as patches on the frozen design, the make fragment that applies them to a copy, and both ECOs' netlist edits |
 | signoff/ | Sign-off configuration, locked limits, feed points and open items |
 | doc/ | Specification, interface, integration notes, design review |
 | runs/ | Table of runs and their records |
