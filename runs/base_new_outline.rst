@@ -101,7 +101,7 @@ Global routing (flow/global_route.tcl, with half of M2 and 40% of M3 held back) 
     [ERROR GRT-0183] Net clknet_0_u_tables.g_window\[20\].offset_clk_clone_2: heap underflow during 3D maze routing.
 
 - The failing net is the clock net of a chain-table gate clone, which carries the tree's double-spacing rule. The stage now takes the non-default rules off every net before routing (the record "Status registers behind their own gates" has the run that tried it).
-- Setup on global-route parasitics read 482 ps worse than after repair, and hold 149 ps worse. The stage did not reach its database, so the paths behind these figures were not read. The stage now prints the worst setup and hold path after the first route, so that the next run shows them.
+- Setup on global-route parasitics read 482 ps worse than after repair, and hold 149 ps worse. The stage did not reach its database, so the paths behind these figures were not read here. The stage now prints the worst setup and hold path after the first route, and the record "Status registers behind their own gates" reads them for the next RTL.
 
 The overflow sat in the middle of the die on the old outline as well. A diagnostic run of the global router on the repaired database of 7676eb0, with congestion allowed and a report every ten extra iterations, showed horizontal overflow only, in the band south of the keep-out between x = 100 and 160 um and y = 20 and 100 um, where the window bus and the lanes' byte selects run east over lanes 2 and 3:
 

@@ -446,3 +446,13 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - not routed
      - 147,725 cells, 26,177 um2 synthesized; 30,783 um2 cells and macros after repair, 46.8%; 6,958 hold buffers
      - status_gates.rst
+   * - global routing with the clock rules off, status-gate RTL
+     - 649d22f RTL, flow/global_route.tcl with non-default rules taken off and the ECO buffers freed for slew repair
+     - global routing, slew repair, hold repair on global-route parasitics (14 threads)
+     - -283.0 after the first route; -262.0 at the end of the stage
+     - -140,644 after the first route; -125,926 at the end
+     - -85.7 after the first route; -19.0 after hold repair (RSZ-0064)
+     - 0 after 13 minutes of global routing
+     - not routed; 101 pins over the slew limit
+     - 31,206 um2 cells and macros, 47.5% of the core
+     - status_gates.rst

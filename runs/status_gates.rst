@@ -79,8 +79,42 @@ cells and macros over the core         30,619 um2, 46.6%  30,783 um2, 46.8%
 
 The gate enables are no longer the worst class. What is left on core_clk is the two loops: the tokenizer loop from the chain tables' window_first into the carry, and the automaton loop from the table SRAMs into compare_field, lane_next and the table addresses.
 
+Global routing
+--------------
+
+The scan-hold database of this RTL went through the global routing stage, although setup misses the gate for detailed routing, to try the two fixes that the stage needed. The first try, with the non-default rules of the 999 clock nets that carried them taken off ahead of routing, cleared its overflow in 13 minutes (31 extra iterations and 67 minutes on 0e6538f with the rules), then stopped in the slew repair:
+
+::
+
+    Non-default rules taken off: 999 nets
+    [INFO GRT-0303] Global routing runtime = 00:13:35
+    worst slack max -282.99
+    worst slack min -85.71
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin '_143547_/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _084946_
+
+The dont-touch cell is one of the buffers kept for the ECO 1 nets. The stage now frees them during the slew repair, which only adds buffers ahead of them or resizes them, and marks them again after it. The second try ran the whole stage (4,362 s):
+
+::
+
+    [INFO RSZ-0038] Inserted 1010 buffers in 537 nets.
+    [INFO RSZ-0046] Found 2272 endpoints with hold violations.
+        final |       0 |       0 |            0 |    +0.8% | -19.027 | -35.606 | u_tokenizer.g_kept[1].hop_position[13]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    worst slack max -261.96
+    worst slack min -19.03
+    tns max -125926.60
+    Design area 31206 um^2 47% utilization.
+
+- Setup reads 168 ps worse on global-route parasitics than after repair. The worst path, from lane_value_offset into lane_next, has the same cells as after repair, but a NAND2x1 and a NOR2x1 that drive long wires take 164 and 103 ps, and the clock reaches the launching register 556 ps after the port, against about 460 ps on placement estimates.
+- The worst hold path before the hold repair, from u_decoder.window_data[32] to u_tables.window_data[32] at FF, is captured 60.7 ps after its gate's output, with a clock slew of 181.6 ps. That register hangs directly on the gated net of u_tables.g_window[4].u_gate.u_icg without a buffer, over a long wire. The gated nets whose sinks lie far from their gate cause both the hold misses and the clock slew that sign-off's clocks check saw in the second full pass.
+- 101 pins break the 320 ps slew limit at the end of the stage, up to 599 ps, because the hold buffers and their legalization came after the slew repair.
+- The design fills 47.5% of the core after global routing, half a point inside the 46% target's upper bound.
+
 What is open
 ------------
 
 - Setup after repair is 93.7 ps short on core_clk, against the 58.8 ps that the gate for detailed routing allows. The loops are the cause now, and this change does not address them.
 - The hold buffers grew by 854, to 1.7% of area. They sit on the copies between gated stages, as in the record "First route of the descent prediction".
+- After global routing, hold misses by 19.0 ps after repair, and 101 pins break the slew limit. The gated clock nets with distant sinks need a buffer tree of their own or clones close to those sinks, and the slew repair must follow the hold repair.
+- Detailed routing has not been run on the current RTL.
