@@ -40,7 +40,7 @@ worst decoder window gate enable after the tree  -426.2          -451.3         
 automaton loop (table output into lane_next)     -197.9          -217.1                   -182.6
 ================================================ =============== ======================= =======================
 
-The stages whose status registers were moved gained 140 to 350 ps at their gate enables. Removing the multiplexers also saved about 50 um2 of synthesized area. The worst endpoint after the tree is now one clone of an input-stage head gate, which the gate cloning at placement put far from its registers, and the decoder's window gates follow.
+The stages whose status registers were moved gained 140 to 350 ps at their gate enables. Removing the multiplexers also saved about 80 um2 of synthesized area. The worst endpoint after the tree is now one clone of an input-stage head gate, which the gate cloning at placement put far from its registers, and the decoder's window gates follow.
 
 Repair
 ------
