@@ -1,7 +1,10 @@
 source flow/settings.tcl
 set route_dir $::env(ROUTE_DIR)
 
-read_db $route_dir/14_detail_route.odb
+# The base reads the database of the repair on routed wires, an ECO the one of its own routing stage.
+set final_input [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "14_detail_route.odb"}]
+set final_drc [expr {[info exists ::env(FINAL_DRC)] ? $::env(FINAL_DRC) : "14_route_drc.rpt"}]
+read_db $route_dir/$final_input
 set block [ord::get_db_block]
 
 # DATABASE AND VIEWS
@@ -52,7 +55,7 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 set drc_count 0
-foreach line [split [read [open $route_dir/14_route_drc.rpt]] \n] {
+foreach line [split [read [open $route_dir/$final_drc]] \n] {
   if {[string match "violation type:*" [string trim $line]]} {
     incr drc_count
   }

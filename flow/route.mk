@@ -23,7 +23,7 @@ endef
 TREE_INPUTS := flow/settings.tcl flow/corners.tcl constraints/func.sdc
 
 .PHONY: cts route
-.PRECIOUS: $(ROUTE_STAMPS)/%.hash $(ROUTE_DIR)/final_timing_%.txt
+.PRECIOUS: $(ROUTE_STAMPS)/%.hash $(ROUTE_DIR)/14_detail_route.spef $(ROUTE_DIR)/final_timing_%.txt
 
 # CLOCK TREE
 cts: $(ROUTE_DIR)/12_scan_hold.odb
@@ -61,12 +61,27 @@ $(ROUTE_STAMPS)/detail_route.hash: $(ROUTE_DIR)/13_global_route.odb FORCE
 $(ROUTE_DIR)/14_detail_route.odb: $(ROUTE_STAMPS)/detail_route.hash
 	$(call route_stage,flow/detail_route.tcl,14_detail_route,DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS))
 
+# REPAIR ON ROUTED WIRES
+# Extraction of the routed database in a session of its own, then slew, setup and hold repair on its parasitics and
+# routing of the changed nets.
+$(ROUTE_STAMPS)/route_extract.hash: $(ROUTE_DIR)/14_detail_route.odb FORCE
+	$(call hash,$^ flow/route_extract.tcl flow/settings.tcl,)
+
+$(ROUTE_DIR)/14_detail_route.spef: $(ROUTE_STAMPS)/route_extract.hash
+	$(call route_stage,flow/route_extract.tcl,14_route_extract)
+
+$(ROUTE_STAMPS)/route_repair.hash: $(ROUTE_DIR)/14_detail_route.odb $(ROUTE_DIR)/14_detail_route.spef FORCE
+	$(call hash,$^ flow/route_repair.tcl $(TREE_INPUTS),)
+
+$(ROUTE_DIR)/14_route_repair.odb: $(ROUTE_STAMPS)/route_repair.hash
+	$(call route_stage,flow/route_repair.tcl,14_route_repair)
+
 # FINAL VIEWS AND REPORTS
-$(ROUTE_STAMPS)/final.hash: $(ROUTE_DIR)/14_detail_route.odb FORCE
+$(ROUTE_STAMPS)/final.hash: $(ROUTE_DIR)/14_route_repair.odb FORCE
 	$(call hash,$^ flow/final.tcl flow/settings.tcl,)
 
 $(ROUTE_DIR)/final.odb: $(ROUTE_STAMPS)/final.hash
-	$(call route_stage,flow/final.tcl,15_final)
+	$(call route_stage,flow/final.tcl,15_final,FINAL_DB=14_route_repair.odb FINAL_DRC=14_route_repair_drc.rpt)
 
 $(ROUTE_STAMPS)/final_timing_%.hash: $(ROUTE_DIR)/final.odb FORCE
 	$(call hash,$^ flow/final_timing.tcl scripts/clock_report.tcl constraints/$*.sdc $(TREE_INPUTS),)
