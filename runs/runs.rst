@@ -456,3 +456,23 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - not routed; 101 pins over the slew limit
      - 31,206 um2 cells and macros, 47.5% of the core
      - status_gates.rst
+   * - detailed routing of the status-gate RTL
+     - 649d22f RTL, global routing of cff3228, run at 21d29ea
+     - detailed routing (14 threads, no iteration cap), extraction, timing; sign-off's routing, DRC and LVS checks
+     - -421.9 / -16.1 routed
+     - -248,058 / -124.3
+     - -7.8 at SS, -27.4 at FF (95 endpoints)
+     - 0
+     - 0 router violations after 9 iterations (71 min); routing, DRC and LVS pass; 247 pins over the slew limit
+     - 23,099 um2 cells, 47.5%; SLVT 10.7%
+     - detail_route_status_gates.rst
+   * - repair on the routed wires
+     - the same, flow/route_repair.tcl of e337ced
+     - extraction, global route, slew, setup (sizing and Vt) and hold repair, detailed routing again (82 min)
+     - -326.0 / -3.4
+     - -136,915 / -9.7
+     - +16.6 at SS, -5.8 at FF (3 endpoints)
+     - 0
+     - 0 router violations after 6 iterations; 118 pins over the slew limit
+     - 23,168 um2 cells, 47.6%; SLVT 12.6%; 551 instances added, 3,741 resized
+     - detail_route_status_gates.rst

@@ -4,13 +4,13 @@ The projector is the schema-path field projector of the storage offload chip, on
 
 ![Floorplan of the routed design, standard cells coloured by unit](doc/images/floorplan.png)
 
-The picture shows the routed database of the second full pass, on the RTL of commit f87d02c, and is drawn by `make floorplan-image DB=build/route/final.odb OUT=doc/images/floorplan.png`. Standard cells take the colour of the unit in their instance path. Cells that synthesis named by number take the unit of the nearest register or macro that they feed, or else of the nearest one that drives them, so the colours of logic at the border between two units are approximate. Clock-tree, repair and hold buffers, taps and fill are grey and lie beneath the units. Port pins are marked outside the die edge, with the record stream on the west, the flit port between the staging banks on the east and the scan ports on the south. Wires are left out.
+The picture shows the repaired route of the current RTL (649d22f, repair stage of e337ced), and is drawn by `make floorplan-image DB=build/route/final.odb OUT=doc/images/floorplan.png`. Standard cells take the colour of the unit in their instance path. Cells that synthesis named by number take the unit of the nearest register or macro that they feed, or else of the nearest one that drives them, so the colours of logic at the border between two units are approximate. Clock-tree, repair and hold buffers, taps and fill are grey and lie beneath the units. Port pins are marked outside the die edge, with the record stream on the west, the flit port between the staging banks on the east and the scan ports on the south. Wires are left out.
 
 ## Targets and results
 
-The design is not signed off. The second full pass reached GDS with setup missed at SS and with the router stopped after its second iteration, and a whole sign-off run on it ended with `SIGNOFF FAIL projector (not signed off): 21 passed; failed: rtl; open: routing, drc, lvs, slack, clocks, electrical` (the run record "Second full pass to GDS"). Function, gate-level simulation, mutants, equivalence, the rtl comparison, crossings, structure, size, placement, grid, macros, power, static drop, corners, parasitics, the constraint checks and the throughput goal passed, and hold is met in both modes at every corner. The rtl check failed only on a pending row from an earlier run, which is now removed. Setup, slew, clocks, routing, LVS and DRC stay open, each listed in signoff/pending. The run wrote its figures to runs/signoff.csv, which `signoff run --record` generates. Each figure names the run that gave it; runs/ has their records. The RTL was frozen at commit f87d02c, which both full passes used. Since then the tokenizer has the C1B chain tables, which took setup at placement from -526.8 to -203.4 ps for 4% more cell area, and which no routed run has yet seen (see the specification's RTL freeze section).
+The design is not signed off. The current RTL (status registers behind their own clock gates, 649d22f) is routed to completion for the first time: the router stopped on its own after nine iterations with 0 violations, and a scripted repair stage on the routed database then repaired slew, setup and hold on the extracted wires and routed the changed nets again, once more to 0 violations (the run record "Detailed routing of the status-gate RTL"). A sign-off run of the layout, deck and timing checks on the repaired database (`signoff run signoff/projector.toml --only routing,drc,lvs,timing`, signoff 1.6d, at e337ced, called the sign-off run of the repaired route below) passed parasitics, corners, sdc, constrained and exceptions, and found nothing in LVS and DRC, which it failed only because their pending rows from the second full pass were still listed; those rows are now removed. Setup at SS still misses by 326.0 ps on core_clk, in the automaton loop from the lanes' compare_field into the tokenizer's lane_next, which is 25 cells deep and loses a further 114 ps to the register tree's spread; 112 pins break the slew limit at SS, most of them scan enables of clock-gate clones; hold misses by 5.8 ps at FF on 3 endpoints; 1,027 clock pins see more than the 60 ps of clock slew allowed at TT, up to 292.9 ps, on registers hung directly on gated clock nets far from their gate; and the routed core fills 47.6%, outside the 46% within one point that the specification sets. Each open class is listed in signoff/pending with its cause. No whole sign-off run has been made on this database yet, so the functional, logic, power and goal checks of the table below come from earlier runs, each named.
 
-No routed run has seen the current RTL yet. The stages ahead of the tokenizer stop on an early prediction of a descent, and the status registers of the decoder, the chain tables and the kept copy load through clock gates of their own, so that the window gates' enables are formed near the gates. On the outline at the specification's die limit (319.194 x 213.03 um), the current RTL reached -93.7 ps on core_clk and -10.0 ps on fabric_clk after setup and hold repair, with hold repaired to +9.5 ps and 46.8% of the core filled (the run record "Status registers behind their own gates"). That is outside the 5% of the period (58.8 ps) that we require after the tree before detailed routing. The worst paths are now the two one-cycle loops, the tokenizer loop into the carry and the automaton loop from the table SRAMs, whose cells the placer spreads over the middle band (the run record "Base on the new outline through global routing"). Global routing of the base before that change cleared its overflow after 31 extra iterations, then stopped with GRT-0183 on a gate clone's clock net in its incremental pass, and its timing on global-route parasitics read 482 ps worse than after repair, for reasons not yet read from its paths. The base RTL carries the nets that the ECO 1 edit reads. Both ECO edits are proved equivalent to their patched RTL at synthesis (the run records "ECO 1 netlist edit on the synthesized base" and "ECO 2 netlist edit at synthesis"). The ECO 2 edit now builds its values from registers, 503 instances against the requirements' estimate of about 80 gates, because the base keeps no tokenizer nets for it. A framer that reads a batch's leading values ahead meets both sparse-column goals but adds about 1,000 um2, which the outline at the die limit does not leave, so those goals stay open (the run record "Framer early reads, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
+The first sign-off of the routed design shows where the remaining work lies: the setup miss is structural (logic depth of the one-cycle automaton loop and the spread of the clock tree's leaves), not a matter of wiring, since sizing and Vt swaps on the routed wires took the worst slack only from -421.9 to -326.0 ps. The current RTL reached -93.7 ps on core_clk after setup and hold repair on placement estimates (the run record "Status registers behind their own gates"), so the routed wires cost about 230 ps more than the placement estimate, for reasons the routed record reads from its paths: weak drivers on long wires and a later clock on the gated subtrees. The base RTL carries the nets that the ECO 1 edit reads. Both ECO edits are proved equivalent to their patched RTL at synthesis (the run records "ECO 1 netlist edit on the synthesized base" and "ECO 2 netlist edit at synthesis"). The ECO 2 edit builds its values from registers, 503 instances against the requirements' estimate of about 80 gates, because the base keeps no tokenizer nets for it. A framer that reads a batch's leading values ahead meets both sparse-column goals but adds about 1,000 um2, which the outline at the die limit does not leave, so those goals stay open (the run record "Framer early reads, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -20,19 +20,19 @@ No routed run has seen the current RTL yet. The stages ahead of the tokenizer st
 | More than eight descend entries | reported | 500 windows per 1000 cycles for one-window records with a string, as the specification states | bench, case=clustered, on 7676eb0 |
 | Clustered fields | reported | 800.7 windows per 1000 cycles (799.8 on f87d02c) | bench, case=clustered, sign-off bench run on e7d1e54 |
 | Latency, acceptance to staging write | at most 10 cycles | 7 alone, 8 behind five starts or one descent (one less on f87d02c) | bench, case=latency, on e7d1e54 |
-| Setup, core_clk at SS | slack 0 or more | -721.2 ps, 1,702 endpoints miss | second full pass, sign-off slack |
-| Setup, fabric_clk at SS | slack 0 or more | -99.4 ps, 207 failing endpoints | second full pass, extracted, own timing report |
-| Hold at SS and FF | slack 0 or more | met in both modes at every corner; +10.1 ps at SS, +0.9 ps at FF in our report | second full pass, sign-off slack |
-| Scan mode (100 MHz) | slack 0 or more | setup +2,646.6 ps, hold as in function mode | second full pass, own timing report |
-| Clock insertion, core_clk at SS | reported | 406.7 / 507.7 / 603.4 ps (min, mean, max), skew 196.8 ps | second full pass, scripts/clock_report.tcl |
-| Slew at SS | at most 0.32 ns | 17 pins over, worst 0.348 ns | second full pass, sign-off electrical |
-| SLVT share | at most 28% of cells | 7.06% | second full pass, scripts/check_targets.tcl |
-| Utilization, routed | 46% within one point | 46.15% | second full pass, scripts/check_targets.tcl |
-| Detailed routing | no violation | 20,024 left after the router's second iteration; the routing check finds 19,244 markers and 2,311 shorts, no open net | second full pass, sign-off routing |
-| Keep-out clear, signals on M2 to M7 | no cell or M1 to M3 wire in it, no signal on M8 or M9 | none found | second full pass, scripts/check_targets.tcl |
+| Setup, core_clk at SS | slack 0 or more | -326.0 ps, 1,247 of 37,113 endpoints miss (-421.9 ps routed, before the repair); -26.9 ps at TT on 2 endpoints, met at FF | repaired route of 649d22f, sign-off run of the repaired route (slack) |
+| Setup, fabric_clk at SS | slack 0 or more | -3.4 ps, 6 endpoints, in the framer | repaired route of 649d22f, own timing report (flow/final_timing.tcl) |
+| Hold at SS and FF | slack 0 or more | +16.6 ps at SS; -5.8 ps at FF on 3 endpoints in function mode and 7 in scan mode | repaired route of 649d22f, sign-off run of the repaired route (slack) |
+| Scan mode (100 MHz) | slack 0 or more | setup +2,300.3 ps at SS; hold as in function mode, -5.8 ps at FF on 7 endpoints | repaired route of 649d22f, own timing report |
+| Clock insertion, core_clk at SS | reported | 501.1 / 537.3 / 646.7 ps (min, mean, max) at the registers, skew 145.7 ps; fabric_clk 259.7 / 272.1 / 290.5 ps | repaired route of 649d22f, scripts/clock_report.tcl |
+| Slew at SS | at most 0.32 ns | 112 pins over, worst 0.655 ns (75 at TT, 72 at FF) | repaired route of 649d22f, sign-off run of the repaired route (electrical) |
+| SLVT share | at most 28% of cells | 12.63% | repaired route of 649d22f, scripts/check_targets.tcl |
+| Utilization, routed | 46% within one point | 47.59%, missed (46.15% in the second full pass) | repaired route of 649d22f, scripts/check_targets.tcl |
+| Detailed routing | no violation | 0 after 9 router iterations, and 0 again after the repair stage; DRC and LVS pass | repaired route of 649d22f, sign-off run of the repaired route (drc, lvs) |
+| Keep-out clear, signals on M2 to M7 | no cell or M1 to M3 wire in it, no signal on M8 or M9 | none found | repaired route of 649d22f, scripts/check_targets.tcl |
 | Static IR drop | at most 3% per rail | 2.26% VDD, 2.37% VSS | second full pass, sign-off ir |
 | Scan shift through every chain | every flop shifts | 8 chains, 2,533 cycles, every flop probed | second full pass, scripts/scan_shift_test.py |
-| Cells | about 150,000 planned after trial synthesis, at most 300,000 | 148,218 synthesized at 7676eb0 (148,124 at f87d02c, 169,423 routed in the second full pass) | synthesis of 7676eb0; second full pass |
+| Cells | about 150,000 planned after trial synthesis, at most 300,000 | 147,725 synthesized at 649d22f, 173,904 routed after the repair stage (148,124 at f87d02c, 169,423 routed in the second full pass) | synthesis of 649d22f (record Status registers behind their own gates); repaired route of 649d22f |
 | Die area | at most 68,000 um2, 3:2, long side east-west | 319.194 x 213.03 um, 67,998 um2, at 46.7% of the core with the area of 7676eb0 after repair (both full passes used 309.852 x 206.55 um) | first route of the descent prediction |
 
 The tokenizer's structure set both one-cycle loops and the replay paths in both full passes. The run record "Setup paths of the second full pass" sorts their failing endpoints by cause, and "Tokenizer chain tables, trial at placement" records the restructure that followed: a first revision that cost 46% more cell area, and the second, now in the design. The design is flat, so flat timing across a hierarchy does not apply.
@@ -49,7 +49,7 @@ It runs `signoff run signoff/projector.toml --only lock,design,bench,mutants,cov
 
 `make signoff` rebuilds the design from a clean checkout to GDS and the hand-off views, then runs `signoff run signoff/projector.toml` and our own checks (scan shift simulation of every chain on the routed netlist, the four-state reset check, and the target check of utilization, SLVT share, keep-out and routing layers). It takes several hours, and detailed routing on 14 threads peaks at about 47 GB of memory, so a 48 GB machine needs some swap (the first full pass ran with 16 GB of it). It passes only when the sign-off command says SIGNOFF PASS and every own check passes. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, for a run that is committed as the record.
 
-Other targets: `make cases` regenerates the test cases from the reference model, `make sim CASE=name` runs one bench case, `make place` builds through placement, `make route` continues to the routed database and GDS (`DETAIL_ROUTE_ITERATIONS=N` stops the router after iteration N, counted from 0; the first full pass used 0 and the second 1), `make views` writes the hand-off views (abstract LEF, Liberty at three corners, netlist, SPEF, SDC), `make unit-stat` counts cells per unit, `make own-checks` runs our own checks on a database given as `DB=`, `make setup-groups DB=...` groups a database's failing setup endpoints by register (with `TIMING_SPEF=` for a routed one, `TIMING_TREE=1` for one with clock trees), and `make floorplan-image DB=... OUT=...` draws a placed or routed database with its cells coloured by unit.
+Other targets: `make cases` regenerates the test cases from the reference model, `make sim CASE=name` runs one bench case, `make place` builds through placement, `make route` continues to the routed database and GDS: detailed routing until the router stops on its own (`DETAIL_ROUTE_ITERATIONS=N` stops it after iteration N, counted from 0; the first full pass used 0 and the second 1), then a repair stage on the routed database (flow/route_extract.tcl and flow/route_repair.tcl: slew, setup by sizing and Vt swaps, and hold, on the extracted routes, then routing again), then extraction, timing reports and GDS, `make views` writes the hand-off views (abstract LEF, Liberty at three corners, netlist, SPEF, SDC), `make unit-stat` counts cells per unit, `make own-checks` runs our own checks on a database given as `DB=`, `make setup-groups DB=...` groups a database's failing setup endpoints by register (with `TIMING_SPEF=` for a routed one, `TIMING_TREE=1` for one with clock trees), and `make floorplan-image DB=... OUT=...` draws a placed or routed database with its cells coloured by unit.
 
 The two ECOs are kept as patches in eco/, so that the frozen design's RTL, model and tests stay as they are. ECO 1 adds the absent-field rule (four bits of PRED_CONTROL) and ECO 2, which lies on top of it, the length guard. `make eco-copy ECO=eco1` (or `eco2`) copies the committed project to build/eco1/src (or build/eco2/src), applies the patches of every level up to the one named, in order, and regenerates the cases from the patched model. `make eco-sim ECO=eco2 CASE=malformed` runs one bench case on the patched RTL (`PLUSARGS=` adds plusargs), and `make eco-function ECO=eco2` runs the sign-off function checks from the copy at the level projector_eco2 (`ECO_CHECKS=lock,design,bench` for a shorter run). Each level's sign-off configuration, signoff/projector_eco1.toml or signoff/projector_eco2.toml, is read from the copy, so its paths are relative to it. `make eco-route ECO=eco1` applies the ECO to the routed database that it starts from (the base's for ECO 1, ECO 1's for ECO 2) with eco/eco1/netlist.tcl and flow/eco_route.tcl: the new flops join the scan chain of the nearest flop on their clock net, only the new cells are legalized, and only the nets that the edit touched are routed again. It then writes the copy's GDS, timing reports and synthesis of the patched RTL. `make eco-report ECO=eco1` lists the instances added, removed, resized and moved against the allowance of 1.5% of the synthesized cells, and `make eco-signoff ECO=eco1` runs the sign-off command at the ECO's level and our own checks from the copy. The netlist edits are proved equivalent to the patched RTL at synthesis (the run records "ECO 1 netlist edit on the synthesized base" and "ECO 2 netlist edit at synthesis"). No routed database of the current base exists yet, so the layout stage has not run.
 
