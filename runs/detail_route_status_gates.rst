@@ -173,4 +173,12 @@ The clocks check now passes the port registers' arrival (the skid buffer's head[
     PASS  no signal wire or via on M1 to M3 over the 14 x 14 um keep-out (0 nets: )
     PASS  no signal net on M8 or M9 (0 nets: )
 
-The routed core is 47.6% full, 0.6 points over the specification's 46% within one point: the cells grew from 22,918 um2 after the repair at the tree (46.8%) by the slew buffers of global routing, the hold buffers at global routing and the 551 instances of the repair on the routed wires. The functional, logic, power, IR and goal checks were not part of this run. Its routing check was still working through its tiles when this record was written, so the routing check of the repaired database has no result here; the routing pending row is removed on the strength of the router's own count of 0 after the repair stage and of the routing check's pass on the database before the repair.
+The routed core is 47.6% full, 0.6 points over the specification's 46% within one point: the cells grew from 22,918 um2 after the repair at the tree (46.8%) by the slew buffers of global routing, the hold buffers at global routing and the 551 instances of the repair on the routed wires. The functional, logic, power, IR and goal checks were not part of this run. The routing check ended last:
+
+::
+
+    FAIL  routing      5 of 6 items passed, 4504 s
+            fail pending/*: nothing fails under the pending row projector:routing: remove the row
+    SIGNOFF FAIL projector (not signed off): 5 passed; failed: routing, drc, lvs; open: slack, clocks, electrical; not run: lock, design, bench, ...
+
+It found 0 opens among 175,233 signal nets, 0 shorts, 0 rule violations and no net above M7, and failed only on the pending row, which is removed with those of LVS and DRC.

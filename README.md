@@ -8,7 +8,7 @@ The picture shows the repaired route of the current RTL (649d22f, repair stage o
 
 ## Targets and results
 
-The design is not signed off. The current RTL (status registers behind their own clock gates, 649d22f) is routed to completion for the first time: the router stopped on its own after nine iterations with 0 violations, and a scripted repair stage on the routed database then repaired slew, setup and hold on the extracted wires and routed the changed nets again, once more to 0 violations (the run record "Detailed routing of the status-gate RTL"). A sign-off run of the layout, deck and timing checks on the repaired database (`signoff run signoff/projector.toml --only routing,drc,lvs,timing`, signoff 1.6d, at e337ced, called the sign-off run of the repaired route below) passed parasitics, corners, sdc, constrained and exceptions, and found nothing in LVS and DRC, which it failed only because their pending rows from the second full pass were still listed; those rows are now removed. Setup at SS still misses by 326.0 ps on core_clk, in the automaton loop from the lanes' compare_field into the tokenizer's lane_next, which is 25 cells deep and loses a further 114 ps to the register tree's spread; 112 pins break the slew limit at SS, most of them scan enables of clock-gate clones; hold misses by 5.8 ps at FF on 3 endpoints; 1,027 clock pins see more than the 60 ps of clock slew allowed at TT, up to 292.9 ps, on registers hung directly on gated clock nets far from their gate; and the routed core fills 47.6%, outside the 46% within one point that the specification sets. Each open class is listed in signoff/pending with its cause. No whole sign-off run has been made on this database yet, so the functional, logic, power and goal checks of the table below come from earlier runs, each named.
+The design is not signed off. The current RTL (status registers behind their own clock gates, 649d22f) is routed to completion for the first time: the router stopped on its own after nine iterations with 0 violations, and a scripted repair stage on the routed database then repaired slew, setup and hold on the extracted wires and routed the changed nets again, once more to 0 violations (the run record "Detailed routing of the status-gate RTL"). A sign-off run of the layout, deck and timing checks on the repaired database (`signoff run signoff/projector.toml --only routing,drc,lvs,timing`, signoff 1.6d, at e337ced, called the sign-off run of the repaired route below) passed parasitics, corners, sdc, constrained and exceptions, and found nothing in routing, LVS and DRC, which it failed only because their pending rows from the second full pass were still listed (`SIGNOFF FAIL projector (not signed off): 5 passed; failed: routing, drc, lvs; open: slack, clocks, electrical`); those rows are now removed. Setup at SS still misses by 326.0 ps on core_clk, in the automaton loop from the lanes' compare_field into the tokenizer's lane_next, which is 25 cells deep and loses a further 114 ps to the register tree's spread; 112 pins break the slew limit at SS, most of them scan enables of clock-gate clones; hold misses by 5.8 ps at FF on 3 endpoints; 1,027 clock pins see more than the 60 ps of clock slew allowed at TT, up to 292.9 ps, on registers hung directly on gated clock nets far from their gate; and the routed core fills 47.6%, outside the 46% within one point that the specification sets. Each open class is listed in signoff/pending with its cause. No whole sign-off run has been made on this database yet, so the functional, logic, power and goal checks of the table below come from earlier runs, each named.
 
 The first sign-off of the routed design shows where the remaining work lies: the setup miss is structural (logic depth of the one-cycle automaton loop and the spread of the clock tree's leaves), not a matter of wiring, since sizing and Vt swaps on the routed wires took the worst slack only from -421.9 to -326.0 ps. The current RTL reached -93.7 ps on core_clk after setup and hold repair on placement estimates (the run record "Status registers behind their own gates"), so the routed wires cost about 230 ps more than the placement estimate, for reasons the routed record reads from its paths: weak drivers on long wires and a later clock on the gated subtrees. The base RTL carries the nets that the ECO 1 edit reads. Both ECO edits are proved equivalent to their patched RTL at synthesis (the run records "ECO 1 netlist edit on the synthesized base" and "ECO 2 netlist edit at synthesis"). The ECO 2 edit builds its values from registers, 503 instances against the requirements' estimate of about 80 gates, because the base keeps no tokenizer nets for it. A framer that reads a batch's leading values ahead meets both sparse-column goals but adds about 1,000 um2, which the outline at the die limit does not leave, so those goals stay open (the run record "Framer early reads, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
 
@@ -28,7 +28,7 @@ The first sign-off of the routed design shows where the remaining work lies: the
 | Slew at SS | at most 0.32 ns | 112 pins over, worst 0.655 ns (75 at TT, 72 at FF) | repaired route of 649d22f, sign-off run of the repaired route (electrical) |
 | SLVT share | at most 28% of cells | 12.63% | repaired route of 649d22f, scripts/check_targets.tcl |
 | Utilization, routed | 46% within one point | 47.59%, missed (46.15% in the second full pass) | repaired route of 649d22f, scripts/check_targets.tcl |
-| Detailed routing | no violation | 0 after 9 router iterations, and 0 again after the repair stage; DRC and LVS pass | repaired route of 649d22f, sign-off run of the repaired route (drc, lvs) |
+| Detailed routing | no violation | 0 after 9 router iterations, and 0 again after the repair stage; the routing check finds no open, short or rule violation, and DRC and LVS pass | repaired route of 649d22f, sign-off run of the repaired route (routing, drc, lvs) |
 | Keep-out clear, signals on M2 to M7 | no cell or M1 to M3 wire in it, no signal on M8 or M9 | none found | repaired route of 649d22f, scripts/check_targets.tcl |
 | Static IR drop | at most 3% per rail | 2.26% VDD, 2.37% VSS | second full pass, sign-off ir |
 | Scan shift through every chain | every flop shifts | 8 chains, 2,533 cycles, every flop probed | second full pass, scripts/scan_shift_test.py |
