@@ -62,7 +62,7 @@
       "+case=clustered +drain=full +figure=clustered_windows_per_kcycle,sparse_windows_per_kcycle,sparse_one_bank_windows_per_kcycle,sparse_four_banks_windows_per_kcycle,collision_windows_per_kcycle,bucket_windows_per_kcycle,overflow_windows_per_kcycle",
       "+case=nested",
       "+case=commit_discard",
-      "+case=config +credit_hold=1",
+      "+case=config +credit_hold=1 +reset=fabric",
       "+case=malformed",
       "+case=latency",
       "+case=reset_core +reset=core +reset_at=packet",

@@ -43,7 +43,7 @@ First review
    * - R6
      - serious
      - A two-flop reset synchronizer lets up to three beats in after core_rst_n falls.
-     - Synchronizers assert at once and release on the clock, and s_axis_tready and noc_flit_valid are gated by them.
+     - Synchronizers assert at once and release on the clock. s_axis_tready is gated by the core reset's and noc_flit_valid by the fabric reset's, and each reset reaches the other domain through a two-flop synchronizer (X2, X3).
      - case=reset_core, case=reset_fabric
    * - R7
      - serious
@@ -208,3 +208,38 @@ The stages ahead of C2 used to stop on the replay decision, which comes from the
      - The text said that a prediction without a descent always leaves C2 idle, though further passes of the kept window still run.
      - Corrected.
      - Specification, C2 tokenize.
+
+Review of the reset crossings
+-----------------------------
+
+After the base was routed, cases were worked through the reset paths and the staging crossing, each reproduced on the bench before the change. The changes: each reset is used in the other clock domain only through a two-flop synchronizer of that domain's clock, the skid buffer keeps the configuration beats of a packet whose TLAST it has taken across a fabric reset, and the read pointer crosses from a copy that steps one row per fabric cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - X1
+     - serious
+     - An eight-beat configuration packet of SLOT_CONSTANT writes, with fabric_rst_n falling 0.37 ns after the edge that takes its TLAST. The skid buffer clears the two commands that wait for the configuration unit, so SLOT_CONSTANT 6 and 7 keep their old values and nothing marks the loss.
+     - The skid buffer keeps the configuration beats of a packet whose TLAST was taken, and a kept spare entry moves to the head.
+     - case=config with +reset=fabric, three reset times, each followed by a read-back of the eight registers.
+   * - X2
+     - serious
+     - fabric_rst_n falls 60 to 420 ps before the edge that takes a record's last beat. s_axis_tready falls at once, the decompressor's flop still sees it high at the end of the 470 ps output path and counts the beat, and the block then drops the next record whole as the rest of a cut packet. At a packet's first beat, mid-record bytes are parsed as a new record.
+     - The core side takes the fabric reset through a core_clk synchronizer, so s_axis_tready and the block's own decisions change on the same edge.
+     - case=reset_fabric, with a decompressor model that decides on s_axis_tready 470 ps before the edge, at four reset times and both beat positions.
+   * - X3
+     - serious
+     - A reset's asynchronous assertion used as data: config_valid carried the fabric reset into the configuration unit's take, which loads registers that the fabric reset does not clear, and one framer flop sampled the asynchronously asserting core reset and drove the flush of many registers in the same cycle.
+     - Each reset is used in the other domain only through a two-flop synchronizer of that domain's clock. The core's own accept leaves out the core reset, which gates only the port.
+     - Assertions that take and the framer's flush hold from the falling edge to the next rising edge, with resets falling in the second half of a cycle in case=config and case=reset_core. The framer's single flop is a metastability hazard that a zero-delay simulation does not show.
+   * - X4
+     - moderate
+     - The read pointer's Gray code changed by a whole batch at a batch tail (0x00 to 0x30 for 32 rows), so the core could hold a value 31 rows off for a cycle. Only the unstated margin between the hold at 112 rows and the 128-row depth absorbed the extra beat that this let in.
+     - A copy of the read pointer steps one row per fabric cycle and crosses in Gray code. A reset clears it at once.
+     - An assertion in the framer that the Gray code changes by at most one bit per cycle, in every bench run with batches of more than one row.

@@ -9,6 +9,7 @@ Neighbours and resets
 - fabric_rst_n is the network's reset for this port. It must reset the router's input port that faces the projector at the same time, so that the projector's credit counter (NOC_CREDITS after reset) and the router's free buffers restart together. A router that kept its flits across the reset would return credits for them, and the counter would then exceed the buffer.
 - NOC_CREDITS must equal the depth of that router input buffer, in flits. It is 8 in the delivered netlist.
 - core_rst_n must also reset the decompressor's output stage, and the decompressor must restart at a record boundary. s_axis_tready falls in the cycle the reset arrives, because it is gated by a synchronizer that asserts asynchronously, so a decompressor left running could disagree with the block on whether its last beat was taken.
+- fabric_rst_n need not reset the decompressor. The core side takes it through a core_clk synchronizer, so at a fabric reset s_axis_tready changes only on core_clk edges, and a decompressor that keeps running agrees with the block on every beat. The edges at which each side acts on the other domain's reset are given in the interface document (Projector interface, Resets).
 - Each reset pulse must last at least 8 cycles of each clock.
 
 Ports and budgets

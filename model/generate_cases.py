@@ -228,7 +228,7 @@ class Case:
         elif descends:
             self.tags_overflow = True
 
-    def reset(self, kind, stall=False):
+    def reset(self, kind, stall=False, idle=False):
         self.close_segment()
         self.rows.append(RESET_POINT)
         self.pending_flags |= FLAG_RESET | stall * FLAG_STALL
@@ -236,8 +236,14 @@ class Case:
             self.model.core_reset()
             self.tags = {}
             self.tags_overflow = False
-        else:
+        elif not idle:
+            # Only records in flight make the counters unknown.
             self.model.fabric_reset()
+
+    def reset_delay(self, line, sixty_fourths):
+        # The next reset falls this many 64ths of a core cycle after the edge that takes the line.
+        assert 0 < sixty_fourths < 256 and self.lines[line][6:8] == "00"
+        self.lines[line] = self.lines[line][:6] + f"{sixty_fourths:02x}" + self.lines[line][8:]
 
     def sync(self):
         # The bench holds the next beat until every row ahead of it has left and the output is idle.
@@ -783,6 +789,28 @@ def commit_discard():
 
 
 # 5 CONFIGURATION
+def configuration_resets(case):
+    # The unit takes a command every second cycle behind the two-entry skid buffer, so the last two commands of an
+    # eight-beat packet still wait when its last beat is taken. The first packet holds commands of opcode 0, and its
+    # fabric reset falls in the second half of the cycle in which the seventh is taken. The others write constants
+    # that no earlier write used, with the reset 20 64ths of a cycle (0.37 ns) after the last beat's edge and one and
+    # two cycles later.
+    rng = random.Random(22)
+    used = set()
+    for sixty_fourths, writes in ((52, False), (20, True), (84, True), (148, True)):
+        commands = [command(0)] * 8
+        if writes:
+            constants = [rng.getrandbits(64) for _ in range(8)]
+            assert not used & set(constants)
+            used |= set(constants)
+            commands = [reg_write(SLOT_CONSTANT + slot, constant) for slot, constant in enumerate(constants)]
+        case.config(commands)
+        case.reset_delay(len(case.lines) - 1, sixty_fourths)
+        case.reset("fabric", idle=True)
+        case.config([reg_read(SLOT_CONSTANT + slot) for slot in range(8)])
+        case.sync()
+
+
 def config_case():
     case = Case("config", 15)
     rng = case.random
@@ -791,6 +819,8 @@ def config_case():
     def record(gap=0):
         values = [rng.getrandbits(64) for _ in range(3)]
         return case.record(fixed64_field(1, values[0]) + varint_field(2, values[1]) + fixed32_field(3, values[2]), gap)
+
+    configuration_resets(case)
 
     # reads with no column enabled
     case.config([reg_read(ID), reg_read(COLUMN_ENABLE), reg_read(PRED_CONTROL), reg_read(ROUTE),
@@ -1036,10 +1066,57 @@ def latency():
 
 
 # 8 RESETS
+def record_resets(case, table):
+    # Fabric resets that fall while a beat is offered with s_axis_tready high, 4 to 22 64ths of a core cycle (74 to
+    # 404 ps) before the edge that takes it, so inside the decompressor's 470 ps view of s_axis_tready. The beat is
+    # the last of a two-beat record, or the first of a three-beat record whose second beat would start a malformed
+    # record if it were taken as a new one. The one-beat record after the reset must leave.
+    commands = []
+    for number in range(1, 5):
+        commands += table.place(0, number, EXTRACT, number - 1)
+    commands += [reg_write(COLUMN_ENABLE, 0x0F), reg_write(ROUTE, route(5, 9))]
+    case.config(commands + [reg_read(COLUMN_ENABLE), reg_read(ROUTE), table.read(0, 1)])
+    case.sync()
+    for first_beat in (False, True):
+        for before in (4, 10, 16, 22):
+            string = bytes_field(20, b"\x07" * (60 if first_beat else 40))
+            record = varint_field(1, 100 + before) + string + varint_field(2, 1000 + before)
+            if first_beat:
+                case.record(varint_field(1, before) + varint_field(2, 5))
+                anchor = len(case.lines) - 1
+                case.record(record)
+                assert len(case.lines) - anchor == 4
+            else:
+                case.record(record)
+                anchor = len(case.lines) - 2
+                assert len(case.lines) - anchor == 2
+            case.reset_delay(anchor, 64 - before)
+            case.reset("fabric")
+            case.record(varint_field(3, 300 + before) + varint_field(4, 400 + before))
+            case.config([reg_read(COLUMN_ENABLE), reg_read(ROUTE)])
+            case.sync()
+
+    # A one-beat configuration packet behind a record whose windows of 16 fields take four passes each, so that the
+    # record's last beat still waits at the head of the skid buffer, with the packet behind it, when the reset acts.
+    # The record is dropped, and the packet's write must be carried out.
+    case.record(b"".join(varint_field(9, value) for value in range(16 * 6)))
+    case.config([reg_write(SLOT_CONSTANT + 8, 0x123456789ABCDEF0)])
+    case.reset_delay(len(case.lines) - 1, 20)
+    case.reset("fabric")
+    case.config([reg_read(SLOT_CONSTANT + 8), reg_read(COLUMN_ENABLE), reg_read(ROUTE)])
+    case.sync()
+
+    commands = []
+    for number in range(1, 5):
+        commands += table.remove(0, number)
+    return commands
+
+
 def reset_case(kind):
     case = Case(f"reset_{kind}", 18 if kind == "core" else 19)
     rng = case.random
     table = Table()
+    removals = record_resets(case, table) if kind == "fabric" else []
     setup = nested_table(table) + [reg_write(COLUMN_ENABLE, 0x3F), reg_write(ROUTE, route(21, 42))]
 
     def traffic(count):
@@ -1056,7 +1133,7 @@ def reset_case(kind):
 
     # Every register bit is set before the reset, so one that keeps its value shows in the reads after it.
     # Slots test for column 7, which is never present, so records still pass.
-    case.config(setup)
+    case.config(removals + setup)
     commands = [reg_write(COLUMN_ENABLE, 0x7F), reg_write(ROUTE, 0xFFF), reg_write(PRED_CONTROL, ALL_ONES)]
     for slot in range(SLOTS):
         commands += slot_setup(slot, NULL, 7, ALL_ONES, signed=True)

@@ -390,4 +390,21 @@ module config_unit
   assign response_opcode = command_opcode;
   assign response_address = command_address;
 
+  // CHECKS
+  // take loads flops that a fabric reset does not clear, so it must hold from the falling edge of the clock to the
+  // next rising edge. The value at the falling edge is kept for this check alone.
+  logic take_at_fall;
+  logic running_at_fall;
+
+  always_ff @(negedge clk) begin
+    take_at_fall <= take;
+    running_at_fall <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && running_at_fall) begin
+      assert (take == take_at_fall) else $error("take changed between core_clk edges");
+    end
+  end
+
 endmodule

@@ -5,7 +5,7 @@ module input_stage
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         flush_n,
+  input  logic         flush_n,        // fabric reset, through a core_clk synchronizer
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
   input  logic [255:0] s_axis_tdata,
@@ -83,9 +83,12 @@ module input_stage
   logic   packet_configuration;
   logic   dropping;
   logic   incoming_configuration;
+  logic   ready_flop;
   entry_t incoming;
 
-  assign accept = s_axis_tvalid & s_axis_tready;
+  // The core reset is left out of the block's own accept, because it falls asynchronously and the registers that
+  // accept loads are not all cleared by it.
+  assign accept = s_axis_tvalid & ready_flop & flush_n;
   assign store = accept & ~dropping;
   assign incoming_configuration = packet_open ? packet_configuration : s_axis_tuser;
 
@@ -138,21 +141,33 @@ module input_stage
   logic       head_enable;
   logic       spare_enable;
   logic       spare_valid_next;
+  logic       keep_head;
+  logic       keep_spare;
+  logic       keep_move;
+
+  // A fabric reset keeps the configuration beats of a packet whose TLAST was taken, because the port accepted
+  // their commands. A kept spare entry moves to the head.
+  assign keep_spare = spare_valid & spare.configuration & spare.last;
+  assign keep_head = head_valid & head.configuration & (head.last | (spare_valid & ~spare.first & spare.last));
+  assign keep_move = ~flush_n & keep_spare & ~keep_head;
 
   // The enables are formed for both values of window_hold, which selects
   // between them last.
   assign pop_by_hold = ({2{beat_valid}} & beat_ready_by_hold) | {2{config_valid & config_ready}};
-  assign head_enable_by_hold = ({2{spare_valid}} & pop_by_hold) | ({2{store}} & (~{2{head_valid}} | pop_by_hold));
+  assign head_enable_by_hold = ({2{spare_valid}} & pop_by_hold) | ({2{store}} & (~{2{head_valid}} | pop_by_hold)) | {2{keep_move}};
   assign spare_enable_by_hold = {2{store & head_valid}} & ~pop_by_hold;
   assign pop = pop_by_hold[window_hold];
   assign head_enable = head_enable_by_hold[window_hold];
   assign spare_enable = spare_enable_by_hold[window_hold];
-  assign spare_valid_next = (spare_valid & ~pop) | spare_enable;
+  assign spare_valid_next = flush_n ? ((spare_valid & ~pop) | spare_enable) : (keep_head & keep_spare);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !flush_n) begin
+    if (!rst_n) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
+    end else if (!flush_n) begin
+      head_valid <= keep_head | keep_spare;
+      spare_valid <= spare_valid_next;
     end else begin
       head_valid <= spare_valid | store | (head_valid & ~pop);
       spare_valid <= spare_valid_next;
@@ -197,8 +212,6 @@ module input_stage
   end
 
   // TREADY
-  logic ready_flop;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_flop <= 1'b0;
@@ -207,7 +220,9 @@ module input_stage
     end
   end
 
-  // Gate with both reset synchronizer outputs, which fall at once, to refuse a beat in the cycle a reset arrives.
+  // The core reset synchronizer's output falls at once, so no beat is taken in the cycle a core reset arrives. The
+  // decompressor resets with the block. The fabric reset arrives through a flop, so that the port and the block
+  // change on the same edge while the decompressor keeps running.
   assign s_axis_tready = ready_flop & rst_n & flush_n;
 
   // STEERING

@@ -39,17 +39,24 @@ module output_framer
   endfunction
 
   // CORE RESET AND CLEAN
-  // core_reset_n falls asynchronously, so it is sampled by one flop and only that flop is used.
+  // core_reset_n falls asynchronously, so the framer acts on it only through a synchronizer of its own clock.
   logic          core_down;
   logic          flush;
   packet_state_t packet_state;
 
+  sync_cell #(
+    .WIDTH(1)
+  ) u_core_down_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (~core_reset_n),
+    .q    (core_down)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_down <= 1'b0;
       clean <= 1'b1;
     end else begin
-      core_down <= ~core_reset_n;
       if (core_down) begin
         clean <= 1'b0;
       end else if (!clean && packet_state == PACKET_IDLE) begin
@@ -624,8 +631,10 @@ module output_framer
   logic [6:0]              packet_sequence;
   logic                    packet_response;
   logic                    packet_malformed;
-  logic [7:0]              read_pointer;
+  logic [7:0]              read_pointer;         // rows sent
   logic [7:0]              read_pointer_next;
+  logic [7:0]              read_pointer_crossing;  // follows read_pointer by one row a cycle
+  logic [7:0]              read_pointer_crossing_next;
 
   assign credit_ok = credits != '0;
   assign send_head = ~flush & (packet_state == PACKET_IDLE) & batch_valid & ~batch_head_sent & credit_ok;
@@ -644,6 +653,19 @@ module output_framer
     end
   end
 
+  // The pointer that crosses to core_clk steps one row a cycle, so that its Gray code changes by one bit at most.
+  // Rows are committed at most one a core cycle, slower than these steps, so the core's room check falls behind
+  // only while a backlog drains, and then holds the input early.
+  always_comb begin
+    if (flush) begin
+      read_pointer_crossing_next = '0;
+    end else if (read_pointer_crossing != read_pointer) begin
+      read_pointer_crossing_next = read_pointer_crossing + 8'd1;
+    end else begin
+      read_pointer_crossing_next = read_pointer_crossing;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_state <= PACKET_IDLE;
@@ -654,11 +676,13 @@ module output_framer
       packet_response <= 1'b0;
       packet_malformed <= 1'b0;
       read_pointer <= '0;
+      read_pointer_crossing <= '0;
       read_pointer_gray <= '0;
     end else begin
       credits <= credits - CREDIT_WIDTH'(send_flit) + CREDIT_WIDTH'(noc_credit);
       read_pointer <= read_pointer_next;
-      read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      read_pointer_crossing <= read_pointer_crossing_next;
+      read_pointer_gray <= read_pointer_crossing_next ^ (read_pointer_crossing_next >> 1);
 
       if (send_head) begin
         if (batch_has_values) begin
@@ -727,5 +751,26 @@ module output_framer
 
   // No flit leaves in the cycle a fabric reset arrives, since the reset falls asynchronously.
   assign noc_flit_valid = flit_valid & rst_n;
+
+  // CHECKS
+  // flush acts on flops that a core reset does not clear, so it must hold from the falling edge of the clock to the
+  // next rising edge. The value at the falling edge is kept for this check alone.
+  logic       flush_at_fall;
+  logic       running_at_fall;
+  logic [7:0] read_pointer_gray_next;
+
+  assign read_pointer_gray_next = read_pointer_crossing_next ^ (read_pointer_crossing_next >> 1);
+
+  always_ff @(negedge clk) begin
+    flush_at_fall <= flush;
+    running_at_fall <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && running_at_fall) begin
+      assert (flush == flush_at_fall) else $error("flush changed between fabric_clk edges");
+      assert (flush || ($countones(read_pointer_gray ^ read_pointer_gray_next) <= 1)) else $error("read pointer Gray code changed by more than one bit");
+    end
+  end
 
 endmodule

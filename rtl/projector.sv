@@ -26,9 +26,10 @@ module projector
 
   // RESETS
   logic core_reset_n;           // core_rst_n in the core domain
-  logic fabric_in_core_n;       // fabric_rst_n in the core domain
+  logic fabric_in_core_n;       // fabric_rst_n in the core domain, asserting at once
+  logic fabric_up_core;         // fabric_rst_n high, synchronized to core_clk
   logic fabric_reset_n;         // fabric_rst_n in the fabric domain
-  logic core_in_fabric_n;       // core_rst_n in the fabric domain
+  logic core_in_fabric_n;       // core_rst_n in the fabric domain, asserting at once
   logic pipe_reset_n;
 
   reset_sync u_core_reset (
@@ -55,7 +56,18 @@ module projector
     .rst_n_out(core_in_fabric_n)
   );
 
-  assign pipe_reset_n = core_reset_n & fabric_in_core_n;
+  // The core side acts on a fabric reset only through a synchronizer of its own clock, because the configuration
+  // unit and the decompressor, which the fabric reset does not clear, must see the block decide on clock edges.
+  sync_cell #(
+    .WIDTH(1)
+  ) u_fabric_up_sync (
+    .clk  (core_clk),
+    .rst_n(core_reset_n),
+    .d    (fabric_in_core_n),
+    .q    (fabric_up_core)
+  );
+
+  assign pipe_reset_n = core_reset_n & fabric_up_core;
 
   // SCAN PORTS
   // Chains are stitched after placement, so the RTL drives the outputs low.
@@ -83,7 +95,7 @@ module projector
     .clk          (core_clk),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
-    .flush_n      (fabric_in_core_n),
+    .flush_n      (fabric_up_core),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
     .s_axis_tdata (s_axis_tdata),

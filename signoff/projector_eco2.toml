@@ -56,7 +56,7 @@ reason = "scan flops are swapped in and stitched into chains after placement"
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "both resets come from outside the block with no timing to either clock, and each reaches only the reset synchronizers of the core and fabric domains"
+reason = "both resets come from outside the block with no timing to either clock, and each reaches only the reset synchronizers of the core and fabric domains; each synchronizer acts in its own domain, and the other domain takes it through a two-flop synchronizer of its own clock"
 
 [[crossing]]
 scheme = "reset"
@@ -74,7 +74,7 @@ reason = "the column writer's committed row pointer leaves core_clk in Gray code
 scheme = "synchroniser"
 from = ["u_framer.read_pointer_gray", "u_framer.read_pointer*[7]"]
 to = ["u_read_pointer_sync.stage1*"]
-reason = "the framer's read pointer leaves fabric_clk in Gray code, so at most one bit changes between core_clk samples. Synthesis merges the equal top bits of the Gray and binary pointers and keeps either name, hence the pattern for bit 7"
+reason = "the framer's read pointer leaves fabric_clk in Gray code from a copy that steps one row per fabric cycle, so at most one bit changes between core_clk samples; a reset clears it while the core side is in reset or about to flush. Synthesis merges the equal top bits of the Gray and binary pointers and keeps either name, hence the pattern for bit 7"
 
 [[crossing]]
 scheme = "synchroniser"

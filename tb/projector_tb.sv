@@ -26,6 +26,8 @@ module projector_tb;
   localparam int STALL_RELEASE_CYCLES = 1000; // core cycles the router stays stopped after a stall reset ends
   localparam int LATENCY_ALONE = 7;           // core cycles from acceptance to the staging write of a record alone
   localparam int BATCH_TIMEOUT = 64;          // fabric cycles without a commit that close a batch
+  localparam int FABRIC_RESET_EDGES = 2;      // core_clk edges at which a fabric reset may still let a beat in
+  localparam real READY_BUDGET_NS = 0.470;    // output delay of s_axis_tready to the decompressor's flop
   localparam int MAX_SEGMENTS = 16;
   localparam real EDGE_MARGIN_NS = 0.02;
 
@@ -37,6 +39,8 @@ module projector_tb;
   localparam int FLAG_STALL = 301;
   localparam int FLAG_SYNC = 302;
   localparam int FLAG_END = 303;
+  localparam int DELAY_LOW = 288;             // reset delay, in 64ths of a core cycle
+  localparam int DELAY_HIGH = 295;
   localparam logic [1:0] ROW_SYNC = 2'b00;
   localparam logic [1:0] ROW_DATA = 2'b01;
   localparam logic [1:0] ROW_END = 2'b10;
@@ -116,11 +120,12 @@ module projector_tb;
   int           stimulus_syncs [$];
   int           row_syncs [$];
 
-  // Reset point ahead, or -1, and the sync point ahead
+  // Reset point ahead, or -1, the line whose edge times its reset, or -1, and the sync point ahead
   int           marker_number = 0;
   int           stimulus_marker = -1;
   int           row_marker = -1;
   logic         marker_stall = 1'b0;
+  int           marker_anchor = -1;
   int           sync_number = 0;
   int           segment_first_row = 0;
 
@@ -214,6 +219,20 @@ module projector_tb;
   endtask
 
   // CASE LOADING
+  // A reset point's reset is timed from the edge that takes a line with a delay, when one lies between the
+  // point and the sync or reset point before it.
+  function automatic int anchor_of(input int marker);
+    for (int i = marker - 1; i >= 0; i--) begin
+      if (stimulus[i][DELAY_HIGH:DELAY_LOW] != 8'd0) begin
+        return i;
+      end
+      if ((stimulus[i][FLAG_SYNC] === 1'b1) || (stimulus[i][FLAG_RESET] === 1'b1)) begin
+        return -1;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic string point_order(input int markers [$], input int syncs [$]);
     string order;
     int    marker;
@@ -274,6 +293,21 @@ module projector_tb;
       return;
     end
 
+    // Each delay times the next reset point, with no sync point or other delay before it.
+    for (int i = 0; i < beat_lines; i++) begin
+      if (stimulus[i][DELAY_HIGH:DELAY_LOW] != 8'd0) begin
+        for (int j = i + 1; j <= beat_lines; j++) begin
+          if (stimulus[j][FLAG_RESET] === 1'b1) begin
+            break;
+          end
+          if ((stimulus[j][FLAG_SYNC] === 1'b1) || (j == beat_lines) || (stimulus[j][DELAY_HIGH:DELAY_LOW] != 8'd0)) begin
+            fail($sformatf("reset delay on stimulus line %0d with no reset point of its own after it", i));
+            return;
+          end
+        end
+      end
+    end
+
     for (int i = 0; i < ROWS_DEPTH; i++) begin
       if (expected[i][63:62] === ROW_END) begin
         row_end = i;
@@ -320,6 +354,7 @@ module projector_tb;
       stimulus_marker = stimulus_markers[0];
       row_marker = row_markers[0];
       marker_stall = stimulus[stimulus_marker][FLAG_STALL];
+      marker_anchor = anchor_of(stimulus_marker);
     end
 
     // Throughput is measured over the middle half of the beats between sync points.
@@ -445,26 +480,34 @@ module projector_tb;
   end
 
   // RESET POINT
-  // The beat after the marker is offered from the moment the reset arrives, so any
-  // transfer during the reset is seen, and it is still offered in the first cycle after.
+  // The beat after the marker is offered while the reset is held, so any transfer during the
+  // reset is seen, and it is still offered in the first cycle after. A core reset stops the
+  // input at once, so the beat is offered from the moment the reset arrives. A fabric reset
+  // reaches the input through a synchronizer and may still let beats in at the first two core_clk
+  // edges, so the beat is offered after them.
   //
   // A packet reset stops the router ahead of the reset point, so that a backlog builds, and
-  // restarts it at full rate there. The reset then falls inside a cycle of the flit burst,
-  // with records still in the pipeline, a packet open and flits held by the router.
+  // restarts it at full rate there. The reset then falls in the second half of the fabric cycle
+  // after one of the first 8 flits of the burst, with records still in the pipeline, a packet open
+  // and flits held by the router.
   //
   // A stall reset, marked in the stimulus, stops the router at the same place and keeps it
   // stopped until STALL_RELEASE_CYCLES after the reset ends, well past the table clear walk.
   // The reset falls as in the pipeline timing.
+  //
+  // A reset timed by a stimulus line falls its delay after the edge that takes that line, while
+  // the driver goes on with the lines after it. The router drains at full rate meanwhile.
   logic router_stopped;
   logic router_rushed;
 
   assign router_stopped = (stimulus_marker >= 0) && (stimulus_index + BLOCK_AHEAD_BEATS >= stimulus_marker) &&
-                          (marker_stall ? !stall_over : (reset_at == "packet") && !reset_requested);
-  assign router_rushed = (reset_at == "packet") && !marker_stall && reset_requested && !reset_asserted;
+                          (marker_anchor < 0) && (marker_stall ? !stall_over : (reset_at == "packet") && !reset_requested);
+  assign router_rushed = (reset_at == "packet") && !marker_stall && (marker_anchor < 0) && reset_requested && !reset_asserted;
 
   initial begin : reset_point
     logic [31:0] reset_random;
-    real         delay_ns;
+    real         fall_ns;
+    real         after_ns;
     int          flit_target;
     logic        stall;
 
@@ -472,7 +515,9 @@ module projector_tb;
       wait (reset_requested);
       stall = marker_stall;
       reset_random = stream_start(2 + 8 * marker_number);
-      if ((reset_at == "packet") && !stall) begin
+      if (marker_anchor >= 0) begin
+        fall_ns = reset_point_ns + core_period_ns * stimulus[marker_anchor][DELAY_HIGH:DELAY_LOW] / 64.0;
+      end else if ((reset_at == "packet") && !stall) begin
         for (int cycle = 0; (cycle < PACKET_WAIT_CYCLES) && !packet_open; cycle++) begin
           @(posedge core_clk);
         end
@@ -480,16 +525,20 @@ module projector_tb;
         for (int cycle = 0; (cycle < PACKET_WAIT_CYCLES) && (flits_seen < flit_target); cycle++) begin
           @(posedge core_clk);
         end
+        @(posedge fabric_clk);
         reset_random = shuffle(reset_random);
-        delay_ns = 0.001 * (reset_random % $rtoi(FABRIC_PERIOD_NS * 1000.0));
+        // The window ends well before the next edge, to leave room for the move off clock edges.
+        fall_ns = $realtime + FABRIC_PERIOD_NS / 2.0 + EDGE_MARGIN_NS +
+                  0.001 * (reset_random % $rtoi((FABRIC_PERIOD_NS / 2.0 - 6.0 * EDGE_MARGIN_NS) * 1000.0));
       end else begin
-        delay_ns = 0.001 * (reset_random % $rtoi(RESET_DELAY_CYCLES * core_period_ns * 1000.0));
+        fall_ns = $realtime + EDGE_MARGIN_NS + 0.001 * (reset_random % $rtoi(RESET_DELAY_CYCLES * core_period_ns * 1000.0));
       end
-      wait_until($realtime + EDGE_MARGIN_NS + delay_ns);
-      reset_offer = 1'b1;
+      wait_until(fall_ns);
+      fall_ns = $realtime;
       reset_asserted = 1'b1;
       beats_after_release = 0;
       if (reset_kind == RESET_CORE) begin
+        reset_offer = 1'b1;
         core_rst_n = 1'b0;
         open_at_reset = packet_open;
       end else begin
@@ -497,11 +546,21 @@ module projector_tb;
       end
       $display("%s reset %0d asserted at %0.3f ns, %0.3f ns after the reset point%s", reset_name, marker_number,
                $realtime, $realtime - reset_point_ns, stall ? string'(", with the router stalled") : string'(""));
+      if (marker_anchor >= 0) begin
+        after_ns = $realtime - reset_point_ns;
+        $display("the reset point is the edge that took stimulus line %0d, and the reset falls %0.3f ns before the next core_clk edge",
+                 marker_anchor, core_period_ns * $ceil(after_ns / core_period_ns) - after_ns);
+      end
       if (packet_open) begin
         $display("a packet was open at the reset");
       end
 
-      wait_until($realtime + RESET_CYCLES * slow_period_ns);
+      if (reset_kind == RESET_FABRIC) begin
+        repeat (FABRIC_RESET_EDGES) @(posedge core_clk);
+        #(EDGE_MARGIN_NS);
+        reset_offer = 1'b1;
+      end
+      wait_until(fall_ns + RESET_CYCLES * slow_period_ns);
       core_rst_n = 1'b1;
       fabric_rst_n = 1'b1;
       reset_offer = 1'b0;
@@ -530,15 +589,29 @@ module projector_tb;
   logic         release_seen = 1'b0;
   int           release_wait = 0;
   int           sync_wait = 0;
+  int           fabric_reset_edges = 0;
 
   assign s_axis_tvalid = beat_valid | reset_offer;
+
+  // DECOMPRESSOR VIEW OF TREADY
+  // The decompressor's flop sees s_axis_tready through the port's output delay, so it counts a beat
+  // as taken on the value held READY_BUDGET_NS before the edge. Its output stage resets with
+  // core_rst_n, so it takes nothing at an edge where core_rst_n is low.
+  logic ready_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    #((core_period_ns > READY_BUDGET_NS) ? core_period_ns - READY_BUDGET_NS : 0.0);
+    ready_seen = s_axis_tready;
+  end
 
   task automatic present_line(input logic [319:0] line);
     if (line[FLAG_RESET]) begin
       beat_valid <= 1'b0;
-      reset_requested <= 1'b1;
-      reset_point_ns <= $realtime;
       drive_state <= DRIVE_RESET;
+      if (marker_anchor < 0) begin
+        reset_point_ns <= $realtime;
+        reset_requested <= 1'b1;
+      end
     end else begin
       beat_valid <= 1'b1;
       drive_state <= DRIVE_OFFER;
@@ -583,19 +656,28 @@ module projector_tb;
 
   always @(posedge core_clk) begin
     logic taken;
+    logic accepted;
     int   taken_count;
+    int   fabric_edge;
 
     core_cycle <= core_cycle + 1;
     if (bench_ready && !bench_over) begin
-      taken = s_axis_tvalid && (s_axis_tready === 1'b1);
+      taken = s_axis_tvalid && (ready_seen === 1'b1) && core_rst_n;
+      accepted = s_axis_tvalid && (s_axis_tready === 1'b1);
       taken_count = beats_taken + (taken ? 1 : 0);
+      fabric_edge = fabric_rst_n ? 0 : fabric_reset_edges + 1;
+      fabric_reset_edges <= fabric_edge;
 
       // Input port rules
-      if (taken && !core_rst_n) begin
+      if (accepted && !core_rst_n) begin
         fail("beat accepted at an edge with core_rst_n low");
       end
-      if (taken && !fabric_rst_n) begin
-        fail("beat accepted at an edge with fabric_rst_n low");
+      if (accepted && (fabric_edge > FABRIC_RESET_EDGES)) begin
+        fail($sformatf("beat accepted at the core_clk edge %0d after fabric_rst_n fell", fabric_edge));
+      end
+      if (taken != accepted) begin
+        $display("s_axis_tready changed less than %0.3f ns before the core_clk edge at %0.3f ns: the decompressor counts the beat on line %0d as %s",
+                 READY_BUDGET_NS, $realtime, stimulus_index, taken ? string'("taken, the block does not") : string'("not taken, the block takes it"));
       end
       if (core_rst_n && fabric_rst_n && $isunknown(s_axis_tready)) begin
         fail("s_axis_tready unknown out of reset");
@@ -682,13 +764,17 @@ module projector_tb;
           end
         end
         DRIVE_RESET: begin
-          if (reset_offer) begin
+          if (reset_offer || reset_released) begin
             beat_valid <= 1'b1;
             drive_state <= DRIVE_OFFER;
           end
         end
         DRIVE_OFFER: begin
           if (taken) begin
+            if (stimulus_index == marker_anchor) begin
+              reset_point_ns <= $realtime;
+              reset_requested <= 1'b1;
+            end
             if (stimulus_index == stimulus_marker) begin
               after_marker <= 1'b1;
               $display("first beat after reset %0d taken at %0.3f ns, %0d core cycles after the reset ended", marker_number,
@@ -752,6 +838,7 @@ module projector_tb;
       stimulus_marker = (marker_number < stimulus_markers.size()) ? stimulus_markers[marker_number] : -1;
       row_marker = (marker_number < row_markers.size()) ? row_markers[marker_number] : -1;
       marker_stall = (stimulus_marker >= 0) && stimulus[stimulus_marker][FLAG_STALL];
+      marker_anchor = (stimulus_marker >= 0) ? anchor_of(stimulus_marker) : -1;
       reset_requested <= 1'b0;
       after_marker <= 1'b0;
       release_seen <= 1'b0;
@@ -1165,7 +1252,7 @@ module projector_tb;
             default: drain_percent = 0;
           endcase
         end
-        if ((drain_name == "full") || router_rushed) begin
+        if ((drain_name == "full") || router_rushed || (marker_anchor >= 0)) begin
           drain_percent = 100;
         end
         drain_phase = (drain_phase + 1) % DRAIN_PHASE_CYCLES;
