@@ -51,11 +51,13 @@ Record format
 A record is one message in the tagged binary format. A message is a sequence of fields, each a tag varint followed by a value.
 
 - A varint holds 7 bits per byte, least significant group first, and bit 7 set on every byte but the last. A tag has at most 5 bytes, a length prefix at most 5, a value at most 10. Bits above bit 63 of a value are dropped.
-- The tag is (field number << 3) | wire type. The field number runs from 1 to 536,870,911.
+- The tag is (field number << 3) | wire type. The field number runs from 1 to 536,870,911. Bits above bit 31 of a five-byte tag are ignored, so a larger field number is taken as its low 29 bits.
 - Wire types: 0 varint, 1 fixed64 (8 bytes, little-endian), 2 length-delimited (a length varint, then that many bytes), 5 fixed32 (4 bytes, little-endian).
 - A length-delimited field holds a nested message when the automaton descends into it. Nesting goes at most 16 levels below the record.
 
-A record is malformed at the first of these: a varint that runs past the record or past its byte limit, wire type 3, 4, 6 or 7, field number 0, a length prefix of 16,777,216 or more, a descent below 16 levels, a packing error, or a field that ends beyond the record. Parsing stops at that point. A field whose value ends beyond the record is the exception: it is still looked up and acted on, because the record's length is known only at its last beat, and the record then ends as malformed. The record end is also checked: the last field must end exactly at the record's last byte, and every nested message entered must have ended there or before.
+A record is malformed at the first of these: a varint that runs past the record or past its byte limit, wire type 3, 4, 6 or 7, field number 0, a length prefix of 16,777,216 or more, a descent below 16 levels, or a field that ends beyond the record. Parsing stops at that point, and a field that fails on its tag, length prefix or varint value is not acted on. A fixed-size or length-delimited value that ends beyond the record is the exception. Its field is still looked up and acted on, because the record's length is known only at its last beat, and the record then ends as malformed. What the value's bytes beyond the record's end read as is free. When such a field holds a nested message, whether the fields inside it are acted on is free as well. The record end is also checked. The last field must end exactly at the record's last byte, and every nested message entered must have ended there or before.
+
+A record with a packing error commits as malformed. Where its parsing stops, and what the bytes that TKEEP marks null read as, are free.
 
 A nested message's end is taken from its length prefix and is not compared with the end of the message around it. A length prefix that runs past its enclosing message keeps its level on the nesting stack, and later fields are looked up in the wrong state. Such a record is found malformed at its end.
 
@@ -71,7 +73,7 @@ Bits  Field    Meaning
 62:55 state    State that the entry matches
 54:26 field    Field number that the entry matches
 25:24 action   0 skip, 1 descend, 2 extract, 3 skip
-23:16 target   Descend: next state. Extract: column in bits 18:16 (0 to 6; 7 discards the value)
+23:16 target   Descend: next state. Extract: column in bits 18:16 (0 to 6, 7 discards the value), bits 23:19 ignored
 15:14 decode   0 plain, 1 zigzag, 2 sign-extend from bit 31, 3 plain
 13:0  reserved Written as 0, ignored
 ===== ======== ==============================================================
@@ -113,7 +115,7 @@ Bytes Field       Meaning
 15:8  data        Write data
 ===== =========== ================================================
 
-A table write goes to that entry of the way in every lane's copy. A table read returns lane 0's copy. Each read gives a response packet, in command order, behind every row of the records ahead of it. A configuration packet applies to every record after it in the stream and to none before it.
+Bytes 1, 4 to 7 and 16 to 31 of a command beat are ignored. A table command ignores address bits 15:9, and its response returns the address as the command gave it. A table write goes to that entry of the way in every lane's copy. A table read returns lane 0's copy. Each read gives a response packet, in command order, behind every row of the records ahead of it. A configuration packet applies to every record after it in the stream and to none before it.
 
 Registers
 ~~~~~~~~~
@@ -137,7 +139,7 @@ Address   Name             Access Bits
 0x0045    LATENCY_MAX      RC     7:0 most core cycles from a beat's acceptance to a staging write of a value from it; cleared by the read
 ========= ================ ====== ==============================================================
 
-Counters wrap, start at 0 after core reset, and count records as their commit decision is made. All registers are reset by core_rst_n alone.
+Every RW register resets to 0, and so do the counters and LATENCY_MAX. Registers are reset by core_rst_n alone. Counters wrap, and a record is counted when its commit decision is made. LATENCY_MAX is measured with an 8-bit cycle stamp, so a latency of 256 cycles or more is counted modulo 256.
 
 Flits
 -----
@@ -166,23 +168,27 @@ The tail flit has bit 0 set when the batch's last row is malformed, and bits 6:1
 Response packet
 ~~~~~~~~~~~~~~~
 
-The head flit holds the route in bits 11:0, 0 in bits 31:12, the opcode in bits 39:32 and the address in bits 55:40. One body flit holds the read data in bits 63:0. The tail flit is all zeros.
+The head flit holds the route in bits 11:0, 0 in bits 31:12, the opcode in bits 39:32, the address in bits 55:40 and 0 in bits 255:56. One body flit holds the read data in bits 63:0 and 0 in bits 255:64. The tail flit is all zeros.
 
 Credits
 ~~~~~~~
 
-A credit counter starts at NOC_CREDITS. A flit is sent only in a cycle where the counter is above 0, and each flit takes one. Each cycle with noc_credit high returns one, usable from the next cycle.
+A credit counter starts at NOC_CREDITS. A flit is sent only in a cycle where the counter is above 0, and each flit takes one. Each cycle with noc_credit high returns one, usable from the next cycle. A flit that waits for that credit leaves through the output register, so it is valid on the port from the second cycle after the one with noc_credit high.
 
 Resets
 ------
 
-Each reset port asserts at once inside the block and releases on the second rising edge of its clock after the port rises. A pulse must last at least 8 cycles of each clock. No port transfers while the logic behind it is in reset.
+Each reset port asserts at once in its own clock domain and releases there on the second rising edge of that clock after the port rises. The other domain sees the reset only through a two-flop synchronizer of its own clock, so it releases there on the fourth rising edge of that domain's clock after the port rises. A rise within a synchronizer's setup and hold window may take one edge more. Below, the other domain's rising edges after the fall are numbered 1, 2 and 3, and it acts on the reset from edge 2. When the fall reaches the synchronizer within its setup and hold window of edge 1, every edge named below counts one later. A pulse must last at least 8 cycles of each clock. No port transfers while the logic behind it is in reset.
 
 core_rst_n alone
-  Core logic resets and s_axis_tready falls at once. Registers return to their reset values and every table entry is cleared to invalid by a walk of 512 core cycles, one way after the other. Records in flight and staged rows not yet sent are lost. The framer ends a packet in progress with a tail flit whose error bit is set, then clears its read pointer. s_axis_tready rises only after the walk and after the framer has reported its pointer clear. The decompressor's output stage must be reset by the same signal and restart at a record boundary.
+  Core logic resets and s_axis_tready falls at once. Registers return to their reset values and every table entry is cleared to 0 by a walk of 512 core cycles, one way after the other, so a table read after the walk returns 0. Records in flight and staged rows not yet sent are lost. The decompressor's output stage must be reset by the same signal and restart at a record boundary.
+
+  The framer acts from fabric_clk edge 2. The flits registered at edges 1 and 2 leave as they were decided, so a head flit may still leave, and a packet whose tail was registered by edge 2 ends with its normal tail. A packet whose head was registered by edge 2 and whose tail was not is in progress. The framer ends it with a tail flit whose error bit is set, registered at edge 3, or later when it waits for a credit. From edge 3 the framer holds its read pointer at 0, and it reports the pointer clear once no packet is in progress and core_rst_n has been released in the fabric domain. s_axis_tready rises only after the walk and after the framer has reported its pointer clear.
 
 fabric_rst_n alone
-  Fabric logic resets and noc_flit_valid falls at once. The credit counter returns to NOC_CREDITS and no packet stays open. The router's input port must be reset by the same signal. The core side drops the record in progress and every record in the pipeline, clears its row pointer, holds s_axis_tready low until the fabric side is out of reset, and then drops the rest of a cut packet up to its TLAST. Commands of a cut configuration packet that had not yet been taken are dropped with it. Configuration and tables are kept.
+  Fabric logic resets and noc_flit_valid falls at once. The credit counter returns to NOC_CREDITS and no packet stays open. The router's input port must be reset by the same signal.
+
+  The core side acts from core_clk edge 2. s_axis_tready is low from edge 2 on, so beats can still transfer at edges 1 and 2, and none transfers from edge 3 until the core side is out of reset. From edge 2 the core side drops the record in progress and every record in the pipeline, clears its row pointer, and then drops the rest of a cut packet up to its TLAST. Configuration beats that the port took are kept and executed after the flush when the port took their packet's TLAST as well. Commands of a cut configuration packet that the configuration unit had not yet taken are dropped with it. Configuration and tables are kept. A register or table read taken before the reset may go unanswered.
 
 Where requests meet
 -------------------
@@ -199,6 +205,6 @@ Response row against data rows                    Rows leave in the order they w
 Read of LATENCY_MAX against a new sample           The read returns the old maximum, and the sample starts the next one
 Read of a counter against its event                The read returns the value before the event
 Credit return against a flit in the same cycle    The returned credit is usable from the next cycle
-core_rst_n against traffic                        Input stops at once, output ends its packet with an error tail
-fabric_rst_n against traffic                      Output stops at once, the core drops the record in progress
+core_rst_n against traffic                        Input stops at once. Once the framer sees the reset, a packet in progress ends with an error tail (core_rst_n alone)
+fabric_rst_n against traffic                      Output stops at once. Once the core side sees the reset, input stops and the records in flight are dropped (fabric_rst_n alone)
 =============================================== =========================================================================

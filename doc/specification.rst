@@ -14,7 +14,7 @@ The latency from a beat's acceptance to the staging write of a value from it is
 
 where S is the number of register stages added in closure (0 or 1, and 1 in this design: the chain tables of C1B), P the extra passes and D the descents ahead of the field in that window, and W the idle cycles between the beat and the next beat of its record. A window waits in the decode stage until that next beat has arrived, because its last fields may run into it. The last window of a record does not wait, so W is 0 for it and for every window of a record whose beats come back to back. A one-window record alone in the pipeline thus reaches its staging write 7 cycles after acceptance, a value behind five starts in its window 8 cycles, and a value behind one descent 8 cycles. A beat that waits in the skid buffer, behind earlier windows, a configuration packet or a hold, adds its wait. The limit is 10 cycles without contention. Extra passes and descents are stalls of the tokenizer like such a wait, and a value of a record alone, its beats back to back, stays within the limit with up to three of them ahead of it.
 
-The output runs at 1.0 GHz with 32 bytes per flit (32 GB/s). Every extracted field gives one 8-byte value, so with fields of 8 bytes or more the values never exceed the input bytes. A batch of 32 rows adds a head and a tail flit. For 32 one-window records with four extracted fields, the batch is 32 body flits and 2 more, 34 ns of output against 37.6 ns of input.
+The output runs at 1.0 GHz with 32 bytes per flit (32 GB/s). Every extracted field gives one 8-byte value, so with fields of 8 bytes or more the values never exceed the input bytes. A batch of 32 rows adds a head and a tail flit. For 32 one-window records with four extracted fields, the batch is 32 body flits and 2 more, 34 flits against 37.6 ns of input (Framer gives the rates).
 
 Sizes and margins
 -----------------
@@ -32,7 +32,7 @@ Automaton loop
   The table SRAM's clock-to-output is 218 ps and its setup 50 ps, 240 and 55 ps with the 10% derate of its typical-only view. With 35 ps of uncertainty, 846 ps remain for the tag compare of both ways, the first descending lane, the next-state select, the hash XOR, the replay address select and the wire between the lanes' channels and the tokenizer.
 
 Output bandwidth
-  32 bytes a fabric cycle, 32 GB/s, against 27.2 GB/s of input at one window a core cycle. A batch of 32 rows of four values takes 34 fabric cycles, 34 ns, against 37.6 ns of input.
+  32 bytes a fabric cycle, 32 GB/s, against 27.2 GB/s of input at one window a core cycle.
 
 IR budget
   3% of 0.7 V is 21 mV per rail. Sign-off adds 2.0 mW to each table SRAM and 1.2 mW to each register file on top of what their Liberty views give on the sustained workload, which comes to 4.4 and 6.4 mW. The cells' power is taken from the same workload's activity on the final netlist. The grid has M1 and M2 rails, M5 and M6 straps every 5.4 um, M8 and M9 straps of 1.6 um every 10 um, and M5 straps every 1.35 um across each macro. It is fed from a VDD and a VSS bump array of 50 um pitch on the M9 straps, as the integration notes describe. The second full pass read 15.8 mV (2.26%) on VDD and 16.6 mV (2.37%) on VSS, which leaves about 5 mV per rail (the run record "Second full pass to GDS"). The stacks from the M5 to the M8 straps have since been cut to eight rows of cuts, so that their M6 pads meet the deck's 640 nm width limit, and an estimate puts that at about 2 mV more on VDD (the run record "Placement density, routing resources and grid rule breaks").
@@ -81,7 +81,7 @@ C5 stage        predicate_unit,       Predicate compares, lane-to-bank crossbar,
 C0 input
 ~~~~~~~~
 
-The skid buffer holds two beats, so s_axis_tready is a flop output that is high when an entry is free and no hold applies. Holds are the table clear walk, staging room (112 or more rows in use), and the framer not having reported its pointer clear after a core reset. s_axis_tready is also gated by both reset synchronizer outputs, so no beat is accepted in the cycle a reset arrives.
+The skid buffer holds two beats, so s_axis_tready is a flop output that is high when an entry is free and no hold applies. Holds are the table clear walk, staging room (112 or more rows in use), and the framer not having reported its pointer clear after a core reset. s_axis_tready is also gated by the core reset synchronizer's output, so no beat is accepted in the cycle in which core_rst_n falls. A fabric reset reaches C0 through its two-flop synchronizer, like the rest of the core side (Clocks and resets). C0 then refuses beats, drops the record beats that it holds and the rest of a cut packet, and keeps the beats of a configuration packet whose TLAST it has taken, which go to the configuration unit after the flush.
 
 A configuration packet's beats stay at the head of the skid buffer until every earlier record has had its commit decision (the pipeline is empty), and then go to the configuration unit one by one. Record beats behind the packet wait until its last command has finished. An 8-bit free-running cycle stamp is attached to each record beat for the LATENCY_MAX register.
 
@@ -98,7 +98,7 @@ The decoder holds window k and decodes it when beat k+1 of the same record is at
 - the field parts of both hashes, fold(f) and fold1(f);
 - ok, which is false when a varint is unterminated within its limit or the available bytes, the wire type is illegal, the field number is 0 or the length is 2^24 or more.
 
-A header and value take at most 20 bytes, so every field that starts in window k has its header and value within the 64 bytes. Each offset also gets two flags against the window's byte count, whether its next start lies inside both the window and the record, and whether it equals the record's end, so the tokenizer chain reads a flag instead of comparing. The decoder outputs are registered with the two beats' bytes and the window's first, last, byte count, packing error and stamp. The wide registers of C0 to C2 (beat and window bytes, decode results, the kept copy) have no reset and load through clock gates, since a valid flag qualifies each of them. Each gate serves one offset's registers, or 64 bits of a beat, so that it is placed among them and its clock arrives close to theirs.
+A header and value take at most 20 bytes, so every field that starts in window k has its header and value within the 64 bytes. Each offset also gets two flags against the window's byte count, whether its next start lies inside both the window and the record, and whether it equals the record's end, so the tokenizer chain reads a flag instead of comparing. The decoder outputs are registered with the two beats' bytes and the window's first, last, byte count, packing error and stamp. The wide registers of C0 to C2 (beat and window bytes, decode results, the kept copy) have no reset and load through clock gates (Clocks and resets). Each gate serves one offset's registers, or 64 bits of a beat, so that it is placed among them and its clock arrives close to theirs.
 
 These stages stall together when the tokenizer does not take a window. A descent found in C3 must stall them in the same cycle, but the replay decision comes late in the cycle, after the table read and the tag compare, and too late for the clock-gate enables. They stall instead on the lanes' early prediction of a descent (C2 tokenize), which is raised in every cycle that replays. Each stage forms its ready and its clock-gate enables for both values of the prediction, which selects between them last.
 
@@ -122,7 +122,7 @@ The stages ahead take a new window only in a cycle in which no lane in C3 can de
 
 The automaton loop runs from the table output, through the tag compare of both ways and the first descending lane, to the next state in the hash and the table address. It closes in one cycle because the field parts of the hash come from C1 and the chains from each lane's value offset are formed in C2 beside the table read, with each chain's field number, wire type, value offset and next start already selected, so that the table output only picks one chain.
 
-Passes are counted as follows, and PASSES adds them up. A pass takes up to LANES starts of one window. When lane i of a pass descends, the next pass is the replay, from the nested message's first byte. Otherwise, when the window holds more starts, the next pass begins at the first start not taken. A replay pass is counted even when the nested message starts in a later window and the pass issues no lane. A window with no start, or of a stopped record, takes one pass. A descent at depth 16 takes its replay pass, which stops the record.
+Passes are counted as follows, and PASSES adds them up. A pass takes up to LANES starts of one window. When lane i of a pass descends, the next pass is the replay, from the nested message's first byte. Otherwise, when the window holds more starts, the next pass begins at the first start not taken. A replay pass is counted even when the nested message starts in a later window and the pass issues no lane. A window with no start, or of a stopped record, takes one pass. Whether a start beyond the record's last byte, right after a full pass, takes a pass of its own is free. A descent at depth 16 takes its replay pass, which stops the record.
 
 The record ends at its last window once every start has been taken. Its position must then equal the record length and the stack must be empty, or the record is malformed. A start with a failed decode, a descent at depth 16, a packing error, or a start beyond the record's last byte stops the record as malformed. The stopped record issues no more lanes but still ends at its last window.
 
@@ -141,7 +141,9 @@ The predicate unit keeps, for the record in progress, the last value's pass resu
 Staging and crossing
 --------------------
 
-Rows are 128 deep, with a 7-bit index and a wrap bit. The write pointer counts committed rows and crosses to fabric_clk in Gray code through a two-flop synchronizer. The read pointer counts rows that the framer has finished and crosses back the same way. Each pointer changes by at most one per cycle of its own clock, so the synchronized value is always a real pointer value, at most a few cycles old. A row's banks are written at least one core cycle before the commit that exposes it, so the framer never reads a row in flight.
+Rows are 128 deep, with a 7-bit index and a wrap bit. The write pointer counts committed rows and crosses to fabric_clk in Gray code through a two-flop synchronizer. The framer's read pointer counts the rows that it has sent. A copy of it steps one row per fabric cycle toward it and crosses back the same way. Each crossing pointer changes by at most one per cycle of its own clock, so the synchronized value is always a real pointer value, at most a few cycles old. The copy steps faster than the core can commit rows, at most one a core cycle, so in steady flow the core's room check lags the rows sent by up to one batch. The lag only holds input early, and no rate is lost. A row's banks are written at least one core cycle before the commit that exposes it, so the framer never reads a row in flight.
+
+A reset clears a pointer at once rather than in steps. At a core reset, the cleared write pointer reaches the framer no earlier than the framer acts on the reset, and the core side's synchronizer of the read pointer is itself in reset when the framer clears its pointer. At a fabric reset, the core side may see the cleared read pointer for up to two core cycles before its own flush. In those cycles it decides input hold only for beats that the flush drops or for configuration beats, and these need no staging room before the flush ends.
 
 The descriptor is:
 
@@ -166,16 +168,16 @@ Framer
 
 The framer reads descriptors up to four rows ahead of the batch being gathered, out of order, on banks that no value read needs in that cycle, and the gatherer takes up to two rows a cycle into the open batch. When a batch closes it sends the head flit and then the body flits. It lists the present values in flit order, up to four rows of one column a cycle, and reads ahead up to 16 values, issuing each cycle the oldest waiting read of each bank. Values of one column that share a bank are thus read in parallel with values of the next columns. Read data goes into a reorder buffer of 16 values, and a body flit leaves when its four values have arrived and a credit is free. Once the tail has been sent, the read pointer moves past the batch. A batch times out 64 cycles after its last row joined with no further row waiting.
 
-With 32 one-window records of four extracted columns, a batch leaves in 34 fabric cycles. With columns 0 to 2 in every record and columns 3 to 6 taking turns, it takes 36, because those columns of a batch sit on only two banks each.
+Batches of 32 one-window records of four extracted columns that wait back to back leave every 34 fabric cycles, head to head. With columns 0 to 2 in every record and columns 3 to 6 taking turns, they leave every 36, because those columns of a batch sit on only two banks each. A batch that finds the framer idle starts listing its values only when it is handed over, so its head flit is followed by two idle cycles, and it takes 36 fabric cycles in the first workload and 38 in the second. No rate is lost, because the output is then waiting for input, and both workloads keep one window a core cycle.
 
 Clocks and resets
 -----------------
 
 core_clk drives every core flop, the 8 table SRAMs and the staging banks' write clocks. fabric_clk drives the framer and the staging banks' read clocks. The two clocks are asynchronous. They meet only at the staging banks and at the synchronizers of the two pointers, the framer's clear flag and the resets.
 
-Each reset goes through a synchronizer in each domain that asserts at once and releases on the second edge. The logic behind it resets synchronously. In the core domain the pipeline resets on either reset, and the configuration unit on core_rst_n only.
+Each reset port goes through a reset synchronizer in its own domain, which asserts at once and releases on the second edge, and the logic behind it resets synchronously. In the other domain the reset is used only through a two-flop synchronizer of that domain's clock, after the reset synchronizer there, because the logic there that the reset does not clear, and the decompressor, must see the block's decisions change only on clock edges. The interface document gives the edges at which each side acts (Projector interface, Resets). In the core domain the configuration unit resets on core_rst_n only, and the pipeline resets on core_rst_n and is flushed by the synchronized fabric_rst_n. The framer resets on fabric_rst_n and sees core_rst_n through its two-flop synchronizer. A register without reset holds data that is read only under a valid flag that the same reset clears.
 
-After a core reset the framer, seeing core_rst_n in its own domain, ends a packet in progress with an error tail, waits for the credit it needs, clears its read pointer and then raises its clear flag. The core side holds s_axis_tready low until the synchronized flag is high. Without this wait, a framer stalled by the router would keep an old read pointer, and rows committed after the reset would be overwritten and sent twice.
+Once it acts on a core reset, the framer holds its read pointer at 0 and ends a packet in progress with an error tail, waiting for the credit it needs. It raises its clear flag once no packet is in progress and the reset has been released in its domain. The core side holds s_axis_tready low until the synchronized flag is high. Without this wait, a framer stalled by the router would keep an old read pointer, and rows committed after the reset would be overwritten and sent twice.
 
 Test
 ----

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index d707fc0..c58c87e 100644
+index e572b16..1fe0306 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -100,6 +100,8 @@ Operation   Passes when
+@@ -102,6 +102,8 @@ Operation   Passes when
  
  A range uses two slots. The record commits when every enabled slot passes, or when it is malformed. Otherwise it is discarded and nothing of it leaves the block.
  
@@ -11,7 +11,7 @@ index d707fc0..c58c87e 100644
  Configuration packets
  ---------------------
  
-@@ -125,7 +127,7 @@ Address   Name             Access Bits
+@@ -127,7 +129,7 @@ Address   Name             Access Bits
  ========= ================ ====== ==============================================================
  0x0000    ID               RO     0x50524F4A00010000 with LANES in bits 7:0
  0x0001    COLUMN_ENABLE    RW     6:0 column enables
@@ -21,10 +21,10 @@ index d707fc0..c58c87e 100644
  0x0010+i  SLOT_CONTROL i   RW     1:0 operation, 2 signed, 6:4 column (7 never present)
  0x0020+i  SLOT_CONSTANT i  RW     63:0 constant
 diff --git a/doc/specification.rst b/doc/specification.rst
-index a58204b..cf50309 100644
+index 0257134..1793d07 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -133,7 +133,7 @@ Each lane holds two table_sram ways. In C3 it compares both ways' entries with i
+@@ -136,7 +136,7 @@ Each lane holds two table_sram ways. In C3 it compares both ways' entries with i
  C5 stage
  ~~~~~~~~
  

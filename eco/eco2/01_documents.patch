@@ -1,17 +1,17 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6fe998d..4646108 100644
+index 1fe0306..f98a0cc 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -57,7 +57,7 @@ A record is one message in the tagged binary format. A message is a sequence of
+@@ -59,7 +59,7 @@ A record is malformed at the first of these: a varint that runs past the record
  
- A record is malformed at the first of these: a varint that runs past the record or past its byte limit, wire type 3, 4, 6 or 7, field number 0, a length prefix of 16,777,216 or more, a descent below 16 levels, a packing error, or a field that ends beyond the record. Parsing stops at that point. A field whose value ends beyond the record is the exception: it is still looked up and acted on, because the record's length is known only at its last beat, and the record then ends as malformed. The record end is also checked: the last field must end exactly at the record's last byte, and every nested message entered must have ended there or before.
+ A record with a packing error commits as malformed. Where its parsing stops, and what the bytes that TKEEP marks null read as, are free.
  
 -A nested message's end is taken from its length prefix and is not compared with the end of the message around it. A length prefix that runs past its enclosing message keeps its level on the nesting stack, and later fields are looked up in the wrong state. Such a record is found malformed at its end.
 +Inside a nested message, the end of every field is also compared with the end of the innermost message that holds it, as that message's length prefix gave it. A field that ends exactly there is accepted. A field that ends even one byte beyond it makes the record malformed, and parsing stops at the end of the tokenizer pass that took the field rather than at the field itself. A pass takes up to LANES fields of one window, as if none of them descended (Projector specification, C2 tokenize). The fields of that pass are acted on as usual, the overrunning field and those after it included, and the later ones are looked up in the state of the message that was overrun. A descent among them is made and counts its pass, but no field inside it is acted on. A field that the pass took after a descent is judged in that pass as well, so when it overruns, none of the nested message's fields is acted on either. No field after the pass is acted on, though the record's later windows are read and PASSES counts their passes as if every field were skipped. At depth 0 the rule above for a field that ends beyond the record applies instead. The next record starts with an empty nesting stack, as every record does.
  
  Path automaton
  ~~~~~~~~~~~~~~
-@@ -85,7 +85,7 @@ With fold(f) = f[7:0] ^ f[15:8] ^ f[23:16] ^ {3'b0, f[28:24]} and fold1(f) = rev
+@@ -87,7 +87,7 @@ With fold(f) = f[7:0] ^ f[15:8] ^ f[23:16] ^ {3'b0, f[28:24]} and fold1(f) = rev
  Columns and predicates
  ~~~~~~~~~~~~~~~~~~~~~~
  
@@ -21,15 +21,15 @@ index 6fe998d..4646108 100644
  Each of the 16 predicate slots has a 64-bit constant, a column, an operation and a signedness, and is enabled by its bit in PRED_CONTROL.
  
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 926537c..e3bf4fc 100644
+index 1793d07..a6ec7b0 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -122,12 +122,21 @@ The stages ahead take a new window only in a cycle in which no lane in C3 can de
  
  The automaton loop runs from the table output, through the tag compare of both ways and the first descending lane, to the next state in the hash and the table address. It closes in one cycle because the field parts of the hash come from C1 and the chains from each lane's value offset are formed in C2 beside the table read, with each chain's field number, wire type, value offset and next start already selected, so that the table output only picks one chain.
  
--Passes are counted as follows, and PASSES adds them up. A pass takes up to LANES starts of one window. When lane i of a pass descends, the next pass is the replay, from the nested message's first byte. Otherwise, when the window holds more starts, the next pass begins at the first start not taken. A replay pass is counted even when the nested message starts in a later window and the pass issues no lane. A window with no start, or of a stopped record, takes one pass. A descent at depth 16 takes its replay pass, which stops the record.
-+Passes are counted as follows, and PASSES adds them up. A pass takes up to LANES starts of one window. When lane i of a pass descends, the next pass is the replay, from the nested message's first byte. Otherwise, when the window holds more starts, the next pass begins at the first start not taken. A replay pass is counted even when the nested message starts in a later window and the pass issues no lane. A window with no start, or of a stopped record, takes one pass. A descent at depth 16 takes its replay pass, which stops the record. After the length guard below has found an overrun, the record's passes still take their starts, but none of them descends.
+-Passes are counted as follows, and PASSES adds them up. A pass takes up to LANES starts of one window. When lane i of a pass descends, the next pass is the replay, from the nested message's first byte. Otherwise, when the window holds more starts, the next pass begins at the first start not taken. A replay pass is counted even when the nested message starts in a later window and the pass issues no lane. A window with no start, or of a stopped record, takes one pass. Whether a start beyond the record's last byte, right after a full pass, takes a pass of its own is free. A descent at depth 16 takes its replay pass, which stops the record.
++Passes are counted as follows, and PASSES adds them up. A pass takes up to LANES starts of one window. When lane i of a pass descends, the next pass is the replay, from the nested message's first byte. Otherwise, when the window holds more starts, the next pass begins at the first start not taken. A replay pass is counted even when the nested message starts in a later window and the pass issues no lane. A window with no start, or of a stopped record, takes one pass. Whether a start beyond the record's last byte, right after a full pass, takes a pass of its own is free. A descent at depth 16 takes its replay pass, which stops the record. After the length guard below has found an overrun, the record's passes still take their starts, but none of them descends.
  
  The record ends at its last window once every start has been taken. Its position must then equal the record length and the stack must be empty, or the record is malformed. A start with a failed decode, a descent at depth 16, a packing error, or a start beyond the record's last byte stops the record as malformed. The stopped record issues no more lanes but still ends at its last window.
  
