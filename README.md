@@ -28,9 +28,9 @@ The setup miss is structural (logic depth of the one-cycle automaton loop and th
 | Slew at SS | at most 0.32 ns | 112 pins over, worst 0.655 ns (75 at TT, 72 at FF) | repaired route of 649d22f, whole sign-off run (electrical) |
 | SLVT share | at most 28% of cells | 12.63% | repaired route of 649d22f, scripts/check_targets.tcl |
 | Utilization, routed | 46% within one point | 47.59%, missed (46.15% in the second full pass) | repaired route of 649d22f, scripts/check_targets.tcl |
-| Detailed routing | no violation | 0 after 9 router iterations, and 0 again after the repair stage; the routing check finds no open, short or rule violation, and DRC and LVS pass | repaired route of 649d22f, sign-off run of the repaired route (routing, drc, lvs) |
+| Detailed routing | no violation | not measured on the hand-off database, a miss listed in signoff/pending. On the repaired route of 649d22f (the RTL before the reset and crossing fixes) the router ended at 0 violations, the routing check in a run of its own found no open, short or rule violation, and DRC and LVS passed; the whole sign-off run of that route ran the routing check, but its result was never read | repaired route of 649d22f, sign-off run `--only routing,drc,lvs,timing` at e337ced |
 | Keep-out clear, signals on M2 to M7 | no cell or M1 to M3 wire in it, no signal on M8 or M9 | none found | repaired route of 649d22f, scripts/check_targets.tcl |
-| Static IR drop | at most 3% per rail | 2.26% VDD, 2.37% VSS | second full pass, sign-off ir |
+| Static IR drop | at most 3% per rail | not measured on the hand-off database, a miss listed in signoff/pending. The only figures read, 2.26% VDD and 2.37% VSS, are of another outline with other cells; the whole sign-off run of the repaired route of 649d22f ran the ir check, but its result was never read | second full pass, sign-off ir |
 | Scan shift through every chain | every flop shifts | 8 chains, 2,533 cycles, every flop probed | second full pass, scripts/scan_shift_test.py |
 | Cells | about 150,000 planned after trial synthesis, at most 300,000 | 147,725 synthesized at 649d22f, 173,904 routed after the repair stage (148,124 at f87d02c, 169,423 routed in the second full pass) | synthesis of 649d22f (record Status registers behind their own gates); repaired route of 649d22f |
 | Die area | at most 68,000 um2, 3:2, long side east-west | 319.194 x 213.03 um, 67,998 um2, at 46.7% of the core with the area of 7676eb0 after repair (both full passes used 309.852 x 206.55 um) | first route of the descent prediction |
