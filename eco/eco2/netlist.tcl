@@ -85,7 +85,7 @@ for {set group 0} {$group < 16} {incr group} {
   }
 }
 set core_reset [inverted_output [register u_core_reset.u_second]]
-set fabric_reset [inverted_output [register u_fabric_reset_core.u_second]]
+set fabric_up [register u_fabric_up_sync.q]
 
 # GUARD FLOP
 # The flop takes the master and clock of the C4 register beside it. A scan flop shifts its own output until the
@@ -332,6 +332,7 @@ set overrun [gate AND2x2_ASAP7_75t_L $prefix.overrun Y [dict create A $carry B $
 # record, so they are stopped.
 set stage4_end_net [gate INVx1_ASAP7_75t_L $prefix.stage4_end Y [dict create A [inverted_output $stage4_end]] $stage4_end]
 set stop [gate NOR2x1_ASAP7_75t_L $prefix.stop Y [dict create A $guard_output B $stage4_end_net] $guard]
+set fabric_reset [gate INVx1_ASAP7_75t_L $prefix.fabric_up Y [dict create A [inverted_output $fabric_up]] $fabric_up]
 set next_state [gate OA211x2_ASAP7_75t_L $prefix.next_state Y \
   [dict create A1 $overrun A2 $stop B $core_reset C $fabric_reset] $guard]
 [$guard findITerm D] connect $next_state
