@@ -1,7 +1,7 @@
 Closure note
 ============
 
-This note states where timing, power and layout closure of the projector stand on the databases that are handed off: the base (the repaired route of the status-gate RTL, 649d22f, repair stage of e337ced) and the ECO revision (ECO 2 on ECO 1, each applied to the routed database before it by its scripted layout stage), of which ECO 1 is routed and ECO 2 is not yet. The design is not signed off. Each figure names the run that made it; the run records are in runs/.
+This note states where timing, power and layout closure of the projector stood on the last routed databases: the base (the repaired route of the status-gate RTL, 649d22f, repair stage of e337ced) and the ECO revision (ECO 2 on ECO 1, each applied to the routed database before it by its scripted layout stage), of which ECO 1 was routed and ECO 2 was not. The RTL has since changed at 705e8dd, where each reset reaches the other clock domain through a two-flop synchronizer and the read pointer crosses from a copy that steps one row a cycle (run record "Reset and crossing fixes"). Its layout is not yet routed, so no database described here is the hand-off's, and those databases are lost. The design is not signed off. Each figure names the run that made it; the run records are in runs/.
 
 Verdicts
 --------
@@ -150,12 +150,14 @@ What stays open
 
 The design is not signed off. Open at the base:
 
+- The layout of the current RTL (705e8dd), which has not reached a routed database, and a whole sign-off run of it. Every item below is a figure of 649d22f's layout.
+
 - Setup at SS on core_clk, -326.0 ps in the automaton loop. The loop is 25 cells deep on the routed wires and is launched late by the register tree's 145 ps spread. Sizing and Vt swaps on the routed wires have been taken as far as they reach, so closing it needs the loop made shallower in the RTL and the register tree balanced more tightly.
 - Setup at TT (-26.9 ps) and on fabric_clk at SS (-3.4 ps), and hold at FF (-5.8 ps on 3 and 7 endpoints).
 - Slew at SS on 112 pins, most of them scan enables of clock-gate clones whose routed wires are longer than the repair assumed. A slew repair on the extracted routes is the next step.
 - Clock slew at TT on 1,027 clock pins, on leaf nets below gated clocks whose registers lie far from their buffer. The tree stage now splits such leaves (record "Clock tree leaves split by span"), which took the pins over 60 ps at SS on the placement estimate from 788 to 247; the routed figure is not measured yet.
 - Utilization of the routed design, 47.6% against 46% within one point.
-- Two sparse-column throughput goals (875.1 and 723.8 windows per 1000 cycles against 1000).
+- Two sparse-column throughput goals (874.1 and 723.9 windows per 1000 cycles against 1000 on 705e8dd).
 - 2 surviving mutants, neither of which changes anything at the ports (record "Tests for the surviving mutants"), with no proof run for either.
 - The routing, ir, levels, goals and faults results of the whole run, which were not read.
 

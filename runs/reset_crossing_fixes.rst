@@ -87,6 +87,10 @@ cells and macros over the core         30,936 um2, 47%    30,821 um2, 47%
     worst slack max -119.36
     worst slack min 9.81
 
+.. image:: ../doc/images/reset_fixes_repaired.png
+
+The picture shows the scan-hold database after the repair (``make floorplan-image DB=build/route/12_scan_hold.odb``). The logic of lanes 2 and 3 lies in the middle band and north of it, between the keep-out and the bank logic, away from their table SRAMs on the south edge, while lane 0's lies in the middle band below its SRAMs on the north edge. Whether this placement of the lanes is what moved the automaton loop was not measured.
+
 The repair ran beside a CI check of the same commit for its first 45 minutes, which took it from 2,024 s to 4,626 s. The figures do not depend on the load, since the stages repeat at a fixed thread count. The setup repair ends 34 ps short of the earlier RTL's, on the kept-window clock-gate enables and the lanes' table addresses, where the placement of the changed netlist already started 100 ps worse.
 
 ECO gate edits on the new base netlist
@@ -113,3 +117,27 @@ the same with the guard's reset corrected    148,969   17,734 504 added; equival
 The ECO 2 edit reset its guard flop from the fabric reset synchronizer's output, which the pipeline no longer uses: the tokenizer now resets on the core reset and u_fabric_up_sync.q. eco/eco2/netlist.tcl now takes u_fabric_up_sync.q through one inverter, and that edit was proved equivalent. Each comparison was seen to fail once on an edit broken on purpose (ECO 1 with slot 5's enable gate on group 2's bit, 138.1 s; ECO 2 with the guard's hold term dropped, 32.3 s). Register names that synthesis of the patched RTL spelled differently (57 registers, among them lane_count and the read pointer's top bit, read_pointer_crossing[7] against read_pointer_gray[7]) were paired by name and net before the comparison.
 
 The ECO 2 script's last section, which removes the wires of the nets it diverts, stopped on the synthesized netlist because it reads a scan pin that only the scan-swapped database has. It runs on the routed database, which this trial did not use, and placement, scan stitching, routing and timing of both edits were not run on the new base.
+
+Global routing
+--------------
+
+The global routing stage (flow/global_route.tcl) cleared its overflow after 34 extra iterations, about 75 minutes (31 on the earlier RTL), with 3.2% less wire than the earlier RTL's route (2,615,075 um against 2,701,997):
+
+::
+
+    Total          9122017       3793281           41.58%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2615075 um
+    worst slack max -519.71
+    worst slack min -94.61
+    tns max -417216.69
+    [INFO RSZ-0038] Inserted 910 buffers in 512 nets.
+    [INFO RSZ-0046] Found 2086 endpoints with hold violations.
+
+The slew and load repair added 910 buffers (1,000 on the earlier RTL). The hold repair that follows found 2,086 endpoints (1,893 before) and, after 1,050 iterations, still read -64.5 ps on u_tokenizer.g_kept[15].decode[4], whose path was not read. The stage had not ended when the session stopped, so its end-of-stage setup, hold and area, detailed routing, the repair on the routed wires, GDS and the sign-off run of this RTL were not reached. The earlier RTL read -218.5 ps and -14.5 ps at the end of this stage.
+
+What is open
+------------
+
+- The layout of 705e8dd from global routing on, and its whole sign-off run, which replaces every layout figure of 649d22f in the README and signoff/pending.
+- Setup after repair is 34 ps worse than on the earlier RTL at the same stage, with the same flow. The cause was not analysed beyond the worst endpoints named above.
+- The ECO layouts on the new base, with the corrected ECO 2 edit.

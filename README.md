@@ -8,18 +8,18 @@ The picture shows the repaired route of the current RTL (649d22f, repair stage o
 
 ## Targets and results
 
-The design is not signed off. The current RTL (status registers behind their own clock gates, 649d22f) is routed to completion: the router stopped on its own after nine iterations with 0 violations, and a scripted repair stage on the routed database then repaired slew, setup and hold on the extracted wires and routed the changed nets again, once more to 0 violations (the run record "Detailed routing of the status-gate RTL"). The whole sign-off run on that repaired route (`make signoff-base SIGNOFF_FLAGS=--record`, signoff 1.6d, called the whole sign-off run below) passed the function, bench on RTL and netlist, equivalence, crossing, placement, grid, power, DRC, LVS, parasitics and constraint checks, and wrote its figures to runs/signoff.csv. Its slack, electrical and clocks checks are open: setup at SS misses by 326.0 ps on core_clk, in the automaton loop from the lanes' compare_field into the tokenizer's lane_next, which is 25 cells deep and loses a further 114 ps to the register tree's spread, 112 pins break the slew limit at SS, hold misses by 5.8 ps at FF on 3 endpoints, and 1,027 clock pins see more than the 60 ps of clock slew allowed at TT. The routed core fills 47.6%, outside the 46% within one point that the specification sets. The machine that ran it was shut down before its routing, ir, levels, goals and faults checks and its verdict line were read, and its build folder, with every database, was lost. `make route` rebuilds the databases from the committed files. Since that run, the clock tree stage splits every leaf net whose registers span more than 40 um, with a copy of its buffer at the centre of each part: at the tree, the clock pins over 60 ps of slew at SS fell from 788 to 247 and core_clk's register skew from 76.7 to 61.7 ps (the run record "Clock tree leaves split by span"); the base was routed again with it to 0 router violations, where setup reads -330.2 ps before the repair on the routed wires (-421.9 ps on the earlier tree) and 494 clock pins exceed 60 ps at SS or FF, while core_clk's register skew grew to 190.9 ps on late gate clones; the repair on the routed wires and the sign-off run of this database have not run. Each open class is listed in signoff/pending with its cause, and doc/closure.rst is the closure note.
+The design is not signed off. The RTL changed at 705e8dd: each reset reaches the other clock domain only through a two-flop synchronizer of that domain's clock, the skid buffer keeps the configuration beats of a packet whose TLAST it has taken across a fabric reset, and the read pointer crosses from a copy that steps one row a fabric cycle (the run record "Reset and crossing fixes"). The bench, coverage and mutant figures below are of 705e8dd. Its layout has been started again from synthesis and is not yet routed, so every layout, timing and sign-off figure below is of the RTL before these fixes, 649d22f, whose databases are lost, and none of them is the hand-off's. The layout of 705e8dd (`make route`, flow of a97c63c) has reached global routing: setup at SS -263.0 ps at placement with ideal clocks, -119.4 ps after the repair at the tree with hold +9.8 ps, and at global routing no overflow after 34 extra iterations, with -519.7 ps of setup on the global-route estimate before the stage's slew and hold repair, which was still running on hold (the run record "Reset and crossing fixes"). On 649d22f, the repaired route (repair stage of e337ced) ended at 0 router violations, and the whole sign-off run on it (`make signoff-base SIGNOFF_FLAGS=--record`, signoff 1.6d) passed the function, bench on RTL and netlist, equivalence, crossing, placement, grid, power, DRC, LVS, parasitics and constraint checks and wrote its figures to runs/signoff.csv. Its slack, electrical and clocks checks were open, and its routing, ir, levels, goals and faults checks and its verdict line were never read. Each open class is listed in signoff/pending with its cause, and doc/closure.rst is the closure note.
 
-The setup miss is structural (logic depth of the one-cycle automaton loop and the spread of the clock tree's leaves), not a matter of wiring. Four different attempts on record took it part of the way: the handshake and kept-window flag re-timed (the run record "Handshake and kept-window flag re-timed, through the clock tree"), the descent prediction ("Descent prediction"), the status registers behind their own gates ("Status registers behind their own gates"), and sizing and Vt swaps on the routed wires, which took the worst slack from -421.9 to -326.0 ps ("Detailed routing of the status-gate RTL"). The routed wires cost about 230 ps more than the placement estimate (-93.7 ps after repair at placement), for reasons the routed record reads from its paths: weak drivers on long wires and a later clock on the gated subtrees. ECO 1 is routed on the repaired base with 37 instances added and none moved, and its function, equivalence and frozen checks at its level pass; its routing also rerouted 16 nets that it did not touch, which our own check reports as a miss (the run record "ECO layouts on the routed base"). ECO 2's edit (503 instances, against the requirements' estimate of about 80 gates, because the base keeps no tokenizer nets for it) is proved equivalent to its patched RTL at synthesis, but its layout stage has not yet finished: two runs stopped with DRT-1231 on an untouched scan-enable pin, and the fifth, which routes that pin's net from scratch, was lost with the machine. Neither ECO level has a layout or timing sign-off, the hand-off views have not been built, and release 1.0 has not been made. A framer that reads a batch's leading values ahead meets both sparse-column goals but adds about 1,000 um2, which the outline at the die limit does not leave, so those goals stay open (the run record "Framer early reads, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (875.1 and 723.8 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
+The setup miss is structural (logic depth of the one-cycle automaton loop and the spread of the clock tree's leaves), not a matter of wiring. Four different attempts on record took it part of the way: the handshake and kept-window flag re-timed (the run record "Handshake and kept-window flag re-timed, through the clock tree"), the descent prediction ("Descent prediction"), the status registers behind their own gates ("Status registers behind their own gates"), and sizing and Vt swaps on the routed wires, which took the worst slack from -421.9 to -326.0 ps ("Detailed routing of the status-gate RTL"). The routed wires cost about 230 ps more than the placement estimate (-93.7 ps after repair at placement), for reasons the routed record reads from its paths: weak drivers on long wires and a later clock on the gated subtrees. ECO 1 is routed on the repaired base with 37 instances added and none moved, and its function, equivalence and frozen checks at its level pass; its routing also rerouted 16 nets that it did not touch, which our own check reports as a miss (the run record "ECO layouts on the routed base"). ECO 2's edit (503 instances, against the requirements' estimate of about 80 gates, because the base keeps no tokenizer nets for it) is proved equivalent to its patched RTL at synthesis, but its layout stage has not yet finished: two runs stopped with DRT-1231 on an untouched scan-enable pin, and the fifth, which routes that pin's net from scratch, was lost with the machine. Neither ECO level has a layout or timing sign-off, the hand-off views have not been built, and release 1.0 has not been made. A framer that reads a batch's leading values ahead meets both sparse-column goals but adds about 1,000 um2, which the outline at the die limit does not leave, so those goals stay open (the run record "Framer early reads, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (874.1 and 723.9 windows per 1000 cycles against 1000 on 705e8dd, listed in signoff/pending), and the descent prediction's workloads.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, one-window records | at least 1000 windows per 1000 cycles | 1000 | bench, case=sustained (second full pass, sign-off run) |
-| Throughput, sparse columns | at least 1000 windows per 1000 cycles | 1000 (columns 3 to 6 taking turns), 875.1 (four columns on one bank), 723.8 (four banks read for every row) | bench, case=clustered, on 6da7843 |
-| Strings that share table buckets with descend entries | at least 1000 windows per 1000 cycles | 1000 (strings reading both buckets of a descend entry); 888.8 with one record in eight descending, which is the cost of its descents alone | bench, case=clustered, on 7676eb0 |
-| More than eight descend entries | reported | 500 windows per 1000 cycles for one-window records with a string, as the specification states | bench, case=clustered, on 7676eb0 |
-| Clustered fields | reported | 800.7 windows per 1000 cycles (799.8 on f87d02c) | bench, case=clustered, sign-off bench run on e7d1e54 |
-| Latency, acceptance to staging write | at most 10 cycles | 7 alone, 8 behind five starts or one descent (one less on f87d02c) | bench, case=latency, on e7d1e54 |
+| Throughput, one-window records | at least 1000 windows per 1000 cycles | 1000 | bench, case=sustained, on 705e8dd |
+| Throughput, sparse columns | at least 1000 windows per 1000 cycles | 1000 (columns 3 to 6 taking turns), 874.1 (four columns on one bank), 723.9 (four banks read for every row) | bench, case=clustered, on 705e8dd |
+| Strings that share table buckets with descend entries | at least 1000 windows per 1000 cycles | 1000 (strings reading both buckets of a descend entry); 888.8 with one record in eight descending, which is the cost of its descents alone | bench, case=clustered, on 705e8dd |
+| More than eight descend entries | reported | 500 windows per 1000 cycles for one-window records with a string, as the specification states | bench, case=clustered, on 705e8dd |
+| Clustered fields | reported | 800.7 windows per 1000 cycles | bench, case=clustered, on 705e8dd |
+| Latency, acceptance to staging write | at most 10 cycles | 7 alone, 8 behind five starts or one descent | bench, case=latency, on 705e8dd |
 | Setup, core_clk at SS | slack 0 or more | -326.0 ps, 1,247 of 37,113 endpoints miss (-421.9 ps routed, before the repair); -26.9 ps at TT on 2 endpoints, met at FF | repaired route of 649d22f, whole sign-off run (slack) |
 | Setup, fabric_clk at SS | slack 0 or more | -3.4 ps, 6 endpoints, in the framer | repaired route of 649d22f, own timing report (flow/final_timing.tcl) |
 | Hold at SS and FF | slack 0 or more | +16.6 ps at SS; -5.8 ps at FF on 3 endpoints in function mode and 7 in scan mode | repaired route of 649d22f, whole sign-off run (slack) |
@@ -32,7 +32,7 @@ The setup miss is structural (logic depth of the one-cycle automaton loop and th
 | Keep-out clear, signals on M2 to M7 | no cell or M1 to M3 wire in it, no signal on M8 or M9 | none found | repaired route of 649d22f, scripts/check_targets.tcl |
 | Static IR drop | at most 3% per rail | not measured on the hand-off database, a miss listed in signoff/pending. The only figures read, 2.26% VDD and 2.37% VSS, are of another outline with other cells; the whole sign-off run of the repaired route of 649d22f ran the ir check, but its result was never read | second full pass, sign-off ir |
 | Scan shift through every chain | every flop shifts | 8 chains, 2,533 cycles, every flop probed | second full pass, scripts/scan_shift_test.py |
-| Cells | about 150,000 planned after trial synthesis, at most 300,000 | 147,725 synthesized at 649d22f, 173,904 routed after the repair stage (148,124 at f87d02c, 169,423 routed in the second full pass) | synthesis of 649d22f (record Status registers behind their own gates); repaired route of 649d22f |
+| Cells | about 150,000 planned after trial synthesis, at most 300,000 | 148,427 synthesized at 705e8dd (147,725 at 649d22f, 173,904 routed after its repair stage) | synthesis of 705e8dd (record Reset and crossing fixes); repaired route of 649d22f |
 | Die area | at most 68,000 um2, 3:2, long side east-west | 319.194 x 213.03 um, 67,998 um2, at 46.7% of the core with the area of 7676eb0 after repair (both full passes used 309.852 x 206.55 um) | first route of the descent prediction |
 | ECO 1, instances | added and moved, at most 1.5% of 147,725 synthesized cells (2,215) moved | 37 added, 0 removed, 0 resized, 0 moved | ECO 1 layout on the repaired route of 649d22f, `make eco-report ECO=eco1` |
 | ECO 1, routing | only the nets that the ECO touches are routed again | 88 touched nets and 16 untouched nets routed again, missed; with every untouched net held, a trial on the rebuilt base's detailed route moved 3 untouched neighbours, still a miss | ECO 1 layout, scripts/route_diff.py |
