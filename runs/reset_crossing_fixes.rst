@@ -133,11 +133,45 @@ The global routing stage (flow/global_route.tcl) cleared its overflow after 34 e
     [INFO RSZ-0038] Inserted 910 buffers in 512 nets.
     [INFO RSZ-0046] Found 2086 endpoints with hold violations.
 
-The slew and load repair added 910 buffers (1,000 on the earlier RTL). The hold repair that follows found 2,086 endpoints (1,893 before) and, after 1,050 iterations, still read -64.5 ps on u_tokenizer.g_kept[15].decode[4], whose path was not read. The stage had not ended when the session stopped, so its end-of-stage setup, hold and area, detailed routing, the repair on the routed wires, GDS and the sign-off run of this RTL were not reached. The earlier RTL read -218.5 ps and -14.5 ps at the end of this stage.
+The slew and load repair added 910 buffers (1,000 on the earlier RTL). The hold repair that follows found 2,086 endpoints (1,893 before) and, after 1,050 iterations, still read -64.5 ps on u_tokenizer.g_kept[15].decode[4], and it stayed there through 2,050 iterations. The path, read on the placement estimate of the scan-hold database (a session of its own), comes from the chain tables' u_tables.window_decode[1268] and meets hold there by 29.0 ps with 947 ps of setup slack. Its capture clock arrives 97 ps after the launch (555.5 against 458.4 ps at SS), through the kept window's gate, whose second-level buffer drives 25.9 fF at 75.6 ps of slew, so the global-route estimate of that clock wire decides the hold miss:
+
+::
+
+    402.5 ^ u_tables.g_window[15].u_gate.u_icg_clone_3/GCLK (ICGx1_ASAP7_75t_L)
+    458.4 ^ u_tables.window_decode[1268]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    587.0 v u_tokenizer.g_kept[15].decode[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    422.8 ^ u_tokenizer.g_kept[15].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+    534.5 ^ clkbuf_2_2_0_u_tokenizer.g_kept[15].offset_clk/Y (BUFx12_ASAP7_75t_L)
+    555.5 ^ u_tokenizer.g_kept[15].decode[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                              29.0   slack (MET) The hold repair then ended short of its margin, with 7 buffers (RSZ-0064), and the stage ended after 9,356 s (4,459 s on the earlier RTL). Detailed routing was started and stopped at once, because it needs about 82 minutes and the whole memory of the machine, and could not end within the session. The repair on the routed wires, GDS and the sign-off run of this RTL were not reached.
+
+::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 7 hold buffers.
+    worst slack max -375.58
+    worst slack min -17.31
+    tns max -375636.59
+    Design area 31263 um^2 48% utilization.
+    13_global_route 9356 s
+
+====================================== ================== ==================
+Figure at the end of the stage, SS     649d22f            705e8dd
+====================================== ================== ==================
+overflow                               0                  0
+worst setup slack, core_clk            -218.5 ps          -375.6 ps
+setup TNS                              -130,455 ps        -375,637 ps
+hold                                   -14.5 ps           -17.3 ps
+slew repair buffers                    1,000 in 520 nets  910 in 512 nets
+hold repair, endpoints found           1,893              2,086
+cells and macros over the core         31,330 um2, 48%    31,263 um2, 48%
+====================================== ================== ==================
+
+The stage's slew report still lists pins over its 320 ps limit on the global-route estimate, up to 18.6 ps over at u_tables.window_data[396]. Setup at the end of global routing is 157 ps worse than on the earlier RTL, three times the difference after the repair at the tree, so the new placement costs more on routed estimates as well.
 
 What is open
 ------------
 
-- The layout of 705e8dd from global routing on, and its whole sign-off run, which replaces every layout figure of 649d22f in the README and signoff/pending.
-- Setup after repair is 34 ps worse than on the earlier RTL at the same stage, with the same flow. The cause was not analysed beyond the worst endpoints named above.
+- The layout of 705e8dd from detailed routing on (build/route/13_global_route.odb is saved), and its whole sign-off run, which replaces every layout figure of 649d22f in the README and signoff/pending.
+- Setup is 34 ps worse than on the earlier RTL after the repair at the tree and 157 ps worse at the end of global routing, with the same flow. The cause was not analysed beyond the worst endpoints and the lanes' placement named above. Detailed routing is to start only with timing nearly met, so the next step is at placement, not in routing.
 - The ECO layouts on the new base, with the corrected ECO 2 edit.

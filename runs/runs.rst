@@ -548,11 +548,11 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - eco_layout_routed.rst
    * - reset and crossing fixes, rebuild of the base
      - 705e8dd RTL, flow of a97c63c
-     - synthesis, placement, clock tree, repair, scan hold repair, global routing (its slew and hold repair still running when the session ended); bench and function checks of the fixes
-     - -263.0 at placement (ideal clocks); -119.4 after repair; -519.7 at global routing before its repair
-     - -114,338; -40,293; -417,217
-     - +9.8 after repair; -94.6 at global routing before its repair
+     - synthesis, placement, clock tree, repair, scan hold repair, global routing (9,356 s); detailed routing stopped at its start; bench and function checks of the fixes
+     - -263.0 at placement (ideal clocks); -119.4 after repair; -375.6 at global routing
+     - -114,338; -40,293; -375,637
+     - +9.8 after repair; -17.3 at global routing
      - 0 after 34 extra iterations
      -
-     - 148,427 cells synthesized; 30,821 um2, 47% after scan hold repair
+     - 148,427 cells synthesized; 31,263 um2, 48% at global routing
      - reset_crossing_fixes.rst

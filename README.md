@@ -8,7 +8,7 @@ The picture shows the repaired route of the current RTL (649d22f, repair stage o
 
 ## Targets and results
 
-The design is not signed off. The RTL changed at 705e8dd: each reset reaches the other clock domain only through a two-flop synchronizer of that domain's clock, the skid buffer keeps the configuration beats of a packet whose TLAST it has taken across a fabric reset, and the read pointer crosses from a copy that steps one row a fabric cycle (the run record "Reset and crossing fixes"). The bench, coverage and mutant figures below are of 705e8dd. Its layout has been started again from synthesis and is not yet routed, so every layout, timing and sign-off figure below is of the RTL before these fixes, 649d22f, whose databases are lost, and none of them is the hand-off's. The layout of 705e8dd (`make route`, flow of a97c63c) has reached global routing: setup at SS -263.0 ps at placement with ideal clocks, -119.4 ps after the repair at the tree with hold +9.8 ps, and at global routing no overflow after 34 extra iterations, with -519.7 ps of setup on the global-route estimate before the stage's slew and hold repair, which was still running on hold (the run record "Reset and crossing fixes"). On 649d22f, the repaired route (repair stage of e337ced) ended at 0 router violations, and the whole sign-off run on it (`make signoff-base SIGNOFF_FLAGS=--record`, signoff 1.6d) passed the function, bench on RTL and netlist, equivalence, crossing, placement, grid, power, DRC, LVS, parasitics and constraint checks and wrote its figures to runs/signoff.csv. Its slack, electrical and clocks checks were open, and its routing, ir, levels, goals and faults checks and its verdict line were never read. Each open class is listed in signoff/pending with its cause, and doc/closure.rst is the closure note.
+The design is not signed off. The RTL changed at 705e8dd: each reset reaches the other clock domain only through a two-flop synchronizer of that domain's clock, the skid buffer keeps the configuration beats of a packet whose TLAST it has taken across a fabric reset, and the read pointer crosses from a copy that steps one row a fabric cycle (the run record "Reset and crossing fixes"). The bench, coverage and mutant figures below are of 705e8dd. Its layout has been started again from synthesis and is not yet routed, so every layout, timing and sign-off figure below is of the RTL before these fixes, 649d22f, whose databases are lost, and none of them is the hand-off's. The layout of 705e8dd (`make route`, flow of a97c63c) has reached global routing: setup at SS -263.0 ps at placement with ideal clocks, -119.4 ps after the repair at the tree with hold +9.8 ps, and at the end of global routing no overflow, -375.6 ps of setup and -17.3 ps of hold at 48% of the core (-218.5 and -14.5 ps on 649d22f with the same flow). Detailed routing has not run on it (the run record "Reset and crossing fixes"). On 649d22f, the repaired route (repair stage of e337ced) ended at 0 router violations, and the whole sign-off run on it (`make signoff-base SIGNOFF_FLAGS=--record`, signoff 1.6d) passed the function, bench on RTL and netlist, equivalence, crossing, placement, grid, power, DRC, LVS, parasitics and constraint checks and wrote its figures to runs/signoff.csv. Its slack, electrical and clocks checks were open, and its routing, ir, levels, goals and faults checks and its verdict line were never read. Each open class is listed in signoff/pending with its cause, and doc/closure.rst is the closure note.
 
 The setup miss is structural (logic depth of the one-cycle automaton loop and the spread of the clock tree's leaves), not a matter of wiring. Four different attempts on record took it part of the way: the handshake and kept-window flag re-timed (the run record "Handshake and kept-window flag re-timed, through the clock tree"), the descent prediction ("Descent prediction"), the status registers behind their own gates ("Status registers behind their own gates"), and sizing and Vt swaps on the routed wires, which took the worst slack from -421.9 to -326.0 ps ("Detailed routing of the status-gate RTL"). The routed wires cost about 230 ps more than the placement estimate (-93.7 ps after repair at placement), for reasons the routed record reads from its paths: weak drivers on long wires and a later clock on the gated subtrees. ECO 1 is routed on the repaired base with 37 instances added and none moved, and its function, equivalence and frozen checks at its level pass; its routing also rerouted 16 nets that it did not touch, which our own check reports as a miss (the run record "ECO layouts on the routed base"). ECO 2's edit (503 instances, against the requirements' estimate of about 80 gates, because the base keeps no tokenizer nets for it) is proved equivalent to its patched RTL at synthesis, but its layout stage has not yet finished: two runs stopped with DRT-1231 on an untouched scan-enable pin, and the fifth, which routes that pin's net from scratch, was lost with the machine. Neither ECO level has a layout or timing sign-off, the hand-off views have not been built, and release 1.0 has not been made. A framer that reads a batch's leading values ahead meets both sparse-column goals but adds about 1,000 um2, which the outline at the die limit does not leave, so those goals stay open (the run record "Framer early reads, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (874.1 and 723.9 windows per 1000 cycles against 1000 on 705e8dd, listed in signoff/pending), and the descent prediction's workloads.
 
