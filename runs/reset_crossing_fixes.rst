@@ -89,7 +89,7 @@ cells and macros over the core         30,936 um2, 47%    30,821 um2, 47%
 
 .. image:: ../doc/images/reset_fixes_repaired.png
 
-The picture shows the scan-hold database after the repair (``make floorplan-image DB=build/route/12_scan_hold.odb``). The logic of lanes 2 and 3 lies in the middle band and north of it, between the keep-out and the bank logic, away from their table SRAMs on the south edge, while lane 0's lies in the middle band below its SRAMs on the north edge. Whether this placement of the lanes is what moved the automaton loop was not measured.
+The picture shows the scan-hold database after the repair (``make floorplan-image DB=build/route/12_scan_hold.odb``). The logic of lanes 2 and 3 lies in the middle band and north of it, between the keep-out and the bank logic, away from their table SRAMs on the south edge, while lane 0's lies in the middle band below its SRAMs on the north edge. The routed floorplan of 649d22f (the README's picture until now) shows the lanes in the same places, so this arrangement is not what differs between the two RTLs.
 
 The repair ran beside a CI check of the same commit for its first 45 minutes, which took it from 2,024 s to 4,626 s. The figures do not depend on the load, since the stages repeat at a fixed thread count. The setup repair ends 34 ps short of the earlier RTL's, on the kept-window clock-gate enables and the lanes' table addresses, where the placement of the changed netlist already started 100 ps worse.
 
@@ -173,5 +173,5 @@ What is open
 ------------
 
 - The layout of 705e8dd from detailed routing on (build/route/13_global_route.odb is saved), and its whole sign-off run, which replaces every layout figure of 649d22f in the README and signoff/pending.
-- Setup is 34 ps worse than on the earlier RTL after the repair at the tree and 157 ps worse at the end of global routing, with the same flow. The cause was not analysed beyond the worst endpoints and the lanes' placement named above. Detailed routing is to start only with timing nearly met, so the next step is at placement, not in routing.
+- Setup is 34 ps worse than on the earlier RTL after the repair at the tree and 157 ps worse at the end of global routing, with the same flow. The cause was not analysed beyond the worst endpoints named above; the lanes' placement away from their SRAMs is common to both RTLs. Detailed routing is to start only with timing nearly met, so the next step is at placement, not in routing.
 - The ECO layouts on the new base, with the corrected ECO 2 edit.
