@@ -77,11 +77,16 @@ $(ROUTE_DIR)/14_route_repair.odb: $(ROUTE_STAMPS)/route_repair.hash
 	$(call route_stage,flow/route_repair.tcl,14_route_repair)
 
 # FINAL VIEWS AND REPORTS
-$(ROUTE_STAMPS)/final.hash: $(ROUTE_DIR)/14_route_repair.odb FORCE
+# ROUTE_REPAIR=0 takes the detailed route as it is, without the repair on the routed wires.
+ROUTE_REPAIR ?= 1
+FINAL_SOURCE := $(if $(filter 0,$(ROUTE_REPAIR)),14_detail_route,14_route_repair)
+FINAL_DRC := $(if $(filter 0,$(ROUTE_REPAIR)),14_route_drc.rpt,14_route_repair_drc.rpt)
+
+$(ROUTE_STAMPS)/final.hash: $(ROUTE_DIR)/$(FINAL_SOURCE).odb FORCE
 	$(call hash,$^ flow/final.tcl flow/settings.tcl,)
 
 $(ROUTE_DIR)/final.odb: $(ROUTE_STAMPS)/final.hash
-	$(call route_stage,flow/final.tcl,15_final,FINAL_DB=14_route_repair.odb FINAL_DRC=14_route_repair_drc.rpt)
+	$(call route_stage,flow/final.tcl,15_final,FINAL_DB=$(FINAL_SOURCE).odb FINAL_DRC=$(FINAL_DRC))
 
 $(ROUTE_STAMPS)/final_timing_%.hash: $(ROUTE_DIR)/final.odb FORCE
 	$(call hash,$^ flow/final_timing.tcl scripts/clock_report.tcl constraints/$*.sdc $(TREE_INPUTS),)
