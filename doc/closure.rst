@@ -1,144 +1,154 @@
 Closure note
 ============
 
-This note states where timing, power and layout closure of the projector stood on the last routed databases: the base (the repaired route of the status-gate RTL, 649d22f, repair stage of e337ced) and the ECO revision (ECO 2 on ECO 1, each applied to the routed database before it by its scripted layout stage), of which ECO 1 was routed and ECO 2 was not. The RTL has since changed at 705e8dd, where each reset reaches the other clock domain through a two-flop synchronizer and the read pointer crosses from a copy that steps one row a cycle (run record "Reset and crossing fixes"). Its layout is not yet routed, so no database described here is the hand-off's, and those databases are lost. The design is not signed off. Each figure names the run that made it; the run records are in runs/.
+This note states where timing, power and layout closure of the projector stands on the hand-off database, the detailed route of the current RTL (705e8dd, flow of a97c63c, ``make route ROUTE_REPAIR=0``). The repair on the routed wires, which ``make route`` runs after detailed routing, stopped in its own router on a pin without an access point (DRT-1231), so this database has no repair on its routed wires. The ECO layouts on record were made on the repaired route of the RTL before the reset and crossing fixes (649d22f), whose databases are lost, and have not been made on this base. The design is not signed off. Each figure names the run that made it; the run records are in runs/, and this database's is "Reset and crossing fixes".
 
 Verdicts
 --------
 
-The last whole sign-off run on the base (``make signoff-base SIGNOFF_FLAGS=--record``, signoff 1.6d, on the repaired route) gave these results before the machine that ran it was shut down. The run had written its figures to runs/signoff.csv, which is committed as its record. Its routing, ir, levels, goals and faults checks and its verdict line were not read, and its report folder was lost with the machine.
+The sign-off run of the base was made in two parts with signoff 1.6d and ``--record``: the function checks (``signoff run signoff/projector.toml --only lock,design,size,bench,coverage,mutants``) while the layout was being finished, and every other check on the final database and GDS (``--only`` the rest, ``-j 5``).
 
 =============== ========== ====================================================================================
 Check           Result     Note
 =============== ========== ====================================================================================
-lock, size,     PASS
-design,
-structure
+lock, design,   PASS
+size
 bench, gatesim, PASS       the bench's runs on the RTL and on the routed netlist
 coverage
-mutants         PASS       7 of the 50 drawn mutants survived; with the tests added since, 2 survive (record "Tests for the surviving mutants")
+mutants         PASS       2 survivors, both listed before (record "Tests for the surviving mutants")
 equiv, rtl,     PASS
+structure,
 crossings
 placement,      PASS
-grid, power
+grid, macros,
+power
 drc, lvs        PASS
 parasitics,     PASS
 corners, sdc,
 constrained,
-exceptions,
-macros
-slack           OPEN       setup at SS and TT, hold at FF (below)
-electrical      OPEN       112 pins over the slew limit at SS
-clocks          OPEN       14 of 16 items, clock slew at TT
+exceptions
+slack           OPEN       setup at SS and TT, hold at TT and FF, hold in scan mode (below)
+electrical      OPEN       197 pins over the slew limit at SS
+clocks          OPEN       clock slew at TT on 73 pins, port-register skew on 5 input-stage registers
+ir              FAIL       VDD 3.82% against 3%, not listed before this run; now in signoff/pending
+routing         not ended  still judging two tiles when the run was stopped
+goals, levels,  not run    they come after the routing check
+faults, record
 rebuilt,        N/A
 frozen,
 antenna
-routing, ir,    not read   still running when the machine was shut down
-levels, goals,
-faults
 =============== ========== ====================================================================================
 
 Critical paths
 --------------
 
-The worst paths of the base at each clock, mode and corner, from the sign-off command's timing reports of its whole run on the base (build/signoff/projector/timing/MODE/CORNER/setup.rpt and hold.rpt, five paths a path group) and from ``make critical-paths`` (scripts/critical_paths.tcl, ten endpoints a clock, one corner a session).
-
-The worst path of each clock, mode and corner on the base:
+The worst path of each clock, mode and corner, from the sign-off command's slack check (build/signoff/base_layout/timing/MODE/CORNER/setup.rpt and hold.rpt) and, where it does not report a clock on its own, from flow/final_timing.tcl on the same database:
 
 ==========  ====  ======  =====  ==============  =================================================================================================
 Clock       Mode  Corner  Check  Slack           Worst path
 ==========  ====  ======  =====  ==============  =================================================================================================
-core_clk    func  SS      setup  -326.0 ps       g_lane[0].u_lane.compare_field[7] to u_tokenizer.lane_next[0][11], 1,247 of 37,113 endpoints miss
-core_clk    func  TT      setup  -26.9 ps        g_lane[1].u_lane.compare_field[8] to u_tokenizer.lane_next[0][11], 2 endpoints miss
-core_clk    func  FF      setup  +127.3 ps
-fabric_clk  func  SS      setup  -3.4 ps         framer read-pointer compare, 6 endpoints miss
-core_clk    func  SS      hold   +16.6 ps
-core_clk    func  FF      hold   -5.8 ps         u_decoder.window_decode[3] to u_tables.window_decode[3], 3 endpoints miss
-fabric_clk  func  SS, FF  hold   +28.7, +6.5 ps
-both        scan  SS      setup  +2,300.3 ps
-core_clk    scan  FF      hold   -5.8 ps         as in function mode, 7 endpoints miss
+core_clk    func  SS      setup  -369.4 ps       g_lane[3].u_lane.lookup_wire[1] to g_lane[3].u_lane.lookup_end[21], 2,144 of 37,123 endpoints miss
+core_clk    func  TT      setup  -78.2 ps        the same path, 125 endpoints miss
+core_clk    func  FF      setup  +87.7 ps
+fabric_clk  func  SS      setup  -46.7 ps        in the framer, 78 endpoints miss (own report)
+core_clk    func  SS      hold   +16.2 ps        u_tables.window_hop_position[187] at the worst
+core_clk    func  TT      hold   -13.1 ps        u_tokenizer.g_kept[25].decode[40] to u_tokenizer.carry[24], 20 endpoints miss
+core_clk    func  FF      hold   -32.2 ps        u_tokenizer.g_kept[11].decode[34] to u_tokenizer.carry[18], 158 endpoints miss
+fabric_clk  func  SS, FF  hold   +29.4, +6.9 ps
+both        scan  SS      setup  +2,495.9 ps
+core_clk    scan  SS      hold   -56.7 ps        scan_en port to u_input.beat_data[25]/SE, 103 endpoints miss
+core_clk    scan  FF      hold   -70.5 ps        the same path, 310 endpoints miss
 ==========  ====  ======  =====  ==============  =================================================================================================
 
-Setup at SS and TT and hold at FF of core_clk in function mode, and hold at FF in scan mode, are the sign-off command's figures. The rest come from flow/final_timing.tcl on the same database. The lists of the worst ten endpoints per clock, mode and corner were not made: ``make critical-paths`` had not been run on the repaired route when the machine that held it was replaced, and the database has to be rebuilt before it can run.
+Causes
+~~~~~~
 
-Causes, and what was done
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- **Automaton loop, core_clk at SS** (compare_field, compare_state and way 0's rd_out of each lane into the tokenizer's lane_next, lane_value_offset and lookup_end, and into the clock-gate enables of the decoder, tables and input stage). The worst path is 1,368.5 ps of logic and wire in a 1,176 ps period, 25 cells deep, and it is launched 113.8 ps after its capture because core_clk's register leaves spread by 145 ps. Sizing and Vt swaps on the routed wires (flow/route_repair.tcl) took the worst slack from -421.9 to -326.0 ps and halved the total negative slack; the rest needs the loop made shallower in the RTL or the tree's spread reduced, neither of which a repair of the routed database reaches (run record "Detailed routing of the status-gate RTL").
-- **Next step on the automaton loop.** The worst path starts at the lane's compare_field, the registered copy of the issued field number that the early descend flag (may_descend) compares in full, 29 bits and the 8-bit state against each of the eight descend-entry copies, before the first descending lane selects the replay chain and lane_next. The flag is conservative by design (it already holds for every length-delimited field once the copies overflow), so a compare on fewer field bits would only add stall cycles for fields that share those bits with a descend entry, and would take the widest equality out of the loop. This has not been tried.
-- **Window handshake and replay decision into the clock-gate enables**: the same loop's fan-out. The status-gate RTL took the status registers behind their own gates; the replay decision still reaches every stage's gate in the cycle it is made.
-- **fabric_clk at SS**, -3.4 ps on 6 endpoints in the framer: the framer's read-pointer compare, not repaired further because the repair stage kept to sizing and Vt swaps.
-- **Hold at FF**, -5.8 ps on 3 endpoints in function mode and 7 in scan mode, from the decoder's window_decode into the chain tables' copy: the capturing clock-gate clone's subtree arrives later than the launching one. Hold repair on the routed wires added 453 buffers with a 5 ps margin at SS, which left these three at FF.
+- **Automaton loop, core_clk at SS.** The worst path runs from lane 3's registered table word (lookup_wire) through the tag compare and the next lookup address into lookup_end: 1,409 ps of logic and wire in a 1,176 ps period, 22 cells, eight of them placement buffers on long wires (four BUFx6f and BUFx2 in a row at one point). Lane 3's logic lies in the middle band, north of its SRAMs on the south edge (doc/images/floorplan.png), so the loop crosses that distance twice. The path is launched 127 ps after its capture (662.3 against 534.9 ps) on the register tree, whose leaves spread by 180 ps at SS (566.9 to 747.0 ps). On the earlier RTL the same loop, from lane 0, was the worst path, and sizing and Vt swaps on the routed wires took 96 ps off it; on this RTL they took 66 ps off (-369.4 to -303.7 ps) before the repair's router stopped. What is left needs the loop made shallower in the RTL, each lane's logic held next to its SRAMs, and the register tree balanced more tightly.
+- **fabric_clk at SS**, -46.7 ps on 78 endpoints in the framer, and **hold at TT and FF** in the tokenizer's kept-window decode into its carry: both were repaired on the earlier RTL's routed wires, and the repair on this database was lost with its router run (4,501 hold buffers had taken hold to +10 ps on its estimate).
+- **Hold in scan mode**, from the scan_en port into the input stage's scan enables, -70.5 ps at FF on 310 endpoints. The scan hold repair at the tree (flow/scan_hold.tcl) repairs these paths on the placement estimate, and the routed wires took them short again; the repair on the routed wires, which would see them, did not finish.
 
 Vt mix by unit
 --------------
 
-Cells of the base's routed database by threshold voltage, from the log of ``make floorplan-image DB=build/route/final.odb`` (flow/floorplan_outline.tcl, which gives every cell the unit of its instance path, or for a cell that synthesis numbered, the unit of the nearest register or macro in its cone). Fill and tap cells are left out of the total; the SLVT share that the specification bounds at 28% is 12.6%.
+Cells of the hand-off database by threshold voltage, from the log of ``make floorplan-image DB=build/route/final.odb`` (flow/floorplan_outline.tcl, which gives every cell the unit of its instance path, or for a cell that synthesis numbered, the unit of the nearest register or macro in its cone). Fill and tap cells are left out; the SLVT share that the specification bounds at 28% is 11.2%.
 
 ============ ======= ======= ====== =======
 Unit         Cells   LVT     SLVT   SLVT %
 ============ ======= ======= ====== =======
-lane 0         9,122   6,740  2,382   26.1
-lane 1         7,084   5,481  1,603   22.6
-lane 2         8,513   6,502  2,011   23.6
-lane 3         9,506   6,875  2,631   27.7
-tokenizer     25,031  21,635  3,396   13.6
-decoder       22,776  20,624  2,152    9.4
-tables        16,514  14,763  1,751   10.6
-framer        16,474  14,648  1,826   11.1
-predicate      6,754   6,441    313    4.6
-config         5,813   5,404    409    7.0
-bank           3,480   3,392     88    2.5
-input          1,280   1,257     23    1.8
-writer           186     169     17    9.1
-synchronizer      88      86      2    2.3
-buffers       36,986  33,634  3,352    9.1
-clock tree     4,297   4,284     13    0.3
-total        173,904 151,935 21,969   12.6
+lane 0        10,082   8,271  1,811   18.0
+lane 1         8,099   6,604  1,495   18.5
+lane 2         9,408   7,387  2,021   21.5
+lane 3        10,435   7,795  2,640   25.3
+tokenizer     21,310  18,389  2,921   13.7
+decoder       25,276  22,401  2,875   11.4
+tables        14,195  12,855  1,340    9.4
+framer        16,635  14,671  1,964   11.8
+predicate      6,862   6,500    362    5.3
+config         5,862   5,486    376    6.4
+bank           3,435   3,383     52    1.5
+input          1,294   1,273     21    1.6
+writer           190     177     13    6.8
+synchronizer      93      92      1    1.1
+buffers       35,447  33,886  1,561    4.4
+clock tree     4,494   4,484     10    0.2
+total        173,117 153,654 19,463   11.2
 ============ ======= ======= ====== =======
 
-The lanes carry the automaton loop and take the most SLVT. The repair on the routed wires was free to use SLVT on every critical path; it stopped at 12.6% because sizing and Vt swaps ran out of slack to win on the 25-cell loop, not for want of SLVT room.
+The lanes carry the automaton loop and take the most SLVT, all of it from the repair at the tree; the Vt swaps of the repair on the routed wires are not in this database.
 
 Hold and slew margins
 ---------------------
 
-Hold, from the sign-off command's slack check of the whole run on the base: +16.6 ps at SS in both modes, and -5.8 ps at FF on 3 endpoints in function mode and 7 in scan mode, from the decoder's window_decode[3] into the chain tables' copy. The repair stage on the routed wires repaired hold with a 5 ps margin at SS, which leaves nothing in hand at FF; fabric_clk holds +28.7 ps at SS and +6.5 ps at FF (flow/final_timing.tcl on the same database).
+Hold is met at SS in function mode (+16.2 ps) and misses at TT and FF and in scan mode, as the table above gives. Slew, from the electrical check of the same run: 197 pins over the 0.32 ns limit at SS, 125 at TT and 124 at FF, in both modes, worst _200118_/A at 0.889 ns. The repair on the routed wires had found 472 slew violations on the extraction and added 374 buffers in 458 nets before its router stopped.
 
-Slew, from the electrical check of the same run: 112 pins over the 0.32 ns limit at SS, 75 at TT and 72 at FF, in both modes, worst _197462_/A at 0.655 ns. 63 of them are the scan enables of clock-gate clones on the scan_en tree, whose routed wires are longer than the global route that the repair used; the rest are logic inputs on long routed wires. Capacitance has 4.9 fF of margin at the worst pin (_234663_/Y, 18.1 of 23.0 fF). Clock slew at TT is over 60 ps on 1,027 of 17,718 clock pins (worst 292.9 ps), on registers hung directly on gated clock nets far from their gate (sign-off run of the repaired route, clocks check).
+Clocks, from the clocks check: 73 of 17,729 clock pins see more than 60 ps of slew at TT (worst 118.8 ps, in the kept-window subtrees below their gates), against 1,027 on the repaired route of 649d22f before the tree stage split wide leaves. Five of the 551 port registers arrive more than 58.8 ps from core_clk's mean, the input stage's packet_configuration at the worst, 72.1 ps late at SS. core_clk's register leaves arrive from 566.9 to 747.0 ps at SS (mean 603.4 ps), fabric_clk's from 264.5 to 306.7 ps (scripts/clock_report.tcl in flow/final_timing.tcl).
 
-Timing and IR report lines
---------------------------
+Static IR drop, from the ir check with the bump feed points of signoff/projector.power.toml: 3.82% on VDD (26.7 mV at the register-tree buffer clkbuf_5_25__f_core_clk_regs, 167.7 x 95.9 um) and 2.87% on VSS, at 158 mW. VDD misses the 3% limit. The cause is not analysed; the only earlier figures read (2.26% and 2.37%, second full pass) are of another outline and cell set. The power and drop figures rest on the SRAMs' typical-only views and on the power.macro_mw figures of the specification, so they are estimates.
 
-The sign-off command's own lines from the whole run on the base (``signoff run signoff/projector.toml -j 3 --record``, signoff 1.6d):
+Report lines
+------------
+
+The sign-off command's own lines for the checks that did not pass (pending reasons left out):
 
 ::
 
-    OPEN  slack        38 of 42 items passed, 4688 s
-            fail setup/func/SS: -0.32597 ns (at least 0), g_lane[0].u_lane.compare_field[7]$_DFF_P_/QN to u_tokenizer.lane_next[0][11]$_SDFF_PN0_/D; 1247 of 37113 endpoints miss, by 136.9 ns in all
-            fail setup/func/TT: -0.026947 ns (at least 0), g_lane[1].u_lane.compare_field[8]$_DFF_P_/QN to u_tokenizer.lane_next[0][11]$_SDFF_PN0_/D; 2 of 37113 endpoints miss, by 0.03412 ns in all
-            fail hold/func/FF: -0.005794 ns (at least 0), u_decoder.window_decode[3]$_DFF_P_/QN to u_tables.window_decode[3]$_DFF_P_/D; 3 of 37113 endpoints miss, by 0.01144 ns in all
-            fail hold/scan/FF: -0.005794 ns (at least 0), u_decoder.window_decode[3]$_DFF_P_/QN to u_tables.window_decode[3]$_DFF_P_/D; 7 of 55280 endpoints miss, by 0.01901 ns in all
-            note: paths that touch fakeram_256x64, fakeregfile_128x64 are estimates: the timing views are typical only
-    OPEN  electrical   7 of 13 items passed, 4673 s
-            fail slew/func/SS: 112 pins over; worst _197462_/A 0.6548 ns (at most 0.32), u_tables.g_window[7].u_gate.u_icg_clone_1/SE 0.5342 ns (at most 0.32)
-    PASS  power        4 of 4 items passed, 3424 s
-            note: the power of fakeregfile_128x64, fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-
-The ir check of this run was not read before the machine was shut down. The last static IR drop read by the sign-off command is that of the second full pass, 2.26% on VDD and 2.37% on VSS against 3% per rail, on the earlier outline (309.852 x 206.55 um) with the same grid and feed points. The grid and feed points have not changed since, but the outline and the cells have, so that figure is not the hand-off's, and the IR drop of the base is open until the ir check runs on the rebuilt database.
+    OPEN  electrical   7 of 13 items passed, 2861 s
+            fail slew/func/SS: 197 pins over; worst _200118_/A 0.8891 ns (at most 0.32), _140708_/A1 0.735 ns (at most 0.32)
+            fail slew/func/TT: 125 pins over; worst _200118_/A 0.8099 ns (at most 0.32), _140708_/A1 0.7156 ns (at most 0.32)
+            fail slew/func/FF: 124 pins over; worst _200118_/A 0.7692 ns (at most 0.32), _140708_/A1 0.7084 ns (at most 0.32)
+            fail slew/scan/SS: 197 pins over; worst _200118_/A 0.8891 ns (at most 0.32), _140708_/A1 0.735 ns (at most 0.32)
+            fail slew/scan/TT: 125 pins over; worst _200118_/A 0.8099 ns (at most 0.32), _140708_/A1 0.7156 ns (at most 0.32)
+            fail slew/scan/FF: 124 pins over; worst _200118_/A 0.7692 ns (at most 0.32), _140708_/A1 0.7084 ns (at most 0.32)
+    OPEN  slack        35 of 42 items passed, 2878 s
+            fail setup/func/SS: -0.36936 ns (at least 0), g_lane[3].u_lane.lookup_wire[1]$_DFF_P_/QN to g_lane[3].u_lane.lookup_end[21]$_DFF_P_/D; 2144 of 37123 endpoints miss, by 399.1 ns in all
+            fail setup/func/TT: -0.07819 ns (at least 0), g_lane[3].u_lane.lookup_wire[1]$_DFF_P_/QN to g_lane[3].u_lane.lookup_end[21]$_DFF_P_/D; 125 of 37123 endpoints miss, by 3.335 ns in all
+            fail hold/func/TT: -0.013094 ns (at least 0), u_tokenizer.g_kept[25].decode[40]$_DFF_P_/QN to u_tokenizer.carry[24]$_SDFFE_PN0P_/D; 20 of 37123 endpoints miss, by 0.1059 ns in all
+            fail hold/func/FF: -0.032209 ns (at least 0), u_tokenizer.g_kept[11].decode[34]$_DFF_P_/QN to u_tokenizer.carry[18]$_SDFFE_PN0P_/D; 158 of 37123 endpoints miss, by 1.68 ns in all
+            fail hold/scan/SS: -0.056722 ns (at least 0), scan_en to u_input.beat_data[25]$_DFF_P_/SE; 103 of 55289 endpoints miss, by 1.786 ns in all
+            fail hold/scan/TT: -0.062826 ns (at least 0), scan_en to u_input.beat_data[25]$_DFF_P_/SE; 161 of 55289 endpoints miss, by 3.867 ns in all
+            fail hold/scan/FF: -0.070521 ns (at least 0), scan_en to u_input.beat_data[25]$_DFF_P_/SE; 310 of 55289 endpoints miss, by 7.327 ns in all
+    OPEN  clocks       11 of 16 items passed, 5137 s
+            fail port_skew/func/SS/core_clk: 0.072119 ns (at most 0.0588), u_input.packet_configuration$_SDFFE_PN0P_/CLK at 0.6395, mean 0.5674; 5 of 551 port registers over
+            fail slew/func/TT: 118.76 ps (at most 60), u_tokenizer.g_kept[15].decode[6]$_DFF_P_/CLK; 73 of 17729 pins over
+            fail port_skew/func/TT/core_clk: 0.068322 ns (at most 0.0588), u_input.packet_configuration$_SDFFE_PN0P_/CLK at 0.5058, mean 0.4375; 5 of 551 port registers over
+            fail port_skew/func/FF/core_clk: 0.065415 ns (at most 0.0588), u_input.packet_configuration$_SDFFE_PN0P_/CLK at 0.4294, mean 0.364; 5 of 551 port registers over
+            fail slew/scan/TT: 118.76 ps (at most 60), u_tokenizer.g_kept[15].decode[6]$_DFF_P_/CLK; 73 of 17729 pins over
+    FAIL  ir           1 of 2 items passed, 5210 s
+            fail drop/VDD: 3.8177 % (at most 3), 26.7 mV at clkbuf_5_25__f_core_clk_regs (167.724, 95.85)
 
 ECO instances against the allowance
 -----------------------------------
 
-The allowance is 1.5% of the base's 147,725 synthesized cells, 2,215 instances moved. Each ECO's layout stage locks every existing instance while it legalizes its new cells, so no existing instance moves. Counts from ``make eco-report`` (scripts/eco_report.tcl, which compares each database with the one it started from and leaves fill and taps out):
+The allowance is 1.5% of the base's synthesized cells. Each ECO's layout stage locks every existing instance while it legalizes its new cells, so no existing instance moves. The only counts on record are those of the ECO layouts on the repaired route of 649d22f (``make eco-report``, scripts/eco_report.tcl, which compares each database with the one it started from and leaves fill and taps out):
 
 =============================== ========= ========= ========= ========= ===================================
 Database                        Added     Removed   Resized   Moved     Allowance used
 =============================== ========= ========= ========= ========= ===================================
-ECO 1 on the base               37        0         0         0         0.000% of 1.5%
+ECO 1 on the base of 649d22f    37        0         0         0         0.000% of 1.5%
 ECO 2 on ECO 1                  503       0         0         not read  not routed, so not reported
 =============================== ========= ========= ========= ========= ===================================
 
-ECO 1's 37 instances are its four configuration flops and the slot-enable gates of the commit decision, legalized 1.1 um at most from where the edit put them. The routing of both ECOs is not confined to the nets they touch: on ECO 1 the router also rerouted 16 neighbouring nets while it cleared the violations between new and old wires (scripts/route_diff.py, run record "ECO layouts on the routed base").
+Both netlist edits are proved equivalent to their patched RTL on the synthesized base of 705e8dd, where ECO 2's edit has 504 instances, since its guard flop now resets from the synchronized fabric reset through one inverter (record "Reset and crossing fixes"). On the earlier base, ECO 1's routing also rerouted 16 neighbouring nets while it cleared the violations between new and old wires (scripts/route_diff.py, run record "ECO layouts on the routed base").
 
 Figures that rest on the SRAMs' typical-only views
 --------------------------------------------------
@@ -150,19 +160,19 @@ What stays open
 
 The design is not signed off. Open at the base:
 
-- The layout of the current RTL (705e8dd), which has not reached a routed database, and a whole sign-off run of it. Every item below is a figure of 649d22f's layout.
-
-- Setup at SS on core_clk, -326.0 ps in the automaton loop. The loop is 25 cells deep on the routed wires and is launched late by the register tree's 145 ps spread. Sizing and Vt swaps on the routed wires have been taken as far as they reach, so closing it needs the loop made shallower in the RTL and the register tree balanced more tightly.
-- Setup at TT (-26.9 ps) and on fabric_clk at SS (-3.4 ps), and hold at FF (-5.8 ps on 3 and 7 endpoints).
-- Slew at SS on 112 pins, most of them scan enables of clock-gate clones whose routed wires are longer than the repair assumed. A slew repair on the extracted routes is the next step.
-- Clock slew at TT on 1,027 clock pins, on leaf nets below gated clocks whose registers lie far from their buffer. The tree stage now splits such leaves (record "Clock tree leaves split by span"), which took the pins over 60 ps at SS on the placement estimate from 788 to 247; the routed figure is not measured yet.
-- Utilization of the routed design, 47.6% against 46% within one point.
-- Two sparse-column throughput goals (874.1 and 723.9 windows per 1000 cycles against 1000 on 705e8dd).
+- The repair on the routed wires, which stopped with DRT-1231 on the scan-enable pin of a resized flop in lane 3. Its router needs a pin-access check, and the wires of the nets around such a pin destroyed, before it runs. Setup, hold and slew then come from that repair's database.
+- Setup at SS on core_clk, -369.4 ps in the automaton loop, and at TT, -78.2 ps. Closing it needs the loop made shallower in the RTL, each lane's logic kept beside its SRAMs, and the register tree's 180 ps spread reduced.
+- Setup on fabric_clk at SS (-46.7 ps), hold at TT and FF, and hold in scan mode from the scan_en port.
+- Slew at SS on 197 pins.
+- Clock slew at TT on 73 pins and port-register skew on 5 input-stage registers.
+- Static IR drop on VDD, 3.82% against 3%.
+- The routing check of the sign-off run, which had not ended, and the goals, levels, faults and record checks and the verdict after it.
+- Utilization of the routed design, 47.57% against 46% within one point.
+- Two sparse-column throughput goals (874.1 and 723.9 windows per 1000 cycles against 1000).
 - 2 surviving mutants, neither of which changes anything at the ports (record "Tests for the surviving mutants"), with no proof run for either.
-- The routing, ir, levels, goals and faults results of the whole run, which were not read.
 
 Open at the ECOs:
 
-- ECO 1's routing rerouted 16 nets that the ECO did not touch (scripts/route_diff.py). The ECO stage now routes the touched nets with every other net held (flow/eco_hold_route.tcl); on a trial of ECO 1 on the rebuilt base's detailed route it moved 3 untouched neighbours, which the router could not route around.
-- ECO 2 has not been routed. Its fifth layout run was lost with the machine.
+- Neither ECO has been laid out on the current base. ECO 1's routing on the earlier base rerouted 16 nets that the ECO did not touch; the ECO stage now routes the touched nets with every other net held (flow/eco_hold_route.tcl), which on a trial moved 3 untouched neighbours.
+- ECO 2 has never been routed.
 - Neither ECO level has been signed off for layout and timing, and the hand-off views (``make views``) have not been built for either revision.

@@ -556,3 +556,13 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      -
      - 148,427 cells synthesized; 31,263 um2, 48% at global routing
      - reset_crossing_fixes.rst
+   * - reset and crossing fixes, routed base
+     - 705e8dd RTL, flow of a97c63c; final stage with ROUTE_REPAIR=0
+     - detailed routing (14 threads, 13 iterations, 5,870 s, 47.8 GB); repair on the routed wires stopped in its router (DRT-1231); final, timing reports, GDS and sign-off run on the detailed route
+     - -369.4 / -46.7 routed (-303.7 / not read after the repair's sizing, not kept)
+     - -398,156 / -993
+     - -32.2 at FF (func), -70.8 at FF (scan)
+     - 0
+     - 0 router violations
+     - 173,117 cells, 31,021 um2, 47.6%
+     - reset_crossing_fixes.rst

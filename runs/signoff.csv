@@ -3,8 +3,8 @@ projector,bench_bucket_windows_per_kcycle,1000
 projector,bench_clustered_windows_per_kcycle,800.7
 projector,bench_collision_windows_per_kcycle,888.8
 projector,bench_overflow_windows_per_kcycle,500
-projector,bench_sparse_four_banks_windows_per_kcycle,723.8
-projector,bench_sparse_one_bank_windows_per_kcycle,875.1
+projector,bench_sparse_four_banks_windows_per_kcycle,723.9
+projector,bench_sparse_one_bank_windows_per_kcycle,874.1
 projector,bench_sparse_windows_per_kcycle,1000
 projector,bench_windows_per_kcycle,1000
 projector,cell_area_um2,23168.1
@@ -17,6 +17,6 @@ projector,max_delays_ns,6
 projector,period_ns,1.176
 projector,power_mw,159.969
 projector,setup_slack_ns,-0.325971
-projector,synth_cells,147709
+projector,synth_cells,148411
 projector,timed_endpoints,92945
 projector,wire_length_um,2.3156e+06
