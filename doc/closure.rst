@@ -6,7 +6,7 @@ This note states where timing, power and layout closure of the projector stands 
 Verdicts
 --------
 
-The sign-off run of the base was made in two parts with signoff 1.6d and ``--record``: the function checks (``signoff run signoff/projector.toml --only lock,design,size,bench,coverage,mutants``) while the layout was being finished, and every other check on the final database and GDS (``--only`` the rest, ``-j 5``).
+The sign-off run of the base was made in two parts with signoff 1.6d and ``--record``: the function checks (``signoff run signoff/projector.toml --only lock,design,size,bench,coverage,mutants``) while the layout was being finished, and every other check on the final database and GDS (``--only`` the rest, ``-j 5``). The second part ended with ``SIGNOFF FAIL projector (not signed off): 19 passed; failed: ir; open: slack, clocks, electrical, goals``, where design, size, coverage and mutants are listed as not run because they ran in the first part.
 
 =============== ========== ====================================================================================
 Check           Result     Note
@@ -31,12 +31,13 @@ slack           OPEN       setup at SS and TT, hold at TT and FF, hold in scan m
 electrical      OPEN       197 pins over the slew limit at SS
 clocks          OPEN       clock slew at TT on 73 pins, port-register skew on 5 input-stage registers
 ir              FAIL       VDD 3.82% against 3%, not listed before this run; now in signoff/pending
-routing         not ended  still judging two tiles when the run was stopped
-goals, levels,  not run    they come after the routing check
-faults, record
+routing         PASS       no open, short or rule violation
+goals           OPEN       the two sparse-column goals, 874.1 and 723.9 against 1000
 rebuilt,        N/A
 frozen,
-antenna
+antenna,
+levels,
+faults, record
 =============== ========== ====================================================================================
 
 Critical paths
@@ -135,6 +136,10 @@ The sign-off command's own lines for the checks that did not pass (pending reaso
             fail slew/scan/TT: 118.76 ps (at most 60), u_tokenizer.g_kept[15].decode[6]$_DFF_P_/CLK; 73 of 17729 pins over
     FAIL  ir           1 of 2 items passed, 5210 s
             fail drop/VDD: 3.8177 % (at most 3), 26.7 mV at clkbuf_5_25__f_core_clk_regs (167.724, 95.85)
+    OPEN  goals        4 of 6 items passed, 0 s
+            fail bench_sparse_one_bank_windows_per_kcycle: 874.1 (at least 1000)
+            fail bench_sparse_four_banks_windows_per_kcycle: 723.9 (at least 1000)
+    SIGNOFF FAIL projector (not signed off): 19 passed; failed: ir; open: slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record; not run: design, coverage, mutants, size
 
 ECO instances against the allowance
 -----------------------------------
@@ -166,7 +171,6 @@ The design is not signed off. Open at the base:
 - Slew at SS on 197 pins.
 - Clock slew at TT on 73 pins and port-register skew on 5 input-stage registers.
 - Static IR drop on VDD, 3.82% against 3%.
-- The routing check of the sign-off run, which had not ended, and the goals, levels, faults and record checks and the verdict after it.
 - Utilization of the routed design, 47.57% against 46% within one point.
 - Two sparse-column throughput goals (874.1 and 723.9 windows per 1000 cycles against 1000).
 - 2 surviving mutants, neither of which changes anything at the ports (record "Tests for the surviving mutants"), with no proof run for either.

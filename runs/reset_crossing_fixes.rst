@@ -301,18 +301,27 @@ The run was made in two parts with ``--record``, both signoff 1.6d: the function
     FAIL  ir           1 of 2 items passed, 5210 s
             fail drop/VDD: 3.8177 % (at most 3), 26.7 mV at clkbuf_5_25__f_core_clk_regs (167.724, 95.85)
     PASS  macros       11 of 11 items passed, 5284 s
+    PASS  routing      5 of 5 items passed, 5634 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        4 of 6 items passed, 0 s
+            fail bench_sparse_one_bank_windows_per_kcycle: 874.1 (at least 1000)
+            fail bench_sparse_four_banks_windows_per_kcycle: 723.9 (at least 1000)
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL projector (not signed off): 19 passed; failed: ir; open: slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record; not run: design, coverage, mutants, size
 
-The routing check had not ended when this record was written: it had judged most of the die and was cutting two tiles (17 and 21) into smaller ones to judge their markers, which are metal spacing markers on M2 and M3 along the tiles' cut edges. The goals, levels, faults and record checks and the verdict line come after it and were not reached, so the run wrote no layout figures to runs/signoff.csv (the function part renewed the bench and size figures). The slack, power, area and wire figures there are still those of the repaired route of 649d22f. The router itself ended at 0 violations on this database, and DRC and LVS pass.
+The routing check passed last, after 5,634 s, with no open, short or rule violation, as the router's own count of 0 said. The run wrote its figures to runs/signoff.csv, renewing the layout figures of the repaired route of 649d22f; the function part renewed the bench and size figures. The verdict is SIGNOFF FAIL, since the ir check failed on a miss that no pending row named, and design, size, coverage and mutants are listed as not run only because they ran in the first part.
 
-Every check that ended passed except four. Slack, electrical and clocks are open under their pending rows, with the figures of the detailed route without the repair. The ir check failed on VDD at 3.82% (26.7 mV at a clock buffer of the register tree at 167.7 x 95.9 um) against 3%, with VSS at 2.87% and 158 mW in all; no pending row named it, because no ir figure of this outline had been read before. Its cause is not analysed, and it is now listed. The clocks check shows what the split leaves did: 73 clock pins over 60 ps of slew at TT, against 1,027 on the repaired route of 649d22f, while five port registers of the input stage (packet_configuration at the worst) arrive up to 72.1 ps from core_clk's mean at SS against 58.8 ps.
+Every check passed except five. Slack, electrical and clocks are open under their pending rows, with the figures of the detailed route without the repair, and goals under the two sparse-column rows. The ir check failed on VDD at 3.82% (26.7 mV at a clock buffer of the register tree at 167.7 x 95.9 um) against 3%, with VSS at 2.87% and 158 mW in all; no pending row named it, because no ir figure of this outline had been read before. Its cause is not analysed, and it is now listed. The clocks check shows what the split leaves did: 73 clock pins over 60 ps of slew at TT, against 1,027 on the repaired route of 649d22f, while five port registers of the input stage (packet_configuration at the worst) arrive up to 72.1 ps from core_clk's mean at SS against 58.8 ps.
 
 Our own checks on the same database: the scan shift simulation passed (8 chains, 2,540 cycles, every flop probed 16 times), the four-state check passed (727 core_clk and 856 fabric_clk edges), and the target check passed the SLVT share (11.24%), the keep-out and the routing layers, and failed utilization at 47.57% against 46% within one point.
 
-A slip in this session is also on record. ``make check-targets DB=build/route/final.odb`` and ``make scan-test`` were first started without ``ROUTE_REPAIR=0``, so make took the failed repair stage as out of date and started it again twice, beside the sign-off run, until both were stopped 45 and 10 minutes in. They wrote no database, but they overwrote the repair stage's log, so the lines quoted above from that log are the only ones kept.
+A slip is also on record. ``make check-targets DB=build/route/final.odb`` and ``make scan-test`` were first started without ``ROUTE_REPAIR=0``, so make took the failed repair stage as out of date and started it again twice, beside the sign-off run, until both were stopped 45 and 10 minutes in. They wrote no database, but they overwrote the repair stage's log, so the lines quoted above from that log are the only ones kept.
 
 What is open
 ------------
 
 - The repair on the routed wires. Its router stopped with DRT-1231 on a resized flop's scan-enable pin; the stage needs a pin-access check before its router and the wires of the nets around any pin without access destroyed, and then a run of its own (about 3 hours at this size).
+- The static drop on VDD, 3.82% against 3%, whose cause is not analysed.
 - Setup at SS (-369.4 ps, the automaton loop through lane 3, launched 127 ps late on a register tree that spreads by 180 ps), fabric_clk setup, hold at TT and FF and in scan mode, and slew on 197 pins, all on the detailed route without the repair.
 - The ECO layouts and their sign-off runs on this base.

@@ -563,6 +563,6 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - -398,156 / -993
      - -32.2 at FF (func), -70.8 at FF (scan)
      - 0
-     - 0 router violations
+     - 0 router violations; routing, DRC and LVS checks pass
      - 173,117 cells, 31,021 um2, 47.6%
      - reset_crossing_fixes.rst

@@ -8,7 +8,7 @@ The picture shows the detailed route of the current RTL (705e8dd), and is drawn 
 
 ## Targets and results
 
-The design is not signed off. The hand-off database is the detailed route of the current RTL, 705e8dd (flow of a97c63c, `make route ROUTE_REPAIR=0`), in which each reset reaches the other clock domain only through a two-flop synchronizer of that domain's clock, the skid buffer keeps the configuration beats of a packet whose TLAST it has taken across a fabric reset, and the read pointer crosses from a copy that steps one row a fabric cycle. It routed with 0 violations. The repair on the routed wires that follows in `make route` stopped in its own router on a pin without an access point (DRT-1231), so the setup, hold and slew figures below are those of the detailed route before any repair on its wires (the run record "Reset and crossing fixes"). The sign-off run of this database was made in two parts with `--record`: the function checks (`--only lock,design,size,bench,coverage,mutants`) and every other check (`--only` the rest), both signoff 1.6d. Every check that ended passed except four: slack, electrical and clocks, open under their pending rows, and ir, which failed on VDD at 3.82% against 3% and is now listed too. The routing check had not ended when this README was written, so the goals, levels, faults and record checks and the verdict line were not reached, and the run wrote no layout figures to runs/signoff.csv. Our own checks on the same database: the scan shift simulation and the four-state check pass, and the target check fails utilization (47.57%). Each open class is listed in signoff/pending with its cause, and doc/closure.rst is the closure note.
+The design is not signed off. The hand-off database is the detailed route of the current RTL, 705e8dd (flow of a97c63c, `make route ROUTE_REPAIR=0`), in which each reset reaches the other clock domain only through a two-flop synchronizer of that domain's clock, the skid buffer keeps the configuration beats of a packet whose TLAST it has taken across a fabric reset, and the read pointer crosses from a copy that steps one row a fabric cycle. It routed with 0 violations. The repair on the routed wires that follows in `make route` stopped in its own router on a pin without an access point (DRT-1231), so the setup, hold and slew figures below are those of the detailed route before any repair on its wires (the run record "Reset and crossing fixes"). The sign-off run of this database was made in two parts with `--record`: the function checks (`--only lock,design,size,bench,coverage,mutants`) and every other check (`--only` the rest), both signoff 1.6d. It ended with `SIGNOFF FAIL projector (not signed off): 19 passed; failed: ir; open: slack, clocks, electrical, goals`. Routing, DRC and LVS pass. Slack, electrical, clocks and the two sparse-column goals are open under their pending rows, and ir failed on VDD at 3.82% against 3%, a miss that had no row and is now listed. The run wrote its figures to runs/signoff.csv. Our own checks on the same database: the scan shift simulation and the four-state check pass, and the target check fails utilization (47.57%). Each open class is listed in signoff/pending with its cause, and doc/closure.rst is the closure note.
 
 The setup miss is structural (logic depth of the one-cycle automaton loop and the spread of the clock tree's leaves), not a matter of wiring. Four different attempts on record took it part of the way on the earlier RTL: the handshake and kept-window flag re-timed (the run record "Handshake and kept-window flag re-timed, through the clock tree"), the descent prediction ("Descent prediction"), the status registers behind their own gates ("Status registers behind their own gates"), and sizing and Vt swaps on the routed wires, which took the worst slack of 649d22f from -421.9 to -326.0 ps ("Detailed routing of the status-gate RTL") and that of 705e8dd from -369.4 to -303.7 ps before its router stopped. The ECO layouts on record were made on the repaired route of 649d22f, whose databases are lost, and have not been made again on the current base: ECO 1 was routed there with 37 instances added and none moved, and rerouted 16 nets that it did not touch, which our own check reports as a miss (the run record "ECO layouts on the routed base"); ECO 2 was not routed. Both netlist edits are proved equivalent to their patched RTL on the synthesized base of 705e8dd (ECO 2's guard flop now resets from the synchronized fabric reset). Neither ECO level has a layout or timing sign-off, the hand-off views have not been built, and release 1.0 has not been made. A framer that reads a batch's leading values ahead meets both sparse-column goals but adds about 1,000 um2, which the outline at the die limit does not leave, so those goals stay open (the run record "Framer early reads, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (874.1 and 723.9 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
 
@@ -28,7 +28,7 @@ The setup miss is structural (logic depth of the one-cycle automaton loop and th
 | Slew at SS | at most 0.32 ns | 197 pins over, worst 0.889 ns (125 at TT, 124 at FF) | detailed route of 705e8dd, sign-off run (electrical) |
 | SLVT share | at most 28% of cells | 11.2% (19,463 of 173,117 cells) | detailed route of 705e8dd, flow/final.tcl |
 | Utilization, routed | 46% within one point | 47.57%, missed | detailed route of 705e8dd, scripts/check_targets.tcl |
-| Detailed routing | no violation | 0 router violations; DRC and LVS pass. The sign-off routing check had not ended at the time of this record (it was judging spacing markers along two of its tiles' cut edges), so it is not measured, a miss listed in signoff/pending | detailed route of 705e8dd, sign-off run (routing, drc, lvs) |
+| Detailed routing | no violation | 0 router violations; the routing check found no open, short or rule violation, and DRC and LVS pass | detailed route of 705e8dd, sign-off run (routing, drc, lvs) |
 | Keep-out clear, signals on M2 to M7 | no cell or M1 to M3 wire in it, no signal on M8 or M9 | none found | detailed route of 705e8dd, scripts/check_targets.tcl |
 | Static IR drop | at most 3% per rail | 3.82% on VDD, missed (26.7 mV at a register-tree clock buffer), 2.87% on VSS, at 158 mW | detailed route of 705e8dd, sign-off run (ir) |
 | Scan shift through every chain | every flop shifts | 8 chains, 2,540 cycles, every flop probed | detailed route of 705e8dd, scripts/scan_shift_test.py |
