@@ -168,7 +168,7 @@ Framer
 
 The framer reads descriptors up to four rows ahead of the batch being gathered, out of order, on banks that no value read needs in that cycle, and the gatherer takes up to two rows a cycle into the open batch. When a batch closes it sends the head flit and then the body flits. It lists the present values in flit order, up to four rows of one column a cycle, and reads ahead up to 16 values, issuing each cycle the oldest waiting read of each bank. Values of one column that share a bank are thus read in parallel with values of the next columns. Read data goes into a reorder buffer of 16 values, and a body flit leaves when its four values have arrived and a credit is free. Once the tail has been sent, the read pointer moves past the batch. A batch times out 64 cycles after its last row joined with no further row waiting.
 
-Batches of 32 one-window records of four extracted columns that wait back to back leave every 34 fabric cycles, head to head. With columns 0 to 2 in every record and columns 3 to 6 taking turns, they leave every 36, because those columns of a batch sit on only two banks each. A batch that finds the framer idle starts listing its values only when it is handed over, so its head flit is followed by two idle cycles, and it takes 36 fabric cycles in the first workload and 38 in the second. No rate is lost, because the output is then waiting for input, and both workloads keep one window a core cycle.
+Batches of 32 one-window records of four extracted columns that wait back to back leave every 34 fabric cycles, head to head. With columns 0 to 2 in every record and columns 3 to 6 taking turns, they leave every 36, because those columns of a batch sit on only two banks each. A batch that finds the framer idle starts listing its values only when it is handed over, so its head flit is followed by two idle cycles, and it takes 36 fabric cycles in the first workload and 39 in the second. No rate is lost, because the output is then waiting for input, and both workloads keep one window a core cycle.
 
 Clocks and resets
 -----------------
