@@ -62,8 +62,8 @@ $(ROUTE_DIR)/14_detail_route.odb: $(ROUTE_STAMPS)/detail_route.hash
 	$(call route_stage,flow/detail_route.tcl,14_detail_route,DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS))
 
 # REPAIR ON ROUTED WIRES
-# Extraction of the routed database in a session of its own, then slew, setup and hold repair on its parasitics and
-# routing of the changed nets.
+# Extraction of the routed database in a session of its own, then slew, setup and hold repair on its parasitics, and
+# routing of the changed nets in a session after that.
 $(ROUTE_STAMPS)/route_extract.hash: $(ROUTE_DIR)/14_detail_route.odb FORCE
 	$(call hash,$^ flow/route_extract.tcl flow/settings.tcl,)
 
@@ -73,8 +73,14 @@ $(ROUTE_DIR)/14_detail_route.spef: $(ROUTE_STAMPS)/route_extract.hash
 $(ROUTE_STAMPS)/route_repair.hash: $(ROUTE_DIR)/14_detail_route.odb $(ROUTE_DIR)/14_detail_route.spef FORCE
 	$(call hash,$^ flow/route_repair.tcl $(TREE_INPUTS),)
 
-$(ROUTE_DIR)/14_route_repair.odb: $(ROUTE_STAMPS)/route_repair.hash
+$(ROUTE_DIR)/14_route_repair_placed.odb: $(ROUTE_STAMPS)/route_repair.hash
 	$(call route_stage,flow/route_repair.tcl,14_route_repair)
+
+$(ROUTE_STAMPS)/route_repair_route.hash: $(ROUTE_DIR)/14_route_repair_placed.odb FORCE
+	$(call hash,$^ flow/route_repair_route.tcl flow/settings.tcl,)
+
+$(ROUTE_DIR)/14_route_repair.odb: $(ROUTE_STAMPS)/route_repair_route.hash
+	$(call route_stage,flow/route_repair_route.tcl,14_route_repair_route)
 
 # FINAL VIEWS AND REPORTS
 # ROUTE_REPAIR=0 takes the detailed route as it is, without the repair on the routed wires.

@@ -3,8 +3,9 @@ set route_dir $::env(ROUTE_DIR)
 
 # REPAIR ON THE ROUTED DATABASE
 # Slew, setup and hold are repaired on the parasitics extracted from the detailed routes, as a scripted stage on the
-# routed database: the placement stays, the repairs add and resize cells in place, only the cells that the repairs
-# touch are legalized, and the router then works only on the nets that changed.
+# routed database: the placement stays, the repairs add and resize cells in place, and only the cells that the repairs
+# touch are legalized. The wires of every net on a changed cell are then cleared, and flow/route_repair_route.tcl
+# routes those nets in a session of its own.
 read_db $route_dir/14_detail_route.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -67,7 +68,26 @@ if {$repair_setup} {
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# LEGALIZE AND ROUTE THE CHANGED NETS
+# SCAN SHIFT HOLD
+# Scan mode frees scan_en, which times the paths from scan_en to every scan enable and the shift paths into the scan
+# inputs. The function-mode constraints give scan_en and the scan inputs the same minimum delays and hold uncertainty
+# as the scan-mode ones and time the crossings between the two clocks, so with scan_en free here the hold checks are
+# those of scan mode. Setup from scan_en is left out, because its function-mode budget is not the scan-mode one; the
+# shift paths' setup is timed at the function-mode period, which is the stricter. On the detailed route of 705e8dd
+# these paths were 70.8 ps short at FF on the scan enables that the first buffers of the scan_en tree feed.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+foreach inst $kept_buffers {
+  $inst setDoNotTouch 0
+}
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin -verbose
+foreach inst $kept_buffers {
+  $inst setDoNotTouch 1
+}
+set_case_analysis 0 [get_ports scan_en]
+
+# LEGALIZE
 set fill_cells {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -82,27 +102,57 @@ global_route -end_incremental -congestion_report_file $route_dir/14_congestion_r
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -output_drc $route_dir/14_route_repair_drc.rpt -verbose 1
-check_antennas -report_file $route_dir/14_route_repair_antennas.rpt
 
 # CHANGE COUNT
 set added 0
 set moved 0
 set resized 0
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   if {![dict exists $start_insts $name]} {
     incr added
+    lappend changed_insts $inst
     continue
   }
   lassign [dict get $start_insts $name] location master
+  set changed 0
   if {$location ne [$inst getLocation]} {
     incr moved
+    set changed 1
   }
   if {$master ne [[$inst getMaster] getName]} {
     incr resized
+    set changed 1
+  }
+  if {$changed} {
+    lappend changed_insts $inst
   }
 }
 puts "Repair on routed wires: $added instances added, $resized resized, $moved moved"
-write_db $route_dir/14_route_repair.odb
+
+# WIRES OF THE CHANGED NETS
+# The first run of this stage routed the changed nets over the old wires, and its router stopped in its third
+# iteration with DRT-1231 on the scan-enable pin of a flop that the setup repair had resized: a wire kept from the old
+# master's pin reached the new master's pin shape, so the router took the pin into a window that held none of its
+# access points. The wires of every signal net on an added, resized or moved cell are therefore cleared, and the
+# router lays them again from their global routes, as the sign-off command's closing notes advise for DRT-1231.
+set cleared_nets [dict create]
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set cleared_nets [$net getName] $net
+  }
+}
+set cleared_wires 0
+dict for {name net} $cleared_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared_wires
+  }
+}
+puts "Wires cleared: $cleared_wires of [dict size $cleared_nets] nets on changed cells"
+write_db $route_dir/14_route_repair_placed.odb
