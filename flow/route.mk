@@ -63,7 +63,7 @@ $(ROUTE_DIR)/14_detail_route.odb: $(ROUTE_STAMPS)/detail_route.hash
 
 # REPAIR ON ROUTED WIRES
 # Extraction of the routed database in a session of its own, then slew, setup and hold repair on its parasitics, and
-# routing of the changed nets in a session after that.
+# routing in two sessions after that.
 $(ROUTE_STAMPS)/route_extract.hash: $(ROUTE_DIR)/14_detail_route.odb FORCE
 	$(call hash,$^ flow/route_extract.tcl flow/settings.tcl,)
 
@@ -79,8 +79,14 @@ $(ROUTE_DIR)/14_route_repair_placed.odb: $(ROUTE_STAMPS)/route_repair.hash
 $(ROUTE_STAMPS)/route_repair_route.hash: $(ROUTE_DIR)/14_route_repair_placed.odb FORCE
 	$(call hash,$^ flow/route_repair_route.tcl flow/settings.tcl,)
 
-$(ROUTE_DIR)/14_route_repair.odb: $(ROUTE_STAMPS)/route_repair_route.hash
+$(ROUTE_DIR)/14_route_repair_pass1.odb: $(ROUTE_STAMPS)/route_repair_route.hash
 	$(call route_stage,flow/route_repair_route.tcl,14_route_repair_route)
+
+$(ROUTE_STAMPS)/route_repair_finish.hash: $(ROUTE_DIR)/14_route_repair_pass1.odb FORCE
+	$(call hash,$^ flow/route_repair_finish.tcl flow/settings.tcl,)
+
+$(ROUTE_DIR)/14_route_repair.odb: $(ROUTE_STAMPS)/route_repair_finish.hash
+	$(call route_stage,flow/route_repair_finish.tcl,14_route_repair_finish)
 
 # FINAL VIEWS AND REPORTS
 # ROUTE_REPAIR=0 takes the detailed route as it is, without the repair on the routed wires.

@@ -1,0 +1,29 @@
+source flow/settings.tcl
+set route_dir $::env(ROUTE_DIR)
+
+# ROUTING OF THE REPAIRED DATABASE, SECOND PASS
+# The wires of the nets on the pins that stopped an earlier run of the router with DRT-1231 (a pin without an access
+# point in a worker's window, see flow/route_repair_route.tcl) are cleared, and the router lays them again and clears
+# the violations that the first pass left. A new stop adds its pin to this list.
+set stopped_pins {
+  {g_lane\[3\].u_lane.compare_field\[9\]$_DFF_P_} SE
+}
+read_db $route_dir/14_route_repair_pass1.odb
+set block [ord::get_db_block]
+foreach {inst_name pin_name} $stopped_pins {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "route_repair_finish.tcl: no instance $inst_name"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    error "route_repair_finish.tcl: net [$net getName] on $inst_name/$pin_name has no wires to clear"
+  }
+  odb::dbWire_destroy $wire
+  puts "Wires cleared: [$net getName] on $inst_name/$pin_name"
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route -output_drc $route_dir/14_route_repair_drc.rpt -verbose 1
+check_antennas -report_file $route_dir/14_route_repair_antennas.rpt
+write_db $route_dir/14_route_repair.odb
