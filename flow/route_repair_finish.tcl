@@ -4,10 +4,15 @@ set route_dir $::env(ROUTE_DIR)
 # ROUTING OF THE REPAIRED DATABASE, SECOND PASS
 # The wires of the nets on the pins that stopped an earlier run of the router with DRT-1231 (a pin without an access
 # point in a worker's window, see flow/route_repair_route.tcl) are cleared, and the router lays them again and clears
-# the violations that the first pass left. A new stop adds its pin to this list.
+# the violations that the first pass left. The first run of this pass stopped in its third iteration on a second such
+# pin, the scan input of a tokenizer flop, so both are listed, and the pins take at least 6 access points instead of
+# the router's default, so that a worker's window that holds part of a scan flop's M2 pin bar is more likely to hold
+# one of them.
 set stopped_pins {
   {g_lane\[3\].u_lane.compare_field\[9\]$_DFF_P_} SE
+  {u_tokenizer.group_end\[1\]\[61\]$_DFFE_PP_} SI
 }
+set min_access_points 6
 read_db $route_dir/14_route_repair_pass1.odb
 set block [ord::get_db_block]
 foreach {inst_name pin_name} $stopped_pins {
@@ -24,6 +29,6 @@ foreach {inst_name pin_name} $stopped_pins {
   puts "Wires cleared: [$net getName] on $inst_name/$pin_name"
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $route_dir/14_route_repair_drc.rpt -verbose 1
+detailed_route -output_drc $route_dir/14_route_repair_drc.rpt -min_access_points $min_access_points -verbose 1
 check_antennas -report_file $route_dir/14_route_repair_antennas.rpt
 write_db $route_dir/14_route_repair.odb
