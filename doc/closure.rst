@@ -1,7 +1,7 @@
 Closure note
 ============
 
-This note states where timing, power and layout closure of the projector stands on the hand-off database, the detailed route of the current RTL (705e8dd, flow of a97c63c, ``make route ROUTE_REPAIR=0``). The repair on the routed wires, which ``make route`` runs after detailed routing, stopped in its own router on a pin without an access point (DRT-1231), so this database has no repair on its routed wires. The ECO layouts on record were made on the repaired route of the RTL before the reset and crossing fixes (649d22f), whose databases are lost, and have not been made on this base. The design is not signed off. Each figure names the run that made it; the run records are in runs/, and this database's is "Reset and crossing fixes".
+This note states where timing, power and layout closure of the projector stands on the hand-off database, the detailed route of the current RTL (705e8dd, flow of a97c63c, ``make route ROUTE_REPAIR=0``). The repair on the routed wires, which ``make route`` runs after detailed routing, is not in this database: its router stopped on pins without an access point (DRT-1231), and the mended routing of the repaired database had not finished when the session that ran it ended (the record "Repair on the routed wires of 705e8dd"). The ECO layouts on record were made on the repaired route of the RTL before the reset and crossing fixes (649d22f), whose databases are lost, and have not been made on this base. The design is not signed off. Each figure names the run that made it; the run records are in runs/, and this database's is "Reset and crossing fixes".
 
 Verdicts
 --------
@@ -66,7 +66,7 @@ Causes
 
 - **Automaton loop, core_clk at SS.** The worst path runs from lane 3's registered table word (lookup_wire) through the tag compare and the next lookup address into lookup_end: 1,409 ps of logic and wire in a 1,176 ps period, 22 cells, eight of them placement buffers on long wires (four BUFx6f and BUFx2 in a row at one point). Lane 3's logic lies in the middle band, north of its SRAMs on the south edge (doc/images/floorplan.png), so the loop crosses that distance twice. The path is launched 127 ps after its capture (662.3 against 534.9 ps) on the register tree, whose leaves spread by 180 ps at SS (566.9 to 747.0 ps). On the earlier RTL the same loop, from lane 0, was the worst path, and sizing and Vt swaps on the routed wires took 96 ps off it; on this RTL they took 66 ps off (-369.4 to -303.7 ps) before the repair's router stopped. What is left needs the loop made shallower in the RTL, each lane's logic held next to its SRAMs, and the register tree balanced more tightly.
 - **fabric_clk at SS**, -46.7 ps on 78 endpoints in the framer, and **hold at TT and FF** in the tokenizer's kept-window decode into its carry: both were repaired on the earlier RTL's routed wires, and the repair on this database was lost with its router run (4,501 hold buffers had taken hold to +10 ps on its estimate).
-- **Hold in scan mode**, from the scan_en port into the input stage's scan enables, -70.5 ps at FF on 310 endpoints. The scan hold repair at the tree (flow/scan_hold.tcl) repairs these paths on the placement estimate, and the routed wires took them short again; the repair on the routed wires, which would see them, did not finish.
+- **Hold in scan mode**, from the scan_en port into the input stage's scan enables, -70.5 ps at FF on 310 endpoints. The scan hold repair at the tree (flow/scan_hold.tcl) repairs these paths on the placement estimate, and the routed wires took them short again; the repair on the routed wires now has a scan-mode hold step, which took them to +10 ps on its own estimate with 9 buffers, but its routing did not finish.
 
 Vt mix by unit
 --------------
@@ -100,11 +100,11 @@ The lanes carry the automaton loop and take the most SLVT, all of it from the re
 Hold and slew margins
 ---------------------
 
-Hold is met at SS in function mode (+16.2 ps) and misses at TT and FF and in scan mode, as the table above gives. Slew, from the electrical check of the same run: 197 pins over the 0.32 ns limit at SS, 125 at TT and 124 at FF, in both modes, worst _200118_/A at 0.889 ns. The repair on the routed wires had found 472 slew violations on the extraction and added 374 buffers in 458 nets before its router stopped.
+Hold is met at SS in function mode (+16.2 ps) and misses at TT and FF and in scan mode, as the table above gives. Slew, from the electrical check of the same run: 197 pins over the 0.32 ns limit at SS, 125 at TT and 124 at FF, in both modes, worst _200118_/A at 0.889 ns. The repair on the routed wires found 472 slew violations on the extraction and added 374 buffers in 458 nets, in a database whose routing has not finished.
 
 Clocks, from the clocks check: 73 of 17,729 clock pins see more than 60 ps of slew at TT (worst 118.8 ps, in the kept-window subtrees below their gates), against 1,027 on the repaired route of 649d22f before the tree stage split wide leaves. Five of the 551 port registers arrive more than 58.8 ps from core_clk's mean, the input stage's packet_configuration at the worst, 72.1 ps late at SS. core_clk's register leaves arrive from 566.9 to 747.0 ps at SS (mean 603.4 ps), fabric_clk's from 264.5 to 306.7 ps (scripts/clock_report.tcl in flow/final_timing.tcl).
 
-Static IR drop, from the ir check with the bump feed points of signoff/projector.power.toml: 3.82% on VDD (26.7 mV at the register-tree buffer clkbuf_5_25__f_core_clk_regs, 167.7 x 95.9 um) and 2.87% on VSS, at 158 mW. VDD misses the 3% limit. The cause is not analysed; the only earlier figures read (2.26% and 2.37%, second full pass) are of another outline and cell set. The power and drop figures rest on the SRAMs' typical-only views and on the power.macro_mw figures of the specification, so they are estimates.
+Static IR drop, from the ir check with the bump feed points of signoff/projector.power.toml: 3.82% on VDD (26.7 mV at the register-tree buffer clkbuf_5_25__f_core_clk_regs, 167.7 x 95.9 um) and 2.87% on VSS, at 158 mW. VDD misses the 3% limit. The worst points lie between x 100 and 180 um and y 80 and 100 um, midway between two rows of VDD feed points, where the 20 um tiles average 18 to 19 mV of drop and their cells draw 1.8 to 2.3 mW each against a median tile's 0.35 mW, more than half of it in the register tree's buffers, the kept-window gates and their subtree buffers (power and positions as the ir check's input lists them); the rails of the clock buffers at the worst point add the last 7 mV. Spreading those clock buffers or joining the rails there with more V1 cuts needs a new layout. The power and drop figures rest on the SRAMs' typical-only views and on the power.macro_mw figures of the specification, so they are estimates.
 
 Report lines
 ------------
@@ -165,12 +165,12 @@ What stays open
 
 The design is not signed off. Open at the base:
 
-- The repair on the routed wires, which stopped with DRT-1231 on the scan-enable pin of a resized flop in lane 3. Its router needs a pin-access check, and the wires of the nets around such a pin destroyed, before it runs. Setup, hold and slew then come from that repair's database.
+- The repair on the routed wires. Its router stopped with DRT-1231 on scan flops' M2 pin bars in three runs; routed in two passes, with the stopping pins' nets cleared and six access points a pin, it ran past those stops and was at 141 violations when the session ended. The second pass needs to run to its end, and setup, hold and slew then come from that database.
 - Setup at SS on core_clk, -369.4 ps in the automaton loop, and at TT, -78.2 ps. Closing it needs the loop made shallower in the RTL, each lane's logic kept beside its SRAMs, and the register tree's 180 ps spread reduced.
 - Setup on fabric_clk at SS (-46.7 ps), hold at TT and FF, and hold in scan mode from the scan_en port.
 - Slew at SS on 197 pins.
 - Clock slew at TT on 73 pins and port-register skew on 5 input-stage registers.
-- Static IR drop on VDD, 3.82% against 3%.
+- Static IR drop on VDD, 3.82% against 3%, where clock cells crowd midway between two rows of feed points (signoff/pending).
 - Utilization of the routed design, 47.57% against 46% within one point.
 - Two sparse-column throughput goals (874.1 and 723.9 windows per 1000 cycles against 1000).
 - 2 surviving mutants, neither of which changes anything at the ports (record "Tests for the surviving mutants"), with no proof run for either.

@@ -209,7 +209,7 @@ The repair stage (flow/route_repair.tcl, as in the record "Detailed routing of t
     [ERROR DRT-1231] Pin g_lane\[3\].u_lane.compare_field\[9\]$_DFF_P_/SE does not have access point
     Error: route_repair.tcl, 85 DRT-1231
 
-The sizing and Vt swaps took setup from -369.4 to -303.7 ps on 3,502 cells, and the hold repair needed 4,501 buffers with its 10 ps margin, ten times the 453 of the earlier RTL's repair at 5 ps. The router then found no access point on the scan-enable pin of a flop of the automaton loop, which the setup repair had resized, in its third iteration, after 45 minutes of routing. The repaired database was not written. The closing notes of the sign-off command report the same error on ECO routes, cured by destroying the wires of the nets around the pin and routing again; the repair stage does not yet do this, and a pin-access check ahead of its router is the next change to it.
+The sizing and Vt swaps took setup from -369.4 to -303.7 ps on 3,502 cells, and the hold repair needed 4,501 buffers with its 10 ps margin, ten times the 453 of the earlier RTL's repair at 5 ps. The router then found no access point on the scan-enable pin of a flop of the automaton loop in its third iteration, after 45 minutes of routing, and the repaired database was not written. The flop was taken here for one that the setup repair had resized; the next runs (section "Repair on the routed wires, mended") showed that the repair neither resizes nor moves it. The closing notes of the sign-off command report the same error on ECO routes, cured by destroying the wires of the nets around the pin and routing again.
 
 The final stage therefore ran on the detailed route without the repair (``make -j 3 route ROUTE_REPAIR=0``, a switch added to flow/route.mk for this), so the hand-off database is the detailed route of 705e8dd as the router left it.
 
@@ -312,7 +312,7 @@ The run was made in two parts with ``--record``, both signoff 1.6d: the function
 
 The routing check passed last, after 5,634 s, with no open, short or rule violation, as the router's own count of 0 said. The run wrote its figures to runs/signoff.csv, renewing the layout figures of the repaired route of 649d22f; the function part renewed the bench and size figures. The verdict is SIGNOFF FAIL, since the ir check failed on a miss that no pending row named, and design, size, coverage and mutants are listed as not run only because they ran in the first part.
 
-Every check passed except five. Slack, electrical and clocks are open under their pending rows, with the figures of the detailed route without the repair, and goals under the two sparse-column rows. The ir check failed on VDD at 3.82% (26.7 mV at a clock buffer of the register tree at 167.7 x 95.9 um) against 3%, with VSS at 2.87% and 158 mW in all; no pending row named it, because no ir figure of this outline had been read before. Its cause is not analysed, and it is now listed. The clocks check shows what the split leaves did: 73 clock pins over 60 ps of slew at TT, against 1,027 on the repaired route of 649d22f, while five port registers of the input stage (packet_configuration at the worst) arrive up to 72.1 ps from core_clk's mean at SS against 58.8 ps.
+Every check passed except five. Slack, electrical and clocks are open under their pending rows, with the figures of the detailed route without the repair, and goals under the two sparse-column rows. The ir check failed on VDD at 3.82% (26.7 mV at a clock buffer of the register tree at 167.7 x 95.9 um) against 3%, with VSS at 2.87% and 158 mW in all; no pending row named it, because no ir figure of this outline had been read before. Its cause was not analysed then; it is now listed, with the analysis in its pending row. The clocks check shows what the split leaves did: 73 clock pins over 60 ps of slew at TT, against 1,027 on the repaired route of 649d22f, while five port registers of the input stage (packet_configuration at the worst) arrive up to 72.1 ps from core_clk's mean at SS against 58.8 ps.
 
 Our own checks on the same database: the scan shift simulation passed (8 chains, 2,540 cycles, every flop probed 16 times), the four-state check passed (727 core_clk and 856 fabric_clk edges), and the target check passed the SLVT share (11.24%), the keep-out and the routing layers, and failed utilization at 47.57% against 46% within one point.
 
@@ -321,7 +321,7 @@ A slip is also on record. ``make check-targets DB=build/route/final.odb`` and ``
 What is open
 ------------
 
-- The repair on the routed wires. Its router stopped with DRT-1231 on a resized flop's scan-enable pin; the stage needs a pin-access check before its router and the wires of the nets around any pin without access destroyed, and then a run of its own (about 3 hours at this size).
-- The static drop on VDD, 3.82% against 3%, whose cause is not analysed.
+- The repair on the routed wires, whose router stopped with DRT-1231 on a scan flop's scan-enable pin. Its mending runs are in the record "Repair on the routed wires of 705e8dd".
+- The static drop on VDD, 3.82% against 3%. Its cause is analysed in signoff/pending (clock cells crowded midway between two rows of feed points).
 - Setup at SS (-369.4 ps, the automaton loop through lane 3, launched 127 ps late on a register tree that spreads by 180 ps), fabric_clk setup, hold at TT and FF and in scan mode, and slew on 197 pins, all on the detailed route without the repair.
 - The ECO layouts and their sign-off runs on this base.

@@ -566,3 +566,13 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - 0 router violations; routing, DRC and LVS checks pass
      - 173,117 cells, 31,021 um2, 47.6%
      - reset_crossing_fixes.rst
+   * - repair on the routed wires of 705e8dd, mended
+     - 705e8dd RTL, flow of 0962a33 (repair stage of 2e7d42b)
+     - repair stage (5,744 s: 374 slew, 4,501 hold and 9 scan-mode hold buffers, 3,502 cells resized); route in two passes: the first pass to iteration 1, the second past the third-iteration DRT-1231 stops, ended by the end of the session at 141 violations
+     - -303.7 on the repair's estimate (1,407 endpoints short); not routed to the end
+     - -145,338 on the repair's estimate
+     - +10.0 on the repair's estimate, function and scan mode
+     -
+     - 141 router violations when ended
+     -
+     - route_repair_705e8dd.rst
