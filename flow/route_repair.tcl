@@ -4,8 +4,8 @@ set route_dir $::env(ROUTE_DIR)
 # REPAIR ON THE ROUTED DATABASE
 # Slew, setup and hold are repaired on the parasitics extracted from the detailed routes, as a scripted stage on the
 # routed database: the placement stays, the repairs add and resize cells in place, and only the cells that the repairs
-# touch are legalized. The wires of every net on a changed cell are then cleared, and flow/route_repair_route.tcl
-# routes those nets in a session of its own.
+# touch are legalized. The database is written without detailed wires, and flow/route_repair_route.tcl and
+# flow/route_repair_finish.tcl route it again in sessions of their own.
 read_db $route_dir/14_detail_route.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -133,11 +133,11 @@ foreach inst [$block getInsts] {
 puts "Repair on routed wires: $added instances added, $resized resized, $moved moved"
 
 # WIRES OF THE CHANGED NETS
-# The first run of this stage routed the changed nets over the old wires, and its router stopped in its third
-# iteration with DRT-1231 on the scan-enable pin of a flop that the setup repair had resized: a wire kept from the old
-# master's pin reached the new master's pin shape, so the router took the pin into a window that held none of its
-# access points. The wires of every signal net on an added, resized or moved cell are therefore cleared, and the
-# router lays them again from their global routes, as the sign-off command's closing notes advise for DRT-1231.
+# The wires of every signal net on an added, resized or moved cell are cleared, so that the router lays them from
+# their global routes and no wire kept from an old pin reaches a new pin shape. In the run of 2e7d42b none of the
+# 19,208 such nets had wires left at this point: the database reaches the router without detailed wires, and the
+# router lays every net again, as the first run's router did (73,988 violations after its first iteration). The
+# clearing is kept for a database that arrives here with its wires.
 set cleared_nets [dict create]
 foreach inst $changed_insts {
   foreach iterm [$inst getITerms] {
