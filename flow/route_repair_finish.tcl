@@ -12,15 +12,31 @@ set stopped_pins {
   {g_lane\[3\].u_lane.compare_field\[9\]$_DFF_P_} SE
   {u_tokenizer.group_end\[1\]\[61\]$_DFFE_PP_} SI
 }
+# A run of this pass that stops on another pin adds it to 14_route_repair_stops.txt (see flow/route.mk), and the
+# next run clears its net as well.
+set stops_file $route_dir/14_route_repair_stops.txt
+if {[file exists $stops_file]} {
+  set stops [open $stops_file]
+  foreach line [split [string trim [read $stops]] \n] {
+    if {![regexp {^(\S+) (\S+)$} $line -> inst_name pin_name]} {
+      error "route_repair_finish.tcl: unreadable line in $stops_file: $line"
+    }
+    lappend stopped_pins $inst_name $pin_name
+  }
+  close $stops
+}
 set min_access_points 6
 read_db $route_dir/14_route_repair_pass1.odb
 set block [ord::get_db_block]
+set cleared_nets [dict create]
 foreach {inst_name pin_name} $stopped_pins {
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     error "route_repair_finish.tcl: no instance $inst_name"
   }
   set net [[$inst findITerm $pin_name] getNet]
+  if {[dict exists $cleared_nets [$net getName]]} continue
+  dict set cleared_nets [$net getName] 1
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     error "route_repair_finish.tcl: net [$net getName] on $inst_name/$pin_name has no wires to clear"

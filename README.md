@@ -54,7 +54,7 @@ It runs `signoff run signoff/projector.toml --only lock,design,bench,mutants,cov
 
 `make signoff` rebuilds the design from a clean checkout to GDS and the hand-off views, then runs `signoff run signoff/projector.toml` and our own checks (scan shift simulation of every chain on the routed netlist, the four-state reset check, and the target check of utilization, SLVT share, keep-out and routing layers). It takes several hours, and detailed routing on 14 threads peaks at about 47 GB of memory, so a 48 GB machine needs some swap (the first full pass ran with 16 GB of it). It passes only when the sign-off command says SIGNOFF PASS and every own check passes. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, for a run that is committed as the record.
 
-Other targets: `make cases` regenerates the test cases from the reference model, `make sim CASE=name` runs one bench case, `make place` builds through placement, `make route` continues to the routed database and GDS: detailed routing until the router stops on its own (`DETAIL_ROUTE_ITERATIONS=N` stops it after iteration N, counted from 0; the first full pass used 0 and the second 1), then a repair stage on the routed database (flow/route_extract.tcl and flow/route_repair.tcl: slew, setup by sizing and Vt swaps, and hold in function and scan mode, on the extracted routes; then flow/route_repair_route.tcl and flow/route_repair_finish.tcl route the repaired database again in two passes), then extraction, timing reports and GDS (`ROUTE_REPAIR=0` takes the detailed route to the final stage without that repair), `make views` writes the hand-off views (abstract LEF, Liberty at three corners, netlist, SPEF, SDC), `make unit-stat` counts cells per unit, `make own-checks` runs our own checks on a database given as `DB=`, `make setup-groups DB=...` groups a database's failing setup endpoints by register (with `TIMING_SPEF=` for a routed one, `TIMING_TREE=1` for one with clock trees), and `make floorplan-image DB=... OUT=...` draws a placed or routed database with its cells coloured by unit.
+Other targets: `make cases` regenerates the test cases from the reference model, `make sim CASE=name` runs one bench case, `make place` builds through placement, `make route` continues to the routed database and GDS: detailed routing until the router stops on its own (`DETAIL_ROUTE_ITERATIONS=N` stops it after iteration N, counted from 0; the first full pass used 0 and the second 1), then a repair stage on the routed database (flow/route_extract.tcl and flow/route_repair.tcl: slew, setup by sizing and Vt swaps, and hold in function and scan mode, on the extracted routes; then flow/route_repair_route.tcl and flow/route_repair_finish.tcl route the repaired database again in two passes, and the second pass starts again with the net cleared when the router stops on a pin without an access point), then extraction, timing reports and GDS (`ROUTE_REPAIR=0` takes the detailed route to the final stage without that repair), `make views` writes the hand-off views (abstract LEF, Liberty at three corners, netlist, SPEF, SDC), `make unit-stat` counts cells per unit, `make own-checks` runs our own checks on a database given as `DB=`, `make setup-groups DB=...` groups a database's failing setup endpoints by register (with `TIMING_SPEF=` for a routed one, `TIMING_TREE=1` for one with clock trees), and `make floorplan-image DB=... OUT=...` draws a placed or routed database with its cells coloured by unit.
 
 The two ECOs are kept as patches in eco/, so that the frozen design's RTL, model and tests stay as they are. ECO 1 adds the absent-field rule (four bits of PRED_CONTROL) and ECO 2, which lies on top of it, the length guard. `make eco-copy ECO=eco1` (or `eco2`) copies the committed project to build/eco1/src (or build/eco2/src), applies the patches of every level up to the one named, in order, and regenerates the cases from the patched model. `make eco-sim ECO=eco2 CASE=malformed` runs one bench case on the patched RTL (`PLUSARGS=` adds plusargs), and `make eco-function ECO=eco2` runs the sign-off function checks from the copy at the level projector_eco2 (`ECO_CHECKS=lock,design,bench` for a shorter run). Each level's sign-off configuration, signoff/projector_eco1.toml or signoff/projector_eco2.toml, is read from the copy, so its paths are relative to it. `make eco-route ECO=eco1` applies the ECO to the routed database that it starts from (the base's for ECO 1, ECO 1's for ECO 2) with eco/eco1/netlist.tcl and flow/eco_route.tcl: the new flops join the scan chain of the nearest flop on their clock net, only the new cells are legalized, and the nets that the edit touched are routed by flow/eco_hold_route.tcl in a scratch block read from DEF, where every other signal net is held as a fixed special net, so that the router cannot move it; their wires are then copied back and checked for opens. It then writes the copy's GDS, timing reports and synthesis of the patched RTL. `make eco-report ECO=eco1` lists the instances added, removed, resized and moved against the allowance of 1.5% of the synthesized cells, and `make eco-signoff ECO=eco1` runs the sign-off command at the ECO's level and our own checks from the copy. `make eco-route-diff ECO=eco1` compares the routed nets of the ECO's database with those of the database it started from, and fails when a net that the ECO did not touch was routed again. The netlist edits are proved equivalent to the patched RTL at synthesis (the run records "ECO 1 netlist edit on the synthesized base" and "ECO 2 netlist edit at synthesis"). `make critical-paths DB=...` lists the worst ten endpoints of each clock, mode and corner of a routed database (with `SPEF=`), one corner a session.
 
