@@ -1,0 +1,61 @@
+Rebuild of the 705e8dd base from an empty build folder
+======================================================
+
+The build folder was empty, so the databases of the records "Reset and crossing fixes" and "Repair on the routed wires of 705e8dd" were gone, and the base was built again from the committed files with ``make build/route/14_route_repair.odb`` (RTL of 705e8dd, flow of c325e32). The stages run at a fixed thread count, so a rebuild must give the same databases and figures as the runs on record. This record compares them, stage by stage, as far as the run got.
+
+Stage figures against the record
+--------------------------------
+
+======================================= ======================== ========================
+Figure                                  On record                Rebuild
+======================================= ======================== ========================
+synthesized cells                       148,427                  148,427
+scan chains                             8                        8 (7 of 2,174 or 2,175
+                                                                 core_clk flops, 2,461 fabric_clk)
+setup WNS after the tree                -451.5 ps                -451.47 ps
+setup WNS / TNS after repair            -119.4 / -40,293 ps      -119.36 / -40,293.28 ps
+hold after repair, hold buffers         +9.8 ps, 6,190           +9.81 ps, 6,190
+scan-mode hold buffers                  26                       26
+global route wire                       2,615,075 um             2,615,075 um
+setup / hold at global route, first     -519.71 / -94.61 ps      -519.71 / -94.61 ps
+slew repair at global route             910 buffers in 512 nets  910 buffers in 512 nets
+hold endpoints at global route          2,086                    2,086
+======================================= ======================== ========================
+
+Every figure repeats exactly. The ECO copies were synthesized beside the base (``make eco-copy`` and ``make synth`` in each copy) and repeat too: 148,930 cells for ECO 1 and 148,414 for ECO 2.
+
+::
+
+    1_synth 788 s
+    7_global_place 603 s
+    10_clock_tree 495 s
+    11_repair 4185 s
+    12_scan_hold 198 s
+
+Synthesis and placement ran beside a CI check and the ECO copies' synthesis, so their times are longer than on record.
+
+Hold repair at global routing
+-----------------------------
+
+The hold repair of the global routing stage spends most of its time on one endpoint. It reaches -64.5 ps at u_tokenizer.g_kept[15].decode[4] by its 30th iteration and stays there, with the total falling slowly, until about its 2,080th, 75 minutes later. Only then does the worst hold slack move on, to -17.5 ps by the 2,140th iteration, and the repair was still running at its 2,260th:
+
+::
+
+           30 |       0 |     107 |            0 |    +0.0% | -64.532 | -9482.507 | u_tokenizer.g_kept[15].decode[4]$_DFF_P_/D
+         2080 |       0 |      75 |            0 |    +0.7% | -64.532 | -2450.391 | u_tokenizer.g_kept[15].decode[4]$_DFF_P_/D
+         2090 |       0 |      99 |            0 |    +0.7% | -50.046 | -2305.327 | u_tokenizer.g_kept[15].decode[13]$_DFF_P_/D
+         2140 |       0 |     272 |            0 |    +0.7% | -17.509 | -1122.752 | u_tokenizer.g_kept[15].decode[10]$_DFF_P_/D
+         2260 |       0 |      16 |            0 |    +0.8% | -17.509 |   -637.117 | u_tokenizer.g_kept[15].decode[10]$_DFF_P_/D
+
+The record "Reset and crossing fixes" reads the first endpoint's miss as an artefact of the global-route estimate of one clock wire, and the detailed route read hold at FF of -32.2 ps. A limit on this repair's iterations would save most of those 75 minutes, but it changes the database from global routing on, and every later stage with it, so it waits for the next change of the layout.
+
+Second pass of the routing after the repair
+-------------------------------------------
+
+Each DRT-1231 stop of the repair's routing had to be found in a failed run and listed by hand in flow/route_repair_finish.tcl before the pass could start again, at about 35 minutes a run to the router's third iteration. From 36ada3e the make rule of the second pass reads the pin from the router's error line, adds it to build/route/14_route_repair_stops.txt and runs the pass again from the first pass's wires, with that pin's net cleared as well, up to four runs, and a pin that stops a run twice ends the stage with an error. The rule was run with a stub in place of the router: stopped twice and then passed, it made three runs and listed both pins; stopped twice on the same pin, it failed. The real router has not yet run under it.
+
+What is open
+------------
+
+- The end of global routing and detailed routing of the rebuild, to be compared with the record in the same way, then the repair on the routed wires, both routing passes, the final database and the whole sign-off run.
+- The ECO layouts on the repaired base.
