@@ -16,10 +16,15 @@ setup WNS after the tree                -451.5 ps                -451.47 ps
 setup WNS / TNS after repair            -119.4 / -40,293 ps      -119.36 / -40,293.28 ps
 hold after repair, hold buffers         +9.8 ps, 6,190           +9.81 ps, 6,190
 scan-mode hold buffers                  26                       26
+global route overflow, usage            0, 41.58%                0, 41.58%
 global route wire                       2,615,075 um             2,615,075 um
 setup / hold at global route, first     -519.71 / -94.61 ps      -519.71 / -94.61 ps
 slew repair at global route             910 buffers in 512 nets  910 buffers in 512 nets
 hold endpoints at global route          2,086                    2,086
+hold buffers at global route, last      7 (RSZ-0064)             7 (RSZ-0064)
+setup / hold / TNS at global route      -375.58 / -17.31 ps,     -375.58 / -17.31 ps,
+                                        -375,636.59 ps           -375,636.59 ps
+cells and macros over the core          31,263 um2, 48%          31,263 um2, 48%
 ======================================= ======================== ========================
 
 Every figure repeats exactly. The ECO copies were synthesized beside the base (``make eco-copy`` and ``make synth`` in each copy) and repeat too: 148,930 cells for ECO 1 and 148,414 for ECO 2.
@@ -31,13 +36,14 @@ Every figure repeats exactly. The ECO copies were synthesized beside the base (`
     10_clock_tree 495 s
     11_repair 4185 s
     12_scan_hold 198 s
+    13_global_route 11637 s
 
-Synthesis and placement ran beside a CI check and the ECO copies' synthesis, so their times are longer than on record.
+Synthesis and placement ran beside a CI check and the ECO copies' synthesis, and global routing beside a second CI check for its last 30 minutes, so their times are longer than on record (9,356 s for global routing).
 
 Hold repair at global routing
 -----------------------------
 
-The hold repair of the global routing stage spends most of its time on one endpoint. It reaches -64.5 ps at u_tokenizer.g_kept[15].decode[4] by its 30th iteration and stays there, with the total falling slowly, until about its 2,080th, 75 minutes later. Only then does the worst hold slack move on, to -17.5 ps by the 2,140th iteration, and the repair was still running at its 2,260th:
+The hold repair of the global routing stage spends most of its time on one endpoint. It reaches -64.5 ps at u_tokenizer.g_kept[15].decode[4] by its 30th iteration and stays there, with the total falling slowly, until about its 2,080th, 75 minutes later. Only then does the worst hold slack move on, to -17.5 ps by the 2,140th iteration, and it ended with 7 hold buffers at -17.31 ps (RSZ-0064), as on record:
 
 ::
 
@@ -57,5 +63,5 @@ Each DRT-1231 stop of the repair's routing had to be found in a failed run and l
 What is open
 ------------
 
-- The end of global routing and detailed routing of the rebuild, to be compared with the record in the same way, then the repair on the routed wires, both routing passes, the final database and the whole sign-off run.
+- Detailed routing of the rebuild, which was running when this record was written, to be compared with the record in the same way, then the repair on the routed wires, both routing passes, the final database and the whole sign-off run.
 - The ECO layouts on the repaired base.

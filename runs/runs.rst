@@ -578,11 +578,11 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - route_repair_705e8dd.rst
    * - rebuild of the 705e8dd base from an empty build folder
      - 705e8dd RTL, flow of c325e32
-     - synthesis, placement, clock tree, repair, scan hold repair, global routing (running when recorded); ECO copies synthesized
-     - -451.47 after the tree; -119.36 after repair; -519.71 at global routing before its repair, each as on record
-     - -40,293 after repair
-     - +9.81 after repair; 6,190 and 26 hold buffers, as on record
+     - synthesis, placement, clock tree, repair, scan hold repair, global routing (11,637 s); detailed routing running when recorded; ECO copies synthesized
+     - -451.47 after the tree; -119.36 after repair; -375.58 at global routing, each as on record
+     - -40,293 after repair; -375,637 at global routing
+     - +9.81 after repair; -17.31 at global routing, as on record
+     - 0
      -
-     -
-     - 148,427 cells synthesized (148,930 and 148,414 in the ECO copies)
+     - 148,427 cells synthesized (148,930 and 148,414 in the ECO copies); 31,263 um2, 48% at global routing
      - rebuild_705e8dd.rst
