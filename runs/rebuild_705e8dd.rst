@@ -25,6 +25,9 @@ hold buffers at global route, last      7 (RSZ-0064)             7 (RSZ-0064)
 setup / hold / TNS at global route      -375.58 / -17.31 ps,     -375.58 / -17.31 ps,
                                         -375,636.59 ps           -375,636.59 ps
 cells and macros over the core          31,263 um2, 48%          31,263 um2, 48%
+detailed route: iterations, violations  13, 0                    13, 0
+detailed route: wire, vias              2,214,483 um, 2,509,679  2,214,483 um, 2,509,679
+router peak memory                      47.8 GB                  47.8 GB
 ======================================= ======================== ========================
 
 Every figure repeats exactly. The ECO copies were synthesized beside the base (``make eco-copy`` and ``make synth`` in each copy) and repeat too: 148,930 cells for ECO 1 and 148,414 for ECO 2.
@@ -37,8 +40,9 @@ Every figure repeats exactly. The ECO copies were synthesized beside the base (`
     11_repair 4185 s
     12_scan_hold 198 s
     13_global_route 11637 s
+    14_detail_route 7468 s
 
-Synthesis and placement ran beside a CI check and the ECO copies' synthesis, and global routing beside a second CI check for its last 30 minutes, so their times are longer than on record (9,356 s for global routing).
+Synthesis and placement ran beside a CI check and the ECO copies' synthesis, and global routing beside a second CI check for its last 30 minutes, so their times are longer than on record (9,356 s for global routing). Detailed routing (5,870 s on record) ran its first half beside that check and swapped up to 10 GB.
 
 Hold repair at global routing
 -----------------------------
@@ -63,5 +67,5 @@ Each DRT-1231 stop of the repair's routing had to be found in a failed run and l
 What is open
 ------------
 
-- Detailed routing of the rebuild, which was running when this record was written, to be compared with the record in the same way, then the repair on the routed wires, both routing passes, the final database and the whole sign-off run.
+- The repair on the routed wires of the rebuilt detailed route, both routing passes, the final database and the whole sign-off run.
 - The ECO layouts on the repaired base.

@@ -578,7 +578,7 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - route_repair_705e8dd.rst
    * - rebuild of the 705e8dd base from an empty build folder
      - 705e8dd RTL, flow of c325e32
-     - synthesis, placement, clock tree, repair, scan hold repair, global routing (11,637 s); detailed routing running when recorded; ECO copies synthesized
+     - synthesis, placement, clock tree, repair, scan hold repair, global routing (11,637 s), detailed routing (7,468 s, 13 iterations, 0 violations, 2,214,483 um); ECO copies synthesized
      - -451.47 after the tree; -119.36 after repair; -375.58 at global routing, each as on record
      - -40,293 after repair; -375,637 at global routing
      - +9.81 after repair; -17.31 at global routing, as on record
