@@ -45,6 +45,8 @@ foreach {inst_name pin_name} $stopped_pins {
   puts "Wires cleared: [$net getName] on $inst_name/$pin_name"
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $route_dir/14_route_repair_drc.rpt -min_access_points $min_access_points -verbose 1
+# A report of the violations after every iteration shows what a slow tail is made of while the run goes on.
+detailed_route -output_drc $route_dir/14_route_repair_drc.rpt -drc_report_iter_step 1 \
+  -min_access_points $min_access_points -verbose 1
 check_antennas -report_file $route_dir/14_route_repair_antennas.rpt
 write_db $route_dir/14_route_repair.odb
