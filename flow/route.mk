@@ -63,7 +63,7 @@ $(ROUTE_DIR)/14_detail_route.odb: $(ROUTE_STAMPS)/detail_route.hash
 
 # REPAIR ON ROUTED WIRES
 # Extraction of the routed database in a session of its own, then slew, setup and hold repair on its parasitics, and
-# a new detailed route of the repaired placement.
+# routing in two sessions after that.
 $(ROUTE_STAMPS)/route_extract.hash: $(ROUTE_DIR)/14_detail_route.odb FORCE
 	$(call hash,$^ flow/route_extract.tcl flow/settings.tcl,)
 
@@ -79,8 +79,37 @@ $(ROUTE_DIR)/14_route_repair_placed.odb: $(ROUTE_STAMPS)/route_repair.hash
 $(ROUTE_STAMPS)/route_repair_route.hash: $(ROUTE_DIR)/14_route_repair_placed.odb FORCE
 	$(call hash,$^ flow/route_repair_route.tcl flow/settings.tcl,)
 
-$(ROUTE_DIR)/14_route_repair.odb: $(ROUTE_STAMPS)/route_repair_route.hash
+$(ROUTE_DIR)/14_route_repair_pass1.odb: $(ROUTE_STAMPS)/route_repair_route.hash
 	$(call route_stage,flow/route_repair_route.tcl,14_route_repair_route)
+
+$(ROUTE_STAMPS)/route_repair_finish.hash: $(ROUTE_DIR)/14_route_repair_pass1.odb FORCE
+	$(call hash,$^ flow/route_repair_finish.tcl flow/settings.tcl,)
+
+# A run of the second pass that stops with DRT-1231 on a pin that is not yet listed adds that pin to
+# 14_route_repair_stops.txt and starts again from the first pass's wires, with the pin's net cleared as well.
+REPAIR_FINISH_ATTEMPTS := 4
+
+$(ROUTE_DIR)/14_route_repair.odb: $(ROUTE_STAMPS)/route_repair_finish.hash
+	@mkdir -p $(ROUTE_LOGS)
+	@rm -f $(ROUTE_DIR)/14_route_repair_stops.txt
+	@start=$$(date +%s); \
+	for attempt in $$(seq $(REPAIR_FINISH_ATTEMPTS)); do \
+	  log=$(ROUTE_LOGS)/14_route_repair_finish_$$attempt.log; \
+	  env ROUTE_DIR=$(ROUTE_DIR) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	    flow/route_repair_finish.tcl > $$log 2>&1 && break; \
+	  tail -5 $$log; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  stop="$${pin%/*} $${pin##*/}"; \
+	  if [ -z "$$pin" ] || grep -qxF "$$stop" $(ROUTE_DIR)/14_route_repair_stops.txt 2>/dev/null \
+	    || [ $$attempt -eq $(REPAIR_FINISH_ATTEMPTS) ]; then \
+	    echo "flow/route_repair_finish.tcl failed, see $$log"; exit 1; fi; \
+	  echo "$$stop" >> $(ROUTE_DIR)/14_route_repair_stops.txt; \
+	  echo "DRT-1231 on $$pin: its net is cleared in the next run"; \
+	done; \
+	cp $$log $(ROUTE_LOGS)/14_route_repair_finish.log; \
+	if grep -E '^\[(WARNING|ERROR) STA-[0-9]+\] .*not found' $$log; then \
+	  echo "flow/route_repair_finish.tcl: a constraint matches nothing"; exit 1; fi; \
+	echo "14_route_repair_finish $$(( $$(date +%s) - start )) s" | tee $(ROUTE_LOGS)/14_route_repair_finish.time
 
 # FINAL VIEWS AND REPORTS
 # ROUTE_REPAIR=0 takes the detailed route as it is, without the repair on the routed wires.
