@@ -165,7 +165,7 @@ What stays open
 
 The design is not signed off. Open at the base:
 
-- The repair on the routed wires. Its router stopped with DRT-1231 on scan flops' M2 pin bars in three runs; routed in two passes, with the stopping pins' nets cleared and six access points a pin, it ran past those stops and was at 141 violations when the session ended. The second pass needs to run to its end, and setup, hold and slew then come from that database. A run of it that stops on a further pin starts again with that pin's net cleared as well.
+- The repair on the routed wires. Routed in one session, the repaired placement stops the router with DRT-1231 on a scan flop's M2 pin bar in its third iteration, also with six access points a pin. Routed in two passes, with the stopping pins' nets cleared between them, it runs past that stop, but the second pass stalls at about 113 violations, all in one 2 x 12 um spot of dense select logic north-east of the keep-out that the base's own detailed route cleared. Setup, hold and slew come from that database once it is routed.
 - Setup at SS on core_clk, -369.4 ps in the automaton loop, and at TT, -78.2 ps. Closing it needs the loop made shallower in the RTL, each lane's logic kept beside its SRAMs, and the register tree's 180 ps spread reduced.
 - Setup on fabric_clk at SS (-46.7 ps), hold at TT and FF, and hold in scan mode from the scan_en port.
 - Slew at SS on 197 pins.

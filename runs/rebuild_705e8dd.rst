@@ -64,8 +64,24 @@ Second pass of the routing after the repair
 
 Each DRT-1231 stop of the repair's routing had to be found in a failed run and listed by hand in flow/route_repair_finish.tcl before the pass could start again, at about 35 minutes a run to the router's third iteration. From 36ada3e the make rule of the second pass reads the pin from the router's error line, adds it to build/route/14_route_repair_stops.txt and runs the pass again from the first pass's wires, with that pin's net cleared as well, up to four runs, and a pin that stops a run twice ends the stage with an error. The rule was run with a stub in place of the router: stopped twice and then passed, it made three runs and listed both pins; stopped twice on the same pin, it failed. The real router has not yet run under it.
 
+Repair on the routed wires
+--------------------------
+
+The rebuild went on from its detailed route with the repair stage and both routing passes (flow of c8c47cc), alone on the machine except for one CI check during the repair stage. Each repeated the record again:
+
+::
+
+    14_route_extract 193 s
+    Repair on routed wires: 4884 instances added, 3039 resized, 3235 moved
+    14_route_repair 6480 s
+    [INFO DRT-0199]   Number of violations = 74235.
+    [INFO DRT-0199]   Number of violations = 11728.
+    14_route_repair_route 2470 s
+
+The second pass gave the recorded counts through its 13th iteration (141 violations) and went on to 134 and 113, where it was stopped (record "Repair on the routed wires of 705e8dd"). The second pass's retry rule was not reached, since no pin stopped the router.
+
 What is open
 ------------
 
-- The repair on the routed wires of the rebuilt detailed route, both routing passes, the final database and the whole sign-off run.
+- A routed repaired database, then the final database and the whole sign-off run (record "Repair on the routed wires of 705e8dd").
 - The ECO layouts on the repaired base.

@@ -64,9 +64,45 @@ The second pass ran again from the first pass's wires, with both pins' nets clea
 
 Its later iterations ran beside a CI check of the same commit and took 5 to 6 minutes each. The count fell by a few violations an iteration from the tenth on, and at 141 violations, 91 minutes into the run (the first pass had taken 35 minutes before it), the run was left to be ended by the end of the session, so that the session's work could land. No routed repaired database was written, and no timing, final database or sign-off run of the repair exists. The hand-off database stays the detailed route without the repair (the record "Reset and crossing fixes").
 
+Second pass run to its tail (c8c47cc)
+-------------------------------------
+
+The base was rebuilt from an empty build folder (record "Rebuild of the 705e8dd base from an empty build folder"), and the repair stage and both passes ran again on it, alone on the machine: the repair stage in 6,480 s with the same 4,884 added, 3,039 resized and 3,235 moved instances, the first pass in 2,470 s with the same 74,235 and 11,728 violations, and the second pass with the same counts as before through its 13th iteration. The second pass now wrote the router's violation report after every iteration (``-drc_report_iter_step 1``), so the tail could be read while it ran:
+
+::
+
+    11738 11719 11721 2463 1089 736 509 434 383 231 158 148 141 134 113
+
+Already after the first pass, 2,013 of the 11,728 violations lay in the 20 um tile at x 140 to 160 um and y 120 to 140 um, just north-east of the keep-out. From the ninth iteration on, all but one or two of them did, and after the 15th every one of the 113 lay between x 148.0 and 150.0 um and y 127 and 138 um: shorts, end-of-line keep-outs and spacing on M2 to M4 among the pins of a cluster of OA22x2, AND4x1 and OA33x2 cells (the window byte selects, about 270 cells in 6 x 18 um), under one of the M5 straps whose stacked vias reach the M2 rails there. The shorts include VDD on M3 at x 148.41 um.
+
+::
+
+    Short    net:net42743 net:net44737    (148.8550, 135.7200) - (148.8650, 135.7380) on Layer M2
+    Short    net:VDD net:net44706         (148.4070, 136.3330) - (148.4100, 136.3670) on Layer M3
+    Lef58EolKeepOut net:net42826 net:net44967  (149.1350, 135.3420) - (149.1610, 135.3600) on Layer M2
+
+With every violation in one spot, one router worker did all the work of an iteration and the others were idle: from the 11th iteration on, an iteration's CPU time equalled its elapsed time, and it took 2.9, 4.4, 4.9, 7.2, 6.2 and 12.3 minutes, with the count falling by 7 to 21 an iteration. At that pace the router's remaining iterations would not end in a working session. The run was stopped in its 16th iteration, at 113 violations.
+
+The same cells stand at the same places in the base's placement (265 cells in that strip in both the global route and the repaired database), and the base's detailed route, whose schedule ran once from empty wires, cleared them within 13 iterations. The second pass instead restarts the router's schedule on the first pass's wires, whose first three iterations rip up and lay every net again without bringing the count below 11,719.
+
+One-session route of the repaired placement (535e7a6)
+-----------------------------------------------------
+
+The two passes were therefore replaced by one detailed route of the repaired placement from empty wires, in one session (flow/route_repair_route.tcl), keeping the six access points a pin that took the second pass past the DRT-1231 stops, and the report after every iteration. It stopped two minutes into its third iteration, on the same pin as the first runs:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 73860.
+    [INFO DRT-0267] cpu time = 03:38:06, elapsed time = 00:17:52, memory = 44701.32 (MB), peak = 47819.77 (MB)
+    [INFO DRT-0199]   Number of violations = 12130.
+    [INFO DRT-0267] cpu time = 04:01:17, elapsed time = 00:20:53, memory = 42706.74 (MB), peak = 47819.77 (MB)
+    [ERROR DRT-1231] Pin g_lane\[3\].u_lane.compare_field\[9\]$_DFF_P_/SE does not have access point
+
+More access points a pin therefore do not prevent the stop; what carried the second pass past it was clearing the net. In the first pass's wires the scan-enable net (net51801, 55 pins) ends in an M2 wire at x 136.800 um, on the west end of the pin's M2 bar (x 136.777 to 137.795 um at y 56.205 um), so a third-iteration window whose edge falls on the bar holds that wire end without the pin's access points. 1228d81 restored the two passes (the flow of c8c47cc), so that ``make route`` stays able to end, if slowly.
+
 What is open
 ------------
 
-- The second pass to its end, from build/route/14_route_repair_pass1.odb: about 90 minutes to the count above and an unknown number of iterations after it. The router's report of the violations left (14_route_repair_drc.rpt) is written only at the end, so what the last 141 are was not read.
+- A routed repaired database. Neither route of the repaired placement ends in a working session: routed in one session, the router stops with DRT-1231 in its third iteration; routed in two, its second pass stalls in the spot above at 6 to 12 minutes an iteration. Three ways forward are open and untried. The second pass can clear the wires of every net with a pin in the spot as well as those of the stopping pins, so that the restart lays them from empty wires. The flop under the stopping pin can be moved off the worker edge, which is a placement change. Or the repair's changed nets alone can be routed with every other net held, as the ECO stage routes its touched nets (flow/eco_hold_route.tcl), which keeps the detailed route's clean wires on the other nets.
 - The repaired route's final database, its timing and a whole sign-off run. The repair's own estimate ended at -303.7 ps of setup with 1,407 endpoints short, more than the 1,247 that the sign-off run found on the repaired route of 649d22f, so setup may stay behind that route in endpoints even if its worst slack is better.
 - The ECO layouts on this base and their sign-off runs.

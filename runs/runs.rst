@@ -586,3 +586,23 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      -
      - 148,427 cells synthesized (148,930 and 148,414 in the ECO copies); 31,263 um2, 48% at global routing
      - rebuild_705e8dd.rst
+   * - repair on the routed wires of the rebuilt 705e8dd base, second pass to its tail
+     - 705e8dd RTL, flow of c8c47cc
+     - repair stage (6,480 s) and first pass (2,470 s) as on record; second pass with a report after every iteration, stalled from its 11th iteration with every violation in one 2 x 12 um spot at x 148 to 150 um, y 127 to 137 um, and stopped in its 16th
+     - -303.7 on the repair's estimate, as on record; not routed to the end
+     -
+     -
+     -
+     - 113 router violations when stopped
+     -
+     - route_repair_705e8dd.rst
+   * - repair on the routed wires, one-session route
+     - 705e8dd RTL, flow of 535e7a6
+     - detailed route of the repaired placement from empty wires with six access points a pin: 73,860 and 12,130 violations, then DRT-1231 on g_lane[3].u_lane.compare_field[9]/SE in the third iteration; reverted by 1228d81
+     -
+     -
+     -
+     -
+     - stopped by DRT-1231
+     -
+     - route_repair_705e8dd.rst

@@ -8,7 +8,7 @@ The picture shows the detailed route of the current RTL (705e8dd), and is drawn 
 
 ## Targets and results
 
-The design is not signed off. The hand-off database is the detailed route of the current RTL, 705e8dd (flow of a97c63c, `make route ROUTE_REPAIR=0`), in which each reset reaches the other clock domain only through a two-flop synchronizer of that domain's clock, the skid buffer keeps the configuration beats of a packet whose TLAST it has taken across a fabric reset, and the read pointer crosses from a copy that steps one row a fabric cycle. It routed with 0 violations. The repair on the routed wires that follows in `make route` is not in it: that repair's router stopped on pins without an access point (DRT-1231) in three runs, and with the routing split in two passes, the stopping pins' nets cleared and more access points a pin, it ran past those stops but had not finished (141 violations) when the session that ran it had to end (the run record "Repair on the routed wires of 705e8dd"). The setup, hold and slew figures below are therefore those of the detailed route before any repair on its wires (the run record "Reset and crossing fixes"). The sign-off run of this database was made in two parts with `--record`: the function checks (`--only lock,design,size,bench,coverage,mutants`) and every other check (`--only` the rest), both signoff 1.6d. It ended with `SIGNOFF FAIL projector (not signed off): 19 passed; failed: ir; open: slack, clocks, electrical, goals`. Routing, DRC and LVS pass. Slack, electrical, clocks and the two sparse-column goals are open under their pending rows, and ir failed on VDD at 3.82% against 3%, a miss that had no row and is now listed. The run wrote its figures to runs/signoff.csv. Our own checks on the same database: the scan shift simulation and the four-state check pass, and the target check fails utilization (47.57%). Each open class is listed in signoff/pending with its cause, and doc/closure.rst is the closure note.
+The design is not signed off. The hand-off database is the detailed route of the current RTL, 705e8dd (flow of a97c63c, `make route ROUTE_REPAIR=0`), in which each reset reaches the other clock domain only through a two-flop synchronizer of that domain's clock, the skid buffer keeps the configuration beats of a packet whose TLAST it has taken across a fabric reset, and the read pointer crosses from a copy that steps one row a fabric cycle. It routed with 0 violations. The repair on the routed wires that follows in `make route` is not in it: that repair's router stops on a pin without an access point (DRT-1231) in its third iteration when the repaired placement is routed in one session, also with six access points a pin. Routed in two passes, with the stopping pins' nets cleared between them, it runs past that stop, but its second pass stalls with every remaining violation in one 2 x 12 um spot of dense select logic north-east of the keep-out, where one router worker takes up to 12 minutes an iteration, and it was stopped at 113 violations after 15 iterations (the run record "Repair on the routed wires of 705e8dd"). The setup, hold and slew figures below are therefore those of the detailed route before any repair on its wires (the run record "Reset and crossing fixes"). The sign-off run of this database was made in two parts with `--record`: the function checks (`--only lock,design,size,bench,coverage,mutants`) and every other check (`--only` the rest), both signoff 1.6d. It ended with `SIGNOFF FAIL projector (not signed off): 19 passed; failed: ir; open: slack, clocks, electrical, goals`. Routing, DRC and LVS pass. Slack, electrical, clocks and the two sparse-column goals are open under their pending rows, and ir failed on VDD at 3.82% against 3%, a miss that had no row and is now listed. The run wrote its figures to runs/signoff.csv. Our own checks on the same database: the scan shift simulation and the four-state check pass, and the target check fails utilization (47.57%). Each open class is listed in signoff/pending with its cause, and doc/closure.rst is the closure note.
 
 The setup miss is structural (logic depth of the one-cycle automaton loop and the spread of the clock tree's leaves), not a matter of wiring. Four different attempts on record took it part of the way on the earlier RTL: the handshake and kept-window flag re-timed (the run record "Handshake and kept-window flag re-timed, through the clock tree"), the descent prediction ("Descent prediction"), the status registers behind their own gates ("Status registers behind their own gates"), and sizing and Vt swaps on the routed wires, which took the worst slack of 649d22f from -421.9 to -326.0 ps ("Detailed routing of the status-gate RTL") and that of 705e8dd from -369.4 to -303.7 ps on the repair's own estimate, with 1,407 endpoints still short, in a database whose routing has not finished. The ECO layouts on record were made on the repaired route of 649d22f, whose databases are lost, and have not been made again on the current base: ECO 1 was routed there with 37 instances added and none moved, and rerouted 16 nets that it did not touch, which our own check reports as a miss (the run record "ECO layouts on the routed base"); ECO 2 was not routed. Both netlist edits are proved equivalent to their patched RTL on the synthesized base of 705e8dd (ECO 2's guard flop now resets from the synchronized fabric reset). Neither ECO level has a layout or timing sign-off, the hand-off views have not been built, and release 1.0 has not been made. A framer that reads a batch's leading values ahead meets both sparse-column goals but adds about 1,000 um2, which the outline at the die limit does not leave, so those goals stay open (the run record "Framer early reads, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (874.1 and 723.9 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
 
