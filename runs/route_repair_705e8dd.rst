@@ -83,7 +83,7 @@ Already after the first pass, 2,013 of the 11,728 violations lay in the 20 um ti
 
 With every violation in one spot, one router worker did all the work of an iteration and the others were idle: from the 11th iteration on, an iteration's CPU time equalled its elapsed time, and it took 2.9, 4.4, 4.9, 7.2, 6.2 and 12.3 minutes, with the count falling by 7 to 21 an iteration. At that pace the router's remaining iterations would not end in a working session. The run was stopped in its 16th iteration, at 113 violations.
 
-The same cells stand at the same places in the base's placement (265 cells in that strip in both the global route and the repaired database), and the base's detailed route, whose schedule ran once from empty wires, cleared them within 13 iterations. The second pass instead restarts the router's schedule on the first pass's wires, whose first three iterations rip up and lay every net again without bringing the count below 11,719.
+The same cells stand at the same places in the base's placement (265 cells in that strip in both the global route and the repaired database; of the 565 cells in x 144 to 152 um and y 120 to 140 um, the repair changed only 7, each a Vt swap with the same pin shapes), and the base's detailed route, whose schedule ran once from empty wires, cleared them within 13 iterations. The second pass instead restarts the router's schedule on the first pass's wires, whose first three iterations rip up and lay every net again without bringing the count below 11,719.
 
 One-session route of the repaired placement (535e7a6)
 -----------------------------------------------------
