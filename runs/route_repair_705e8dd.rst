@@ -83,7 +83,7 @@ Already after the first pass, 2,013 of the 11,728 violations lay in the 20 um ti
 
 With every violation in one spot, one router worker did all the work of an iteration and the others were idle: from the 11th iteration on, an iteration's CPU time equalled its elapsed time, and it took 2.9, 4.4, 4.9, 7.2, 6.2 and 12.3 minutes, with the count falling by 7 to 21 an iteration. At that pace the router's remaining iterations would not end in a working session. The run was stopped in its 16th iteration, at 113 violations.
 
-The same cells stand at the same places in the base's placement (265 cells in that strip in both the global route and the repaired database; of the 565 cells in x 144 to 152 um and y 120 to 140 um, the repair changed only 7, each a Vt swap with the same pin shapes), and the base's detailed route, whose schedule ran once from empty wires, cleared them within 13 iterations. The second pass instead restarts the router's schedule on the first pass's wires, whose first three iterations rip up and lay every net again without bringing the count below 11,719.
+The same cells stand at the same places in the base's placement (265 cells in that strip in both the global route and the repaired database), and the base's detailed route, whose schedule ran once from empty wires, cleared them within 13 iterations. In the window from x 144 to 152 um and y 120 to 140 um, which holds 557 cells in the base, the repair swapped the Vt of 7 cells (same pin shapes) and added 8 buffers beside the strip: 3 slew buffers (load_slew63718, 63790, 63794) and 5 wire buffers (wire63700, 63701, 63753, 63789, 63883, the last two at x 147.8 and 149.0 um). Nets of these buffers (net63720 among them) are among the most frequent in the first pass's violations, so the added buffers are a likely cause of the spot, together with the restart. The second pass instead restarts the router's schedule on the first pass's wires, whose first three iterations rip up and lay every net again without bringing the count below 11,719.
 
 One-session route of the repaired placement (535e7a6)
 -----------------------------------------------------
@@ -103,6 +103,6 @@ More access points a pin therefore do not prevent the stop; what carried the sec
 What is open
 ------------
 
-- A routed repaired database. Neither route of the repaired placement ends in a working session: routed in one session, the router stops with DRT-1231 in its third iteration; routed in two, its second pass stalls in the spot above at 6 to 12 minutes an iteration. Three ways forward are open and untried. The second pass can clear the wires of every net with a pin in the spot as well as those of the stopping pins, so that the restart lays them from empty wires. The flop under the stopping pin can be moved off the worker edge, which is a placement change. Or the repair's changed nets alone can be routed with every other net held, as the ECO stage routes its touched nets (flow/eco_hold_route.tcl), which keeps the detailed route's clean wires on the other nets.
+- A routed repaired database. Neither route of the repaired placement ends in a working session: routed in one session, the router stops with DRT-1231 in its third iteration; routed in two, its second pass stalls in the spot above at 6 to 12 minutes an iteration. Four ways forward are open and untried. The repair can be kept from placing buffers in the strip's window, for example by a placement blockage over it during the repair's legalization. The second pass can clear the wires of every net with a pin in the spot as well as those of the stopping pins, so that the restart lays them from empty wires. The flop under the stopping pin can be moved off the worker edge, which is a placement change. Or the repair's changed nets alone can be routed with every other net held, as the ECO stage routes its touched nets (flow/eco_hold_route.tcl), which keeps the detailed route's clean wires on the other nets.
 - The repaired route's final database, its timing and a whole sign-off run. The repair's own estimate ended at -303.7 ps of setup with 1,407 endpoints short, more than the 1,247 that the sign-off run found on the repaired route of 649d22f, so setup may stay behind that route in endpoints even if its worst slack is better.
 - The ECO layouts on this base and their sign-off runs.
