@@ -165,7 +165,7 @@ What stays open
 
 The design is not signed off. Open at the base:
 
-- The repair on the routed wires. Routed in one session, the repaired placement stops the router with DRT-1231 on a scan flop's M2 pin bar in its third iteration, also with six access points a pin. Routed in two passes, with the stopping pins' nets cleared between them, it runs past that stop, but the second pass stalls at about 113 violations, all in one 2 x 12 um spot of dense select logic north-east of the keep-out that the base's own detailed route cleared. Setup, hold and slew come from that database once it is routed.
+- The repair on the routed wires. A detailed route of the repaired placement is a whole route, because the router lays every net again in its first iteration, and both ways of running it failed (DRT-1231 in one session, a stall in one spot of select logic in two passes). The repair's nets are now routed with every other net held, as an ECO's are, which has not yet run on the projector. Setup, hold and slew come from that database once it is routed.
 - Setup at SS on core_clk, -369.4 ps in the automaton loop, and at TT, -78.2 ps. Closing it needs the loop made shallower in the RTL, each lane's logic kept beside its SRAMs, and the register tree's 180 ps spread reduced.
 - Setup on fabric_clk at SS (-46.7 ps), hold at TT and FF, and hold in scan mode from the scan_en port.
 - Slew at SS on 197 pins.

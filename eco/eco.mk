@@ -67,7 +67,7 @@ ECO_SETTINGS = $(addprefix $(ECO_ROOT)/,flow/settings.tcl flow/corners.tcl const
 
 $(ECO_STAMPS)/eco_route.hash: $(ECO_COPY) $(ECO_START_$(ECO)) $(ECO_CHAINS_$(ECO)) FORCE
 	$(call hash,$(ECO_START_$(ECO)) $(ECO_CHAINS_$(ECO)) $(ECO_SETTINGS) $(addprefix $(ECO_ROOT)/,flow/eco_route.tcl \
-	  flow/eco_hold_route.tcl flow/eco_finish.tcl eco/$(ECO)/netlist.tcl),$(ECO))
+	  flow/eco_hold_route.tcl flow/wire_copy.tcl flow/eco_finish.tcl eco/$(ECO)/netlist.tcl),$(ECO))
 
 # The edit, then the touched nets routed with every other net held (export, scratch block, import, open check), then
 # the fill.

@@ -1,16 +1,21 @@
-# Routes the nets that an ECO touched while every other net's wiring is held. The detailed router rips up neighbouring
+# Routes the nets that an ECO, or the repair on routed wires, touched while every other net's wiring is held. The detailed router rips up neighbouring
 # nets to clear its violations whatever their wire type, so the touched nets are routed in a scratch block read from
 # DEF, where every other signal net is made special with its wires as fixed special wires, and their new wires are
 # then copied into the patched database. The scratch block must come from DEF: in a block read from the .odb the
 # router stops on the held nets' old guides (DRT-0218), and with those cleared it crashes while it writes access points.
 # HOLD_STAGE picks the session: export, scratch, import or check.
 source flow/settings.tcl
+source flow/wire_copy.tcl
 set route_dir $::env(ROUTE_DIR)
-set edit_db $route_dir/14_eco_edit.odb
-set touched_file $route_dir/14_eco_touched.txt
-set edit_def $route_dir/14_eco_edit.def
-set scratch_db $route_dir/14_eco_scratch.odb
-set routed_db $route_dir/14_eco_routed.odb
+# HOLD_NAME names the files of one such route: the ECO's by default, the repair on routed wires' with 14_route_repair.
+set hold_name [expr {[info exists ::env(HOLD_NAME)] ? $::env(HOLD_NAME) : "14_eco"}]
+set hold_drc [expr {[info exists ::env(HOLD_DRC)] ? $::env(HOLD_DRC) : "14_route_drc.rpt"}]
+set hold_iterations [expr {[info exists ::env(HOLD_ITERATIONS)] ? $::env(HOLD_ITERATIONS) : 64}]
+set edit_db $route_dir/${hold_name}_edit.odb
+set touched_file $route_dir/${hold_name}_touched.txt
+set edit_def $route_dir/${hold_name}_edit.def
+set scratch_db $route_dir/${hold_name}_scratch.odb
+set routed_db $route_dir/${hold_name}_routed.odb
 
 proc read_touched {file} {
   set names {}
@@ -32,13 +37,6 @@ proc half_width {layer rule} {
     }
   }
   return [expr {[$layer getWidth] / 2}]
-}
-
-# The decoder's getRect takes output arguments, which Tcl cannot pass, so a RECT's four offsets are read from the
-# wire's data at the decoder's position.
-proc rect_offsets {decoder wire} {
-  set index [$decoder getJunctionId]
-  return [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
 }
 
 # WIRE SHAPES
@@ -192,106 +190,6 @@ proc net_opens {net} {
   return [list [llength $pin_nodes] [llength $pin_roots] [llength [lsort -unique $floating]]]
 }
 
-# WIRE COPY
-# A touched net's wire is re-encoded from the scratch block into the patched one, with layers, vias and pins found by
-# name. A via that the router made in the scratch block is made again from its boxes.
-proc copy_via {via block} {
-  set tech [[$block getDb] getTech]
-  set copy [odb::dbVia_create $block [$via getName]]
-  foreach box [$via getBoxes] {
-    odb::dbBox_create $copy [$tech findLayer [[$box getTechLayer] getName]] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-  return $copy
-}
-
-proc copy_wire {source target block} {
-  set tech [[$block getDb] getTech]
-  set source_wire [$source getWire]
-  if {$source_wire eq "NULL"} {
-    error "[$source getName] has no wire in the scratch block"
-  }
-  if {[$target getWire] ne "NULL"} {
-    odb::dbWire_destroy [$target getWire]
-  }
-  set rule ""
-  if {[$source getNonDefaultRule] ne "NULL"} {
-    set rule [$block findNonDefaultRule [[$source getNonDefaultRule] getName]]
-    if {$rule eq "NULL"} {
-      set rule [$tech findNonDefaultRule [[$source getNonDefaultRule] getName]]
-    }
-    $target setNonDefaultRule $rule
-  }
-  set decoder [odb::dbWireDecoder]
-  set encoder [odb::dbWireEncoder]
-  $decoder begin $source_wire
-  $encoder begin [odb::dbWire_create $target]
-  array set junction {}
-  set last -1
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    set layer [$tech findLayer [[$decoder getLayer] getName]]
-    set layer_rule [expr {$rule eq "" ? {} : [list [$rule getLayerRule $layer]]}]
-    switch -- $op \
-      $odb::dbWireDecoder_PATH {
-        $encoder newPath $layer [$decoder getWireType] {*}$layer_rule
-      } \
-      $odb::dbWireDecoder_JUNCTION {
-        $encoder newPath $junction([$decoder getJunctionValue]) [$decoder getWireType] {*}$layer_rule
-      } \
-      $odb::dbWireDecoder_SHORT {
-        $encoder newPathShort $junction([$decoder getJunctionValue]) $layer [$decoder getWireType]
-      } \
-      $odb::dbWireDecoder_VWIRE {
-        $encoder newPathVirtualWire $junction([$decoder getJunctionValue]) $layer [$decoder getWireType]
-      } \
-      $odb::dbWireDecoder_POINT {
-        set last [$encoder addPoint {*}[$decoder getPoint]]
-      } \
-      $odb::dbWireDecoder_POINT_EXT {
-        set last [$encoder addPoint {*}[$decoder getPoint_ext]]
-      } \
-      $odb::dbWireDecoder_TECH_VIA {
-        set last [$encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]]
-      } \
-      $odb::dbWireDecoder_VIA {
-        set via [$block findVia [[$decoder getVia] getName]]
-        if {$via eq "NULL"} {
-          set via [copy_via [$decoder getVia] $block]
-        }
-        set last [$encoder addVia $via]
-      } \
-      $odb::dbWireDecoder_RECT {
-        set last [$encoder addRect {*}[rect_offsets $decoder $source_wire]]
-      } \
-      $odb::dbWireDecoder_ITERM {
-        set iterm [$decoder getITerm]
-        $encoder addITerm [[$block findInst [[$iterm getInst] getName]] findITerm [[$iterm getMTerm] getName]]
-      } \
-      $odb::dbWireDecoder_BTERM {
-        $encoder addBTerm [$block findBTerm [[$decoder getBTerm] getName]]
-      } \
-      default {
-        error "wire opcode $op of [$source getName] not copied"
-      }
-    set junction([$decoder getJunctionId]) $last
-  }
-  $encoder end
-
-  foreach guide [$target getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach guide [$source getGuides] {
-    set via_layer [$guide getViaLayer]
-    if {$via_layer ne "NULL"} {
-      set via_layer [$tech findLayer [$via_layer getName]]
-    }
-    set copy [odb::dbGuide_create $target [$tech findLayer [[$guide getLayer] getName]] $via_layer [$guide getBox] \
-      [$guide isCongested]]
-    $copy setIsJumper [$guide isJumper]
-    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-  }
-}
-
 switch -- $::env(HOLD_STAGE) {
   export {
     read_db $edit_db
@@ -344,9 +242,10 @@ switch -- $::env(HOLD_STAGE) {
     puts "Held nets: $held, as $boxes fixed special shapes; nets to route: [llength $touched]"
 
     # ROUTE
+    # Overflow of the touched nets' global routes is left to the detailed router, which reports what it cannot clear.
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-    global_route
-    detailed_route -output_drc $route_dir/14_route_drc.rpt -droute_end_iter 64 -verbose 1
+    global_route -allow_congestion -congestion_report_file $route_dir/${hold_name}_congestion.rpt
+    detailed_route -output_drc $route_dir/$hold_drc -droute_end_iter $hold_iterations -verbose 1
     set violations [drt::detailed_route_num_drvs]
     puts "Router violations: $violations"
 
@@ -355,7 +254,7 @@ switch -- $::env(HOLD_STAGE) {
     # the touched nets, and the stage is run again from the same DEF.
     if {$violations} {
       set neighbours {}
-      set channel [open $route_dir/14_route_drc.rpt]
+      set channel [open $route_dir/$hold_drc]
       foreach line [split [read $channel] "\n"] {
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
           if {![dict exists $is_touched $name] && $name ni $neighbours} {
@@ -368,7 +267,7 @@ switch -- $::env(HOLD_STAGE) {
         error "the touched nets end with $violations router violations"
       }
       set channel [open $touched_file a]
-      set log [open $route_dir/14_eco_neighbours.txt a]
+      set log [open $route_dir/${hold_name}_neighbours.txt a]
       foreach name $neighbours {
         puts $channel $name
         puts $log $name

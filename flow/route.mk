@@ -62,8 +62,9 @@ $(ROUTE_DIR)/14_detail_route.odb: $(ROUTE_STAMPS)/detail_route.hash
 	$(call route_stage,flow/detail_route.tcl,14_detail_route,DETAIL_ROUTE_ITERATIONS=$(DETAIL_ROUTE_ITERATIONS))
 
 # REPAIR ON ROUTED WIRES
-# Extraction of the routed database in a session of its own, then slew, setup and hold repair on its parasitics, and
-# routing in two sessions after that.
+# Extraction of the routed database in a session of its own, then slew, setup and hold repair on its parasitics. The
+# nets that the repair touched are then routed with every other net held, by the ECO's held-net stages (export,
+# scratch block, import, open check) and its fill stage.
 $(ROUTE_STAMPS)/route_extract.hash: $(ROUTE_DIR)/14_detail_route.odb FORCE
 	$(call hash,$^ flow/route_extract.tcl flow/settings.tcl,)
 
@@ -71,45 +72,37 @@ $(ROUTE_DIR)/14_detail_route.spef: $(ROUTE_STAMPS)/route_extract.hash
 	$(call route_stage,flow/route_extract.tcl,14_route_extract)
 
 $(ROUTE_STAMPS)/route_repair.hash: $(ROUTE_DIR)/14_detail_route.odb $(ROUTE_DIR)/14_detail_route.spef FORCE
-	$(call hash,$^ flow/route_repair.tcl $(TREE_INPUTS),)
+	$(call hash,$^ flow/route_repair.tcl flow/wire_copy.tcl $(TREE_INPUTS),)
 
-$(ROUTE_DIR)/14_route_repair_placed.odb: $(ROUTE_STAMPS)/route_repair.hash
+$(ROUTE_DIR)/14_route_repair_edit.odb: $(ROUTE_STAMPS)/route_repair.hash
 	$(call route_stage,flow/route_repair.tcl,14_route_repair)
 
-$(ROUTE_STAMPS)/route_repair_route.hash: $(ROUTE_DIR)/14_route_repair_placed.odb FORCE
-	$(call hash,$^ flow/route_repair_route.tcl flow/settings.tcl,)
+$(ROUTE_STAMPS)/route_repair_route.hash: $(ROUTE_DIR)/14_route_repair_edit.odb FORCE
+	$(call hash,$^ $(ROUTE_DIR)/14_route_repair_changed.txt flow/eco_hold_route.tcl flow/wire_copy.tcl flow/eco_finish.tcl flow/settings.tcl,)
 
-$(ROUTE_DIR)/14_route_repair_pass1.odb: $(ROUTE_STAMPS)/route_repair_route.hash
-	$(call route_stage,flow/route_repair_route.tcl,14_route_repair_route)
+# A scratch run that ends with violations against held nets adds those nets to the touched ones and is run again. The
+# router cannot move a held net, so such a violation outlasts every later iteration, and a run stops after 24 of them
+# rather than the ECO's 64.
+REPAIR_HOLD := HOLD_NAME=14_route_repair HOLD_DRC=14_route_repair_drc.rpt HOLD_ITERATIONS=23
+REPAIR_SCRATCH_ATTEMPTS := 4
 
-$(ROUTE_STAMPS)/route_repair_finish.hash: $(ROUTE_DIR)/14_route_repair_pass1.odb FORCE
-	$(call hash,$^ flow/route_repair_finish.tcl flow/settings.tcl,)
-
-# A run of the second pass that stops with DRT-1231 on a pin that is not yet listed adds that pin to
-# 14_route_repair_stops.txt and starts again from the first pass's wires, with the pin's net cleared as well.
-REPAIR_FINISH_ATTEMPTS := 4
-
-$(ROUTE_DIR)/14_route_repair.odb: $(ROUTE_STAMPS)/route_repair_finish.hash
-	@mkdir -p $(ROUTE_LOGS)
-	@rm -f $(ROUTE_DIR)/14_route_repair_stops.txt
+$(ROUTE_DIR)/14_route_repair.odb: $(ROUTE_STAMPS)/route_repair_route.hash
+	$(call route_stage,flow/eco_hold_route.tcl,14_route_repair_export,$(REPAIR_HOLD) HOLD_STAGE=export)
+	@cp $(ROUTE_DIR)/14_route_repair_changed.txt $(ROUTE_DIR)/14_route_repair_touched.txt
+	@rm -f $(ROUTE_DIR)/14_route_repair_neighbours.txt
 	@start=$$(date +%s); \
-	for attempt in $$(seq $(REPAIR_FINISH_ATTEMPTS)); do \
-	  log=$(ROUTE_LOGS)/14_route_repair_finish_$$attempt.log; \
-	  env ROUTE_DIR=$(ROUTE_DIR) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
-	    flow/route_repair_finish.tcl > $$log 2>&1 && break; \
+	for attempt in $$(seq $(REPAIR_SCRATCH_ATTEMPTS)); do \
+	  log=$(ROUTE_LOGS)/14_route_repair_scratch_$$attempt.log; \
+	  env ROUTE_DIR=$(ROUTE_DIR) $(REPAIR_HOLD) HOLD_STAGE=scratch openroad -no_init -no_splash -exit \
+	    -threads $(ROUTE_THREADS) flow/eco_hold_route.tcl > $$log 2>&1 && break; \
 	  tail -5 $$log; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
-	  stop="$${pin%/*} $${pin##*/}"; \
-	  if [ -z "$$pin" ] || grep -qxF "$$stop" $(ROUTE_DIR)/14_route_repair_stops.txt 2>/dev/null \
-	    || [ $$attempt -eq $(REPAIR_FINISH_ATTEMPTS) ]; then \
-	    echo "flow/route_repair_finish.tcl failed, see $$log"; exit 1; fi; \
-	  echo "$$stop" >> $(ROUTE_DIR)/14_route_repair_stops.txt; \
-	  echo "DRT-1231 on $$pin: its net is cleared in the next run"; \
+	  if ! grep -q "neighbouring nets added" $$log || [ $$attempt -eq $(REPAIR_SCRATCH_ATTEMPTS) ]; then \
+	    echo "flow/eco_hold_route.tcl failed, see $$log"; exit 1; fi; \
 	done; \
-	cp $$log $(ROUTE_LOGS)/14_route_repair_finish.log; \
-	if grep -E '^\[(WARNING|ERROR) STA-[0-9]+\] .*not found' $$log; then \
-	  echo "flow/route_repair_finish.tcl: a constraint matches nothing"; exit 1; fi; \
-	echo "14_route_repair_finish $$(( $$(date +%s) - start )) s" | tee $(ROUTE_LOGS)/14_route_repair_finish.time
+	echo "14_route_repair_scratch $$(( $$(date +%s) - start )) s" | tee $(ROUTE_LOGS)/14_route_repair_scratch.time
+	$(call route_stage,flow/eco_hold_route.tcl,14_route_repair_import,$(REPAIR_HOLD) HOLD_STAGE=import)
+	$(call route_stage,flow/eco_hold_route.tcl,14_route_repair_check,$(REPAIR_HOLD) HOLD_STAGE=check)
+	$(call route_stage,flow/eco_finish.tcl,14_route_repair_finish,$(REPAIR_HOLD) FINISH_DB=14_route_repair.odb)
 
 # FINAL VIEWS AND REPORTS
 # ROUTE_REPAIR=0 takes the detailed route as it is, without the repair on the routed wires.

@@ -1,11 +1,12 @@
 source flow/settings.tcl
+source flow/wire_copy.tcl
 set route_dir $::env(ROUTE_DIR)
 
 # REPAIR ON THE ROUTED DATABASE
 # Slew, setup and hold are repaired on the parasitics extracted from the detailed routes, as a scripted stage on the
 # routed database: the placement stays, the repairs add and resize cells in place, and only the cells that the repairs
-# touch are legalized. The database is written without detailed wires, and flow/route_repair_route.tcl and
-# flow/route_repair_finish.tcl route it again in sessions of their own.
+# touch are legalized. Only the nets on added, moved or resized cells are routed again afterwards, with every other
+# net's wiring held, as an ECO is routed (flow/eco_hold_route.tcl).
 read_db $route_dir/14_detail_route.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
@@ -27,6 +28,10 @@ read_spef -corner fast $route_dir/14_detail_route.spef
 set start_insts [dict create]
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+  dict set start_pins [$net getName] [llength [$net getITerms]]
 }
 
 puts "ROUTED, BEFORE REPAIR"
@@ -88,71 +93,95 @@ foreach inst $kept_buffers {
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZE
-set fill_cells {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] eq "CORE_SPACER"} {
-      lappend fill_cells [$master getName]
-    }
-  }
-}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $route_dir/14_congestion_repair.rpt
-filler_placement $fill_cells
-global_connect
-check_placement
 
 # CHANGE COUNT
+# The kit's three Vt flavours of a cell have the same pins and obstructions, so a cell whose Vt alone was swapped keeps
+# its wires.
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_(L|SL|R)$} $master_name {}]
+}
 set added 0
 set moved 0
 set resized 0
+set vt_swapped 0
 set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   if {![dict exists $start_insts $name]} {
     incr added
     lappend changed_insts $inst
     continue
   }
   lassign [dict get $start_insts $name] location master
+  set master_now [[$inst getMaster] getName]
   set changed 0
   if {$location ne [$inst getLocation]} {
     incr moved
     set changed 1
   }
-  if {$master ne [[$inst getMaster] getName]} {
+  if {$master ne $master_now} {
     incr resized
-    set changed 1
+    if {[footprint $master] eq [footprint $master_now]} {
+      incr vt_swapped
+    } else {
+      set changed 1
+    }
   }
   if {$changed} {
     lappend changed_insts $inst
   }
 }
-puts "Repair on routed wires: $added instances added, $resized resized, $moved moved"
+puts "Repair on routed wires: $added instances added, $resized resized ($vt_swapped by Vt alone), $moved moved"
 
-# WIRES OF THE CHANGED NETS
-# The wires of every signal net on an added, resized or moved cell are cleared, so that the router lays them from
-# their global routes and no wire kept from an old pin reaches a new pin shape. In the run of 2e7d42b none of the
-# 19,208 such nets had wires left at this point: the database reaches the router without detailed wires, and the
-# router lays every net again, as the first run's router did (73,988 violations after its first iteration). The
-# clearing is kept for a database that arrives here with its wires.
-set cleared_nets [dict create]
+# NETS TO ROUTE
+# A net is routed again when a pin of it lies on an added, moved or resized cell, when its pin count changed, or when
+# it has no wires left. The incremental global route drops the wires of every net that the repair marked, Vt swaps
+# included, so the wires of the other nets are first copied back from the detailed route.
+set touched [dict create]
 foreach inst $changed_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    dict set cleared_nets [$net getName] $net
+    dict set touched [$net getName] 1
   }
 }
-set cleared_wires 0
-dict for {name net} $cleared_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared_wires
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $route_dir/14_detail_route.odb
+set routed_block [[$routed_db getChip] getBlock]
+set restored 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $start_pins $name] || [dict get $start_pins $name] != [llength [$net getITerms]]} {
+    dict set touched $name 1
+  }
+  if {[dict exists $touched $name] || [$net getWire] ne "NULL"} continue
+  set routed_net [$routed_block findNet $name]
+  if {$routed_net ne "NULL" && [$routed_net getWire] ne "NULL"} {
+    copy_wire $routed_net $net $block
+    incr restored
   }
 }
-puts "Wires cleared: $cleared_wires of [dict size $cleared_nets] nets on changed cells"
-write_db $route_dir/14_route_repair_placed.odb
+odb::dbDatabase_destroy $routed_db
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched $name 1
+  }
+  if {[dict exists $touched $name] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "Nets routed again: [dict size $touched], wires copied back: $restored, wires cleared: $cleared"
+set channel [open $route_dir/14_route_repair_changed.txt w]
+foreach name [dict keys $touched] {
+  puts $channel $name
+}
+close $channel
+write_db $route_dir/14_route_repair_edit.odb

@@ -100,9 +100,40 @@ The two passes were therefore replaced by one detailed route of the repaired pla
 
 More access points a pin therefore do not prevent the stop; what carried the second pass past it was clearing the net. In the first pass's wires the scan-enable net (net51801, 55 pins) ends in an M2 wire at x 136.800 um, on the west end of the pin's M2 bar (x 136.777 to 137.795 um at y 56.205 um), so a third-iteration window whose edge falls on the bar holds that wire end without the pin's access points. 1228d81 restored the two passes (the flow of c8c47cc), so that ``make route`` stays able to end, if slowly.
 
+Routing only the nets that the repair touched
+---------------------------------------------
+
+The build folder was lost with the machine, so no database above could be read again. What makes the repair's routing a whole route was instead read on the gcd example of OpenROAD-flow-scripts (asap7), routed by the flow's own stages in a scratch folder outside the project, with the same commands as flow/route_repair.tcl:
+
+- The incremental global route after a repair (``global_route -end_incremental``) drops the wires of the nets that the repair marked, and only those. With 39 hold buffers added, 192 of 431 routed nets lost their wires and the other 239 kept theirs, so the reading above that the repaired database reached the router with no wires at all was wrong.
+- The detailed router rips up and lays again every net in its first iteration, whatever wires the database holds. With the wires of 11 nets cleared, 422 of the 432 nets whose wires were left came out of ``detailed_route`` with different wires.
+
+So a detailed route of the repaired placement is always a whole route, however few nets the repair changed, and it can stall wherever the new cells crowd the old ones. The repair's nets are now routed as the ECO routes its touched nets (flow/eco_hold_route.tcl): in a scratch block read from DEF, where every other signal net is held as a fixed special net, the router lays only the touched nets, whose wires are then copied back and checked for opens. The held-net stages take the names of their files from ``HOLD_NAME``, so one script serves the ECOs and the repair. The repair stage now
+
+- counts a cell whose Vt alone was swapped as unchanged, because the kit's three Vt flavours of a cell have the same pins and obstructions (the three cell LEFs differ only in the implant layer), so its nets keep their wires. In the runs above 2,806 of the 3,039 resized cells were such swaps.
+- copies back from the detailed route the wires of every net that is not touched but lost its wires in the incremental global route, since the global router drops them for Vt swaps as well.
+- lists as touched every net with a pin on an added, moved or resized cell, with a changed pin count, or with no wires left, and writes them to build/route/14_route_repair_changed.txt.
+- leaves the fill to the finishing stage (flow/eco_finish.tcl), as the ECO does.
+
+A violation against a held net outlasts every later router iteration, so the repair's scratch run stops after 24 iterations instead of the ECO's 64. The held nets named in its remaining violations then join the touched nets and the scratch run starts again, up to four runs. The scratch block's global route may now overflow (``-allow_congestion``) and writes its congestion report, so that the detailed router reports what it cannot clear instead of the global router stopping the stage.
+
+The stages were run through on the gcd example, with a 40 ps hold margin and a 150 ps setup margin that resized 6 cells: 21 buffers added, 49 cells moved and 130 nets touched. The first scratch run ended with one violation against a held clock net, which joined the touched nets, and the second with none. The open check found no open among the 131 touched nets, and each of the 331 held nets kept exactly the wires of the detailed route (compared opcode by opcode):
+
+::
+
+    Repair on routed wires: 21 instances added, 5 resized (0 by Vt alone), 49 moved
+    Nets routed again: 130, wires copied back: 11, wires cleared: 0
+    Router violations: 1
+    ... neighbouring nets added to the touched nets: clknet_2_2__leaf_clk
+    Router violations: 0
+    Touched nets open: 0 of 131
+    untouched same 331 diff 0; touched 131 of which unchanged 3
+
+The example carries one Vt flavour only, so the rule for Vt swaps was not exercised there, and the copy back was exercised on 11 nets whose wires the test cleared by hand. Nothing of this has run on the projector yet. flow/route_repair_route.tcl and flow/route_repair_finish.tcl, the two passes of the whole route, are no longer used by make, and run as they stand at a4e5686.
+
 What is open
 ------------
 
-- A routed repaired database. Neither route of the repaired placement ends in a working session: routed in one session, the router stops with DRT-1231 in its third iteration; routed in two, its second pass stalls in the spot above at 6 to 12 minutes an iteration. Four ways forward are open and untried. The repair can be kept from placing buffers in the strip's window, for example by a placement blockage over it during the repair's legalization. The second pass can clear the wires of every net with a pin in the spot as well as those of the stopping pins, so that the restart lays them from empty wires. The flop under the stopping pin can be moved off the worker edge, which is a placement change. Or the repair's changed nets alone can be routed with every other net held, as the ECO stage routes its touched nets (flow/eco_hold_route.tcl), which keeps the detailed route's clean wires on the other nets.
+- A routed repaired database, from the repair stage and the held-net route above, on the projector. How many nets the repair touches once Vt swaps keep their wires, and whether the held route ends without violations against held nets within four scratch runs, are not known until it runs.
 - The repaired route's final database, its timing and a whole sign-off run. The repair's own estimate ended at -303.7 ps of setup with 1,407 endpoints short, more than the 1,247 that the sign-off run found on the repaired route of 649d22f, so setup may stay behind that route in endpoints even if its worst slack is better.
 - The ECO layouts on this base and their sign-off runs.

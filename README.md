@@ -8,7 +8,7 @@ The picture shows the detailed route of the current RTL (705e8dd), and is drawn 
 
 ## Targets and results
 
-The design is not signed off. The hand-off database is the detailed route of the current RTL, 705e8dd (flow of a97c63c, `make route ROUTE_REPAIR=0`), in which each reset reaches the other clock domain only through a two-flop synchronizer of that domain's clock, the skid buffer keeps the configuration beats of a packet whose TLAST it has taken across a fabric reset, and the read pointer crosses from a copy that steps one row a fabric cycle. It routed with 0 violations. The repair on the routed wires that follows in `make route` is not in it: that repair's router stops on a pin without an access point (DRT-1231) in its third iteration when the repaired placement is routed in one session, also with six access points a pin. Routed in two passes, with the stopping pins' nets cleared between them, it runs past that stop, but its second pass stalls with every remaining violation in one 2 x 12 um spot of dense select logic north-east of the keep-out, where one router worker takes up to 12 minutes an iteration, and it was stopped at 113 violations after 15 iterations (the run record "Repair on the routed wires of 705e8dd"). The setup, hold and slew figures below are therefore those of the detailed route before any repair on its wires (the run record "Reset and crossing fixes"). The sign-off run of this database was made in two parts with `--record`: the function checks (`--only lock,design,size,bench,coverage,mutants`) and every other check (`--only` the rest), both signoff 1.6d. It ended with `SIGNOFF FAIL projector (not signed off): 19 passed; failed: ir; open: slack, clocks, electrical, goals`. Routing, DRC and LVS pass. Slack, electrical, clocks and the two sparse-column goals are open under their pending rows, and ir failed on VDD at 3.82% against 3%, a miss that had no row and is now listed. The run wrote its figures to runs/signoff.csv. Our own checks on the same database: the scan shift simulation and the four-state check pass, and the target check fails utilization (47.57%). Each open class is listed in signoff/pending with its cause, and doc/closure.rst is the closure note.
+The design is not signed off. The hand-off database is the detailed route of the current RTL, 705e8dd (flow of a97c63c, `make route ROUTE_REPAIR=0`), in which each reset reaches the other clock domain only through a two-flop synchronizer of that domain's clock, the skid buffer keeps the configuration beats of a packet whose TLAST it has taken across a fabric reset, and the read pointer crosses from a copy that steps one row a fabric cycle. It routed with 0 violations. The repair on the routed wires that follows in `make route` is not in it. The detailed router lays every net again in its first iteration whatever wires a database holds, so routing the repaired placement was a whole route, and both ways of running it failed: in one session the router stopped on a pin without an access point (DRT-1231) in its third iteration, and in two passes the second stalled with 113 violations in one 2 x 12 um spot of dense select logic north-east of the keep-out (the run record "Repair on the routed wires of 705e8dd", whose scripts flow/route_repair_route.tcl and flow/route_repair_finish.tcl run as they stand at a4e5686). The repair's nets are now routed as an ECO's are, with every other net held, but that route has not yet run on the projector, because the build folder was lost with the machine and the rebuild from an empty folder has not reached it. The setup, hold and slew figures below are therefore those of the detailed route before any repair on its wires (the run record "Reset and crossing fixes"). The sign-off run of this database was made in two parts with `--record`: the function checks (`--only lock,design,size,bench,coverage,mutants`) and every other check (`--only` the rest), both signoff 1.6d. It ended with `SIGNOFF FAIL projector (not signed off): 19 passed; failed: ir; open: slack, clocks, electrical, goals`. Routing, DRC and LVS pass. Slack, electrical, clocks and the two sparse-column goals are open under their pending rows, and ir failed on VDD at 3.82% against 3%, a miss that had no row and is now listed. The run wrote its figures to runs/signoff.csv. Our own checks on the same database: the scan shift simulation and the four-state check pass, and the target check fails utilization (47.57%). Each open class is listed in signoff/pending with its cause, and doc/closure.rst is the closure note.
 
 The setup miss is structural (logic depth of the one-cycle automaton loop and the spread of the clock tree's leaves), not a matter of wiring. Four different attempts on record took it part of the way on the earlier RTL: the handshake and kept-window flag re-timed (the run record "Handshake and kept-window flag re-timed, through the clock tree"), the descent prediction ("Descent prediction"), the status registers behind their own gates ("Status registers behind their own gates"), and sizing and Vt swaps on the routed wires, which took the worst slack of 649d22f from -421.9 to -326.0 ps ("Detailed routing of the status-gate RTL") and that of 705e8dd from -369.4 to -303.7 ps on the repair's own estimate, with 1,407 endpoints still short, in a database whose routing has not finished. The ECO layouts on record were made on the repaired route of 649d22f, whose databases are lost, and have not been made again on the current base: ECO 1 was routed there with 37 instances added and none moved, and rerouted 16 nets that it did not touch, which our own check reports as a miss (the run record "ECO layouts on the routed base"); ECO 2 was not routed. Both netlist edits are proved equivalent to their patched RTL on the synthesized base of 705e8dd (ECO 2's guard flop now resets from the synchronized fabric reset). Neither ECO level has a layout or timing sign-off, the hand-off views have not been built, and release 1.0 has not been made. A framer that reads a batch's leading values ahead meets both sparse-column goals but adds about 1,000 um2, which the outline at the die limit does not leave, so those goals stay open (the run record "Framer early reads, trial"). The top-level bench checks the batch timeout at the ports, a router stall that outlasts the core reset's clear walk, three sparse-column workloads, two of which stay below the input rate (874.1 and 723.9 windows per 1000 cycles against 1000, listed in signoff/pending), and the descent prediction's workloads.
 
@@ -54,7 +54,7 @@ It runs `signoff run signoff/projector.toml --only lock,design,bench,mutants,cov
 
 `make signoff` rebuilds the design from a clean checkout to GDS and the hand-off views, then runs `signoff run signoff/projector.toml` and our own checks (scan shift simulation of every chain on the routed netlist, the four-state reset check, and the target check of utilization, SLVT share, keep-out and routing layers). It takes several hours, and detailed routing on 14 threads peaks at about 47 GB of memory, so a 48 GB machine needs some swap (the first full pass ran with 16 GB of it). It passes only when the sign-off command says SIGNOFF PASS and every own check passes. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to runs/signoff.csv, for a run that is committed as the record.
 
-Other targets: `make cases` regenerates the test cases from the reference model, `make sim CASE=name` runs one bench case, `make place` builds through placement, `make route` continues to the routed database and GDS: detailed routing until the router stops on its own (`DETAIL_ROUTE_ITERATIONS=N` stops it after iteration N, counted from 0; the first full pass used 0 and the second 1), then a repair stage on the routed database (flow/route_extract.tcl and flow/route_repair.tcl: slew, setup by sizing and Vt swaps, and hold in function and scan mode, on the extracted routes; then flow/route_repair_route.tcl and flow/route_repair_finish.tcl route the repaired database again in two passes, and the second pass starts again with the net cleared when the router stops on a pin without an access point), then extraction, timing reports and GDS (`ROUTE_REPAIR=0` takes the detailed route to the final stage without that repair), `make views` writes the hand-off views (abstract LEF, Liberty at three corners, netlist, SPEF, SDC), `make unit-stat` counts cells per unit, `make own-checks` runs our own checks on a database given as `DB=`, `make setup-groups DB=...` groups a database's failing setup endpoints by register (with `TIMING_SPEF=` for a routed one, `TIMING_TREE=1` for one with clock trees), and `make floorplan-image DB=... OUT=...` draws a placed or routed database with its cells coloured by unit.
+Other targets: `make cases` regenerates the test cases from the reference model, `make sim CASE=name` runs one bench case, `make place` builds through placement, `make route` continues to the routed database and GDS: detailed routing until the router stops on its own (`DETAIL_ROUTE_ITERATIONS=N` stops it after iteration N, counted from 0; the first full pass used 0 and the second 1), then a repair stage on the routed database (flow/route_extract.tcl and flow/route_repair.tcl: slew, setup by sizing and Vt swaps, and hold in function and scan mode, on the extracted routes; then the nets that it touched are routed with every other net held, by the ECO's held-net stages, flow/eco_hold_route.tcl and flow/eco_finish.tcl), then extraction, timing reports and GDS (`ROUTE_REPAIR=0` takes the detailed route to the final stage without that repair), `make views` writes the hand-off views (abstract LEF, Liberty at three corners, netlist, SPEF, SDC), `make unit-stat` counts cells per unit, `make own-checks` runs our own checks on a database given as `DB=`, `make setup-groups DB=...` groups a database's failing setup endpoints by register (with `TIMING_SPEF=` for a routed one, `TIMING_TREE=1` for one with clock trees), and `make floorplan-image DB=... OUT=...` draws a placed or routed database with its cells coloured by unit.
 
 The two ECOs are kept as patches in eco/, so that the frozen design's RTL, model and tests stay as they are. ECO 1 adds the absent-field rule (four bits of PRED_CONTROL) and ECO 2, which lies on top of it, the length guard. `make eco-copy ECO=eco1` (or `eco2`) copies the committed project to build/eco1/src (or build/eco2/src), applies the patches of every level up to the one named, in order, and regenerates the cases from the patched model. `make eco-sim ECO=eco2 CASE=malformed` runs one bench case on the patched RTL (`PLUSARGS=` adds plusargs), and `make eco-function ECO=eco2` runs the sign-off function checks from the copy at the level projector_eco2 (`ECO_CHECKS=lock,design,bench` for a shorter run). Each level's sign-off configuration, signoff/projector_eco1.toml or signoff/projector_eco2.toml, is read from the copy, so its paths are relative to it. `make eco-route ECO=eco1` applies the ECO to the routed database that it starts from (the base's for ECO 1, ECO 1's for ECO 2) with eco/eco1/netlist.tcl and flow/eco_route.tcl: the new flops join the scan chain of the nearest flop on their clock net, only the new cells are legalized, and the nets that the edit touched are routed by flow/eco_hold_route.tcl in a scratch block read from DEF, where every other signal net is held as a fixed special net, so that the router cannot move it; their wires are then copied back and checked for opens. It then writes the copy's GDS, timing reports and synthesis of the patched RTL. `make eco-report ECO=eco1` lists the instances added, removed, resized and moved against the allowance of 1.5% of the synthesized cells, and `make eco-signoff ECO=eco1` runs the sign-off command at the ECO's level and our own checks from the copy. `make eco-route-diff ECO=eco1` compares the routed nets of the ECO's database with those of the database it started from, and fails when a net that the ECO did not touch was routed again. The netlist edits are proved equivalent to the patched RTL at synthesis (the run records "ECO 1 netlist edit on the synthesized base" and "ECO 2 netlist edit at synthesis"). `make critical-paths DB=...` lists the worst ten endpoints of each clock, mode and corner of a routed database (with `SPEF=`), one corner a session.
 
