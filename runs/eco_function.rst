@@ -53,6 +53,22 @@ The first form put the 25-bit add and compare on the descent path, inside both l
 
 Coverage and mutants were not run on the registered form.
 
+Function checks on the RTL of 705e8dd
+-------------------------------------
+
+The reset and crossing fixes of 705e8dd changed the RTL below both patch sets, so ``make eco-function ECO=eco1`` and ``make eco-function ECO=eco2`` ran lock, design, bench, coverage and mutants again from fresh copies of 42f9df5, whose RTL is that of 705e8dd:
+
+::
+
+    PASS  design       14 of 14 items passed, 20 s
+    PASS  bench        16 of 16 items passed, 94 s
+    PASS  coverage     3 of 3 items passed, 115 s
+    PASS  mutants      2 of 2 items passed, 500 s
+    SIGNOFF PARTIAL projector_eco1 (not signed off): 4 passed; not applicable: lock; not run: ...
+    SIGNOFF PARTIAL projector_eco2 (not signed off): 4 passed; not applicable: lock; not run: ...
+
+ECO 2 gave the same items in 19, 96, 96 and 475 s. Both levels gave the base's throughput figures (1000 sustained, 800.7 clustered, 1000, 874.1 and 723.9 for the sparse-column workloads, 888.8 and 1000 with shared buckets, 500 with more than eight descend entries). Their mutant draws left the same two survivors as the base's, the inverted bit of beat_bytes in the decoder's present flag and the reset of slot 15's column (record "Tests for the surviving mutants").
+
 What was not run
 ----------------
 

@@ -606,3 +606,13 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      - stopped by DRT-1231
      -
      - route_repair_705e8dd.rst
+   * - ECO function checks on the RTL of 705e8dd
+     - patches at 42f9df5 on 705e8dd
+     - sign-off function checks from each patched copy (design, bench, coverage, mutants pass at both levels)
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_function.rst

@@ -37,7 +37,8 @@ The setup miss is structural (logic depth of the one-cycle automaton loop and th
 | ECO 1, instances | added and moved, at most 1.5% of the synthesized cells moved | 37 added, 0 removed, 0 resized, 0 moved; not yet laid out on the current base | ECO 1 layout on the repaired route of 649d22f, `make eco-report ECO=eco1` |
 | ECO 1, routing | only the nets that the ECO touches are routed again | 88 touched nets and 16 untouched nets routed again, missed; with every untouched net held, a trial on a detailed route of 649d22f moved 3 untouched neighbours, still a miss | ECO 1 layout on 649d22f, scripts/route_diff.py |
 | ECO 1, timing | as the base | -326.0 ps setup at SS on core_clk (TNS -136,931 ps), +16.6 ps hold at SS, -5.8 ps at FF, on the base of 649d22f | ECO 1 layout on 649d22f, own timing report |
-| ECO 1, function | bench, equivalence and frozen at projector_eco1 | pass on 649d22f (`SIGNOFF PARTIAL projector_eco1: 8 passed`, layout and timing checks not run); the gate edit is equivalent to the patched RTL on the synthesized base of 705e8dd | `make eco-function ECO=eco1`; record Reset and crossing fixes |
+| ECO 1, function | bench, equivalence and frozen at projector_eco1 | design, bench, coverage and mutants pass on the RTL of 705e8dd (`SIGNOFF PARTIAL projector_eco1 (not signed off): 4 passed; not applicable: lock`, layout and timing checks not run); the gate edit is equivalent to the patched RTL on the synthesized base of 705e8dd | `make eco-function ECO=eco1` at 42f9df5; record Reset and crossing fixes |
+| ECO 2, function | as ECO 1, at projector_eco2 | design, bench, coverage and mutants pass on the RTL of 705e8dd (`SIGNOFF PARTIAL projector_eco2 (not signed off): 4 passed; not applicable: lock`) | `make eco-function ECO=eco2` at 42f9df5 |
 | ECO 2, layout and tokenizer loop at SS | routed, loop slack 0 or more | not routed; the edit's 504 instances are equivalent to the patched RTL on the synthesized base of 705e8dd | record Reset and crossing fixes |
 
 The tokenizer's structure set both one-cycle loops and the replay paths in both full passes. The run record "Setup paths of the second full pass" sorts their failing endpoints by cause, and "Tokenizer chain tables, trial at placement" records the restructure that followed: a first revision that cost 46% more cell area, and the second, now in the design. The design is flat, so flat timing across a hierarchy does not apply.
