@@ -1,8 +1,9 @@
-# Routes the nets that an ECO, or the repair on routed wires, touched while every other net's wiring is held. The detailed router rips up neighbouring
-# nets to clear its violations whatever their wire type, so the touched nets are routed in a scratch block read from
-# DEF, where every other signal net is made special with its wires as fixed special wires, and their new wires are
-# then copied into the patched database. The scratch block must come from DEF: in a block read from the .odb the
-# router stops on the held nets' old guides (DRT-0218), and with those cleared it crashes while it writes access points.
+# Routes the nets that an ECO, or the repair on routed wires, touched while every other net's wiring is held. The
+# detailed router rips up neighbouring nets to clear its violations whatever their wire type, so the touched nets are
+# routed in a scratch block read from DEF, where every other signal net is made special with its wires as fixed special
+# wires, and their new wires are then copied into the patched database. The scratch block must come from DEF: in a
+# block read from the .odb the router stops on the held nets' old guides (DRT-0218), and with those cleared it crashes
+# while it writes access points.
 # HOLD_STAGE picks the session: export, scratch, import or check.
 source flow/settings.tcl
 source flow/wire_copy.tcl

@@ -80,6 +80,25 @@ The rebuild went on from its detailed route with the repair stage and both routi
 
 The second pass gave the recorded counts through its 13th iteration (141 violations) and went on to 134 and 113, where it was stopped (record "Repair on the routed wires of 705e8dd"). The second pass's retry rule was not reached, since no pin stopped the router.
 
+Second rebuild, after the machine was replaced
+----------------------------------------------
+
+The build folder was lost again with the machine, and the base was built once more from an empty folder with ``make build/route/14_route_repair.odb`` at 42f9df5 (RTL of 705e8dd). The stages up to detailed routing have not changed since the first rebuild, and each repeated its figures:
+
+::
+
+    1_synth 986 s            (148,427 cells; the ECO copies 148,930 and 148,414)
+    7_global_place 631 s
+    10_clock_tree 476 s      worst slack max -451.47
+    11_repair 4625 s         worst slack max -119.36, tns max -40293.28, worst slack min 9.81, 6190 hold buffers
+    12_scan_hold 193 s       26 hold buffers
+    13_global_route 9234 s   2615075 um, 41.58%, 0 overflow; 910 buffers in 512 nets; 7 hold buffers (RSZ-0064);
+                             worst slack max -375.58, min -17.31, tns max -375636.59
+    14_detail_route          82165, 19543 and 17982 violations after iterations 0 to 2 (25.9, 28.5 and 22.8 min),
+                             47.8 GB peak; stopped in iteration 3 by the end of the session
+
+Synthesis and the clock-tree repair ran beside the ECO copies' synthesis, their function checks and a CI check. The hold repair of the global routing stage stalled at -64.5 ps on u_tokenizer.g_kept[15].decode[4] from its 30th to about its 2,080th iteration again, about 50 minutes of this run. The detailed route did not end within the session, so the build folder holds every stage up to build/route/13_global_route.odb, and the repair stage and the held-net route of 42f9df5 have not run.
+
 What is open
 ------------
 

@@ -616,3 +616,13 @@ Each row is one run of the flow that decided something. Slack is in ps at SS wit
      -
      -
      - eco_function.rst
+   * - second rebuild of the 705e8dd base from an empty build folder
+     - 705e8dd RTL, flow of 42f9df5
+     - synthesis, placement, clock tree, repair (4,625 s), scan hold repair, global routing (9,234 s); detailed routing stopped in its third iteration (82,165, 19,543, 17,982 violations) by the end of the session
+     - -451.47 after the tree; -119.36 after repair; -375.58 at global routing, each as on record
+     - -40,293 after repair; -375,637 at global routing
+     - +9.81 after repair; -17.31 at global routing, as on record
+     - 0
+     -
+     - 148,427 cells synthesized; 31,263 um2, 48% at global routing
+     - rebuild_705e8dd.rst
